@@ -1,0 +1,443 @@
+Valdivia-RRM interface
+======================
+
+Valdivia-RRM records every outgoing UDP request on the egress key port and
+looks up every inbound UDP response on the ingress key port. For each
+ingress packet it returns one word on the verdict port, in packet order. A
+response whose server port is in a protected class of its customer, and
+that matches no live request, gets the customer's miss action. Everything
+in this document is seen at the ports of the top level ``rrm``, or at the
+ports of the hardened partition ``rrm_shard`` where stated. All ports are
+synchronous to ``clk`` except the TAP ports (``tck``) and the two resets.
+``BANKS`` is the number of bucket banks in each shard (8 in this
+implementation) and is a constant of the package ``rrm_pkg``.
+
+Ports of ``rrm``
+----------------
+
+=================  =====  =====  ==============================================
+port               dir    width  function
+=================  =====  =====  ==============================================
+``clk``            in     1      core clock, 1.488 GHz (672 ps)
+``rst_n``          in     1      core reset, active low, asynchronous
+``egr_valid``      in     1      egress key valid
+``egr_ready``      out    1      egress key ready, from a register
+``egr_key``        in     192    egress key (layout below)
+``ing_valid``      in     1      ingress packet valid
+``ing_ready``      out    1      ingress packet ready, from a register
+``ing_key``        in     192    ingress key or configuration packet
+``ing_handle``     in     16     packet handle, returned in the verdict
+``vrd_valid``      out    1      verdict valid
+``vrd_ready``      in     1      verdict ready
+``vrd_data``       out    32     verdict or configuration answer
+``tck``            in     1      test clock, 50 MHz, asynchronous to ``clk``
+``trst_n``         in     1      TAP reset, active low, asynchronous
+``tms``            in     1      TAP mode select
+``tdi``            in     1      TAP data in
+``tdo``            out    1      TAP data out, changes on the falling edge
+``scan_en``        in     1      scan shift enable
+``scan_in``        in     80     scan chain inputs
+``scan_out``       out    80     scan chain outputs
+=================  =====  =====  ==============================================
+
+A transfer takes place on a rising edge of ``clk`` where valid and ready are
+both 1. ``egr_ready`` and ``ing_ready`` are register outputs and do not
+depend on ``egr_valid`` or ``ing_valid`` in the same cycle. ``vrd_valid``
+and ``vrd_data`` hold while ``vrd_ready`` is 0.
+
+Key layout
+----------
+
+Both key ports use one 192-bit layout.
+
+==========  ====================================================
+bits        field
+==========  ====================================================
+[127:0]     server address
+[143:128]   server UDP port
+[159:144]   client UDP port
+[171:160]   customer
+[175:172]   kind
+[191:176]   reserved, ignored
+==========  ====================================================
+
+Kind 0 is a key. On the egress port a key of any other kind is accepted
+and ignored. On the ingress port kinds 1 to 3 are configuration packets
+(below), and kinds 4 to 15 are accepted and answered with an error word.
+
+Hashes
+~~~~~~
+
+Both hashes are taken over the 172 bits ``key[171:0]``, fed most
+significant bit first into a 32-bit shift register that starts at
+``0xFFFFFFFF``. For each bit ``b``: ``f = r[31] ^ b``, then ``r = (r << 1)
+^ (f ? P : 0)``. The result is ``r ^ 0xFFFFFFFF``. The bucket hash uses
+the CRC-32 polynomial ``P = 0x04C11DB7``. The fingerprint hash uses the
+CRC-32C polynomial ``P = 0x1EDC6F41``, and the fingerprint is its bits
+[23:0].
+
+==========  ==================================================
+field       value
+==========  ==================================================
+shard       bucket[1:0]
+bank        (bucket[9:2] * BANKS) >> 8
+row         bucket[17:10]
+==========  ==================================================
+
+Port classes
+~~~~~~~~~~~~
+
+Each pipe holds a copy of a 16-entry class table. An entry holds a server
+port (16 bits) and a class (4 bits). The class of a key is the class of the
+lowest-numbered entry whose class is not 0 and whose port equals the key's
+server port, else 0. Class 0 is never protected.
+
+Policy words
+~~~~~~~~~~~~
+
+Each pipe holds a copy of one 32-bit policy word per customer (4,096
+words), stored with 7 SECDED check bits.
+
+=========  ==================================================
+bits       field
+=========  ==================================================
+[15:0]     class mask: bit c set protects class c (bit 0 has no effect)
+[18:16]    aging window in epochs, 0 to 6 (7 acts as 6)
+[20:19]    miss action: 0 pass, 1 drop, 2 count, 3 pass-and-mark
+[31:21]    reserved, stored; a read returns bits [29:0] only
+=========  ==================================================
+
+A key is protected in a pipe when its class ``c`` is not 0 and bit ``c`` of
+its customer's class mask in that pipe's copy is set. A policy word whose
+check bits show one flipped bit is corrected. One that shows two flipped
+bits is taken as zero (nothing protected), and a configuration read of it
+answers with an error word. Both events count in the ECC counter.
+
+Egress keys (inserts)
+---------------------
+
+An egress key of kind 0 whose class is protected in the egress copy is
+recorded in its bucket. Any other egress key is dropped without trace. A
+bucket is one row of one bank and holds four ways. A way holds a
+fingerprint (24 bits), a class (4 bits), an epoch (3 bits) and a valid bit.
+The age of a way is the bank's current epoch less the way's epoch, modulo
+8. The insert reads the row, and in the row as merged with every earlier
+insert and sweep of that row:
+
+1. if a valid way has the key's fingerprint and class, its epoch is set to
+   the current epoch (the lowest such way);
+2. else the lowest way that is free (not valid, or of age 7) is written;
+3. else the way of greatest age (the lowest of equals) is replaced, and the
+   replacement counter counts it.
+
+A written way holds the key's fingerprint and class, the current epoch,
+and valid set.
+
+Ingress keys (lookups) and verdicts
+-----------------------------------
+
+An ingress key of kind 0 whose class is not protected in the ingress copy
+gets a verdict at once, without a lookup (a bypass). Otherwise the bucket
+is looked up. The lookup hits if a valid way has the key's fingerprint and
+class, and an age at most the customer's window. A hit or a bypass passes
+the packet. A miss gets the customer's miss action.
+
+Verdict word (``vrd_data[31:30]`` = 0):
+
+=========  ======================================================
+bits       field
+=========  ======================================================
+[15:0]     the packet's ``ing_handle``
+[17:16]    action: 0 pass, 1 drop, 2 count, 3 pass-and-mark
+[21:18]    class of the key (ingress copy)
+[22]       hit
+[23]       checked: 1 if the bucket was looked up, 0 for a bypass
+[29:24]    0
+[31:30]    0
+=========  ======================================================
+
+The action is 0 for a hit or a bypass, and the customer's miss action for
+a miss. Action 2 passes the packet and tells the traffic manager to count
+it.
+
+Epochs and aging
+----------------
+
+The 3-bit epoch counter advances by one every epoch length (at least
+4,096 cycles). Each shard sees the counter through a fixed delay, chosen so
+that an uncontended insert is stamped, and an uncontended lookup aged, with
+the counter value of the cycle in which the key was accepted, except that
+within 4 cycles of an advance either value may be used. A key that waits in
+a bank queue is stamped or aged with the epoch of the cycle in which the
+bank serves it.
+
+At every advance each bank starts a walk over its 256 rows, and clears
+every way of age 7. The walk uses cycles in which the bank has no queued
+request. A walk whose bank has not served it for 8 cycles takes the next
+cycle ahead of the queue, so a walk ends within 2,048 cycles of its start,
+however busy the bank. The sweep interval register sets the least spacing
+of walk steps in idle cycles. A way therefore never reaches age 8 and never
+looks young again.
+
+Configuration packets
+---------------------
+
+A configuration packet is an ingress packet of kind 1 (write), 2 (read) or
+3 (counter read). Its handle is ignored. Its fields:
+
+============  =============================================================
+bits          field
+============  =============================================================
+[31:0]        write data
+[95:64]       data-bit flip mask, policy writes only (ECC test)
+[102:96]      check-bit flip mask, policy writes only (ECC test)
+[143:128]     target: 0 policy word, 1 class entry, 2 epoch length,
+              3 sweep interval, 4 pending-change count
+[171:160]     index: customer, class entry (0 to 15), or counter
+              ``{counter[2:0], half}`` with bits [11:4] zero
+[175:172]     kind
+============  =============================================================
+
+Every configuration packet is answered on the verdict port in its slot of
+the packet order.
+
+==========  =======================================================
+[31:30]     answer
+==========  =======================================================
+1           done; [29:0] holds read data, 0 after a write
+2           busy: a write found the pending-change queue full and
+            changed nothing
+3           error: unknown kind, target or index, a write to a
+            read-only target, or a read of a word with two flipped bits
+==========  =======================================================
+
+Registers
+~~~~~~~~~
+
+=============  ======  ======  ===========  ==================================
+target         index   access  reset        content
+=============  ======  ======  ===========  ==================================
+0 policy       0-4095  RW      0            policy word; read gives the
+                                            ingress copy, [29:0]
+1 class entry  0-15    RW      0            [15:0] server port, [19:16] class;
+                                            read gives the ingress copy
+2 epoch        0       RW      0x0100000    [27:0] epoch length in cycles;
+                                            below 4,096 acts as 4,096
+3 sweep        0       RW      0            [2:0] sweep interval: walk steps
+                                            in idle cycles at most every
+                                            value + 1 cycles
+4 pending      0       RO      0            [2:0] entries in the
+                                            pending-change queue
+=============  ======  ======  ===========  ==================================
+
+A policy write with flip masks stores the word's codeword with those bits
+inverted, in both copies. A write of the epoch length restarts the current
+epoch's cycle count. Reset clears the class tables, epoch length, sweep
+interval and counters. The init walk clears the policy words.
+
+Counters
+~~~~~~~~
+
+Eight 32-bit counters wrap and are cleared only by the core reset. A
+counter read packet answers one half in [15:0]. Its sample is taken when
+the packet retires at the head of the reorder buffer, so it counts every
+verdict of an earlier packet and none of a later one. A low-half read also
+saves the high half of the same sample, and the next high-half read of the
+same counter answers the saved half. Software reads the low half first.
+
+=======  ==================================================================
+counter  counts
+=======  ==================================================================
+0        verdicts of ingress keys
+1        bypass verdicts
+2        hits
+3        misses
+4        misses dropped (action 1)
+5        misses passed and marked (action 3)
+6        bucket replacements reported by the shards
+7        policy words read with one or two flipped bits, both pipes
+=======  ==================================================================
+
+Counter 6 counts a replacement within 32 cycles of the insert's
+acceptance, with no order against verdicts.
+
+Protection changes
+~~~~~~~~~~~~~~~~~~
+
+A change that widens protection (a class-mask bit set, a class entry given
+a class) takes effect in the egress copy at once and in the ingress copy
+after seven epoch advances. A change that narrows protection takes effect
+in the ingress copy first and in the egress copy after it. A class entry
+rewritten with another port or class is a narrowing followed by a
+widening. In detail, a write of value ``V`` to an entry:
+
+* sets the ingress copy at once to ``V`` with only the class-mask bits that
+  were already set there (for a class entry: to ``V`` if the entry is
+  unchanged, else to class 0);
+* then sets the egress copy to ``V``;
+* if some part of ``V`` is still held back from the ingress copy, places
+  ``(entry, V)`` in the pending-change queue, replacing and restarting any
+  earlier pending change of that entry. After seven advances the ingress
+  copy is set to ``V``.
+
+A write that would need a new queue entry while the queue holds four
+others is answered busy and changes nothing. The init walk empties the
+queue. Window, action and reserved bits are not held back.
+
+Ordering
+--------
+
+Egress key ``E`` accepted in cycle ``te`` and ingress key ``I`` of the same
+key accepted in cycle ``ti``:
+
+==================  =====================================================
+case                outcome
+==================  =====================================================
+``ti >= te + 2``    ``I`` sees ``E``'s insert
+``|ti - te| <= 1``  free: ``I`` may or may not see it
+``ti <= te - 2``    ``I`` does not see it
+==================  =====================================================
+
+Inserts to one bucket are applied in acceptance order, so the replacement
+order is that order. Lookups and inserts of other buckets of one bank are
+served in acceptance order, inserts first within a cycle, but their order
+has no visible effect. Verdicts and answers leave in ingress acceptance
+order.
+
+A configuration write accepted in cycle ``tw`` drops ``ing_ready`` from the
+next cycle until both copies are written (at most 16 cycles), so every
+later ingress packet sees the ingress copy as written. Egress keys accepted
+in or before ``tw`` use the old egress copy, those accepted at ``tw + 16``
+or later the new one, and between the two the order is free. Reads and
+counter reads do not stall the port.
+
+Ready rules
+-----------
+
+``egr_ready`` and ``ing_ready`` are 0 during a core reset, the init walk
+and BIST. ``ing_ready`` is also 0 while a configuration write is applied, in
+the cycle that a maturing pending change steals to write the ingress copy,
+while fewer than four reorder-buffer slots are free, and while some bank
+of some shard has fewer than four of the ingress pipe's eight queue
+credits free. ``egr_ready`` is also 0 in a cycle that a configuration
+write steals, and while some bank has fewer than four of the egress pipe's
+credits free. No accepted key waits at the port: its latency to the bank
+queue is fixed.
+
+With ``vrd_ready`` held at 1, both pipes sustain four keys in every five
+cycles with uniform keys and the sweep running. An ingress key accepted in
+cycle ``t`` on an uncontended bank gives its verdict by cycle ``t + 16``.
+
+Resets
+------
+
+``rst_n`` resets the core domain alone. It must stay low for at least
+four ``clk`` cycles with the clock running. It passes through a two-flop
+synchronizer, whose second stage clears the ready registers, and reaches
+the rest of the core through further registers, so ``egr_ready`` and
+``ing_ready`` fall before any logic enters reset. Every packet accepted
+before the reset is dropped, with no verdict, and ``vrd_valid`` is 0
+from the cycle the reset reaches the logic until the next verdict. The TAP keeps its state,
+including SCAN_CFG and BIST_CTRL. When the reset ends, the init walk
+clears every bank row (256 cycles) and every policy word (2,048 cycles),
+empties the pending-change queue, and then both ready outputs rise. If
+BIST_CTRL still requests BIST, BIST restarts first.
+
+``trst_n`` resets the TAP alone: the controller goes to Test-Logic-Reset,
+the instruction becomes IDCODE, and SCAN_CFG and BIST_CTRL clear. The core
+then leaves test mode, and a BIST run stops. Leaving BIST starts the init
+walk. Traffic that is running with BIST off is not disturbed.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register (captures
+``0001``) and no boundary register. TDO changes on the falling edge of
+``tck`` and is 0 outside the shift states.
+
+===========  =======  =====  ===============================================
+instruction  code     bits   data register
+===========  =======  =====  ===============================================
+IDCODE       0001     32     ``0x1A5A1001``, selected at reset
+SCAN_CFG     0010     2      [0] test mode, [1] serial chains
+BIST_CTRL    0011     1      [0] run BIST
+BIST_STATUS  0100     37     [0] done, [36:1] fail per macro (read only)
+BYPASS       1111     1      bypass; every other code also selects it
+===========  =======  =====  ===============================================
+
+Registers load at Update-DR and capture their value at Capture-DR.
+Bits are shifted least significant first.
+
+BIST
+~~~~
+
+Setting BIST_CTRL run starts March C- on all ``4 * BANKS + 4`` macros at
+once: ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)`` with
+whole-word backgrounds of all zeros and all ones. A 2048-word macro takes
+20,480 cycles, so BIST ends within 30,000 core cycles of the update. Done
+rises when every engine has finished and stays while run is set. Fail bit
+``i`` is set if macro ``i`` returned a wrong word, and is valid while done
+is 1. Fail bits 0 to 3 are the policy macros (ingress low and high
+customers, egress low and high), and bit ``4 + BANKS * s + b`` is bank
+``b`` of shard ``s``. BIST is started with both key ports idle and every
+verdict taken. Packets in flight are otherwise lost, and the queues,
+credits and reorder buffer are cleared when BIST ends. Clearing run ends
+BIST and starts the init walk.
+
+Scan
+~~~~
+
+SCAN_CFG test mode enables every clock gate and selects scan chains.
+``scan_en`` shifts them. With serial chains clear, the 80 chains are
+separate: top chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``
+(``i`` 0 to 15), and chain ``j`` of shard ``s`` from ``scan_in[16 + 16 s +
+j]`` to ``scan_out[16 + 16 s + j]``. With serial chains set, chain ``i``
+runs from ``scan_in[i]`` through top chain ``i`` and chain ``i`` of shards
+0 to 3 to ``scan_out[i]``. Every chain that reaches a ``scan_out`` pin
+ends in a rising-edge flop of the top. SDFH cells have only an inverted
+output, so a chain may invert data. The TAP's own flops are not scanned.
+
+Ports of ``rrm_shard``
+----------------------
+
+Every port is on the shard's south edge and registered inside the shard.
+``BB`` is the number of bank-index bits (3 for 8 banks).
+
+=================  =====  ==========  ==========================================
+port               dir    width       function
+=================  =====  ==========  ==========================================
+``clk``            in     1           core clock
+``rst_n``          in     1           synchronized core reset, active low
+``ins_valid``      in     1           insert valid
+``ins_bank``       in     BB          bank
+``ins_row``        in     8           row
+``ins_fp``         in     24          fingerprint
+``ins_class``      in     4           class
+``lkp_valid``      in     1           lookup valid
+``lkp_bank``       in     BB          bank
+``lkp_row``        in     8           row
+``lkp_fp``         in     24          fingerprint
+``lkp_class``      in     4           class
+``lkp_window``     in     3           aging window
+``lkp_tag``        in     6           reorder-buffer slot
+``ins_credit``     out    BANKS       a freed egress queue entry, per bank
+``lkp_credit``     out    BANKS       a freed ingress queue entry, per bank
+``res_valid``      out    1           lookup result valid
+``res_tag``        out    6           its reorder-buffer slot
+``res_hit``        out    1           hit
+``evict``          out    1           one replacement
+``epoch``          in     3           epoch, delayed
+``sweep_interval`` in     3           sweep interval register
+``bist_run``       in     1           run BIST (level)
+``bist_done``      out    1           BIST finished
+``bist_fail``      out    BANKS       BIST failure per bank
+``scan_en``        in     1           scan shift enable
+``test_mode``      in     1           scan test mode
+``scan_in``        in     16          shard chain inputs
+``scan_out``       out    16          shard chain outputs, from lockup latches
+=================  =====  ==========  ==========================================
+
+A shard accepts one insert and one lookup per cycle. The top never sends a
+bank more requests of one pipe than that pipe's eight credits allow. A
+credit pulse returns one entry. The shard returns at most one result and
+one replacement per cycle, and holds the rest.

@@ -1,0 +1,14 @@
+module rrm_lockup (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  // transparent while clk is low, so the next domain samples a stable bit
+  DLLx1_ASAP7_75t_R u_latch (
+    .CLK(clk),
+    .D(d),
+    .Q(q)
+  );
+
+endmodule

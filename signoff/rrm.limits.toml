@@ -1,0 +1,89 @@
+kind = "block"
+kit = "asap7"
+cells = 70000
+
+[limits]
+ir_drop_pct = 1.8
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power.macro_mw]
+fakeram7_2048x39 = 4.0
+
+# core clock: scan shift first, since the first matching entry binds
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "bist"]
+period_ns = 0.672
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["tck"]
+modes = ["func", "shift", "bist"]
+period_ns = 20.0
+uncertainty_ns = [0.008, 0.020]
+
+# ingress keys
+[[timing.port]]
+name = ["ing_*"]
+modes = ["func", "shift", "bist"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+
+# egress keys, from the farther parser
+[[timing.port]]
+name = ["egr_*"]
+modes = ["func", "shift", "bist"]
+input_ns = [0.0, 0.335]
+output_ns = [0.0, 0.335]
+
+# verdicts to the traffic manager
+[[timing.port]]
+name = ["vrd_*"]
+modes = ["func", "shift", "bist"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# test access port, on tck
+[[timing.port]]
+name = ["tms", "tdi", "tdo"]
+modes = ["func", "shift", "bist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# scan ports, on the shift clock
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# every port: drive and load, and 40% of the period for scan ports outside shift
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# throughput at the 800GbE minimum-frame rate, both pipes, sweep on
+[[goal]]
+figure = "bench_egress_keys_per_kcycle"
+min = 800
+
+[[goal]]
+figure = "bench_ingress_keys_per_kcycle"
+min = 800
+
+# verdict latency without bank contention
+[[goal]]
+figure = "bench_verdict_latency_cycles"
+max = 16

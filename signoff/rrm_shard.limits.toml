@@ -1,0 +1,26 @@
+kind = "block"
+kit = "asap7"
+cells = 120000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x128 = 3.0
+
+# core clock: scan shift first, since the first matching entry binds
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "bist"]
+period_ns = 0.672
+uncertainty_ns = [0.008, 0.020]
