@@ -1,0 +1,51 @@
+module rrm_ingress_port
+  import rrm_pkg::*;
+(
+  input  logic                clk,
+  input  logic                ready_enable,
+  input  logic                clear,
+  input  logic                ing_valid,
+  output logic                ing_ready,
+  // reserved key bits are ignored
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [KEY_BITS-1:0] ing_key,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [15:0]         ing_handle,
+  input  logic                rob_space,
+  input  logic                credits_ok,
+  input  logic                config_hold,
+  output logic                port_valid,
+  output logic [175:0]        port_key,
+  output logic [15:0]         port_handle
+);
+
+  logic accept;
+  logic write_accept;
+
+  assign accept = ing_valid & ing_ready;
+
+  // a configuration write takes the port away from the next cycle on
+  assign write_accept = accept & (ing_key[KEY_KIND_LSB +: 4] == 4'd1);
+
+  always_ff @(posedge clk) begin
+    if (!ready_enable) begin
+      ing_ready <= 1'b0;
+    end else begin
+      ing_ready <= !clear & rob_space & credits_ok & !config_hold & !write_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_key <= ing_key[175:0];
+    port_handle <= ing_handle;
+  end
+
+endmodule
