@@ -1,0 +1,712 @@
+  // wait until offset cycles after the next epoch advance
+  task automatic wait_after_advance(int offset);
+    int centre;
+    centre = model.next_advance_centre(cycle);
+    while (cycle < centre + offset) @(posedge clk);
+  endtask
+
+  // stop egress keys around configuration writes, so no key meets a half-written copy
+  task automatic pause_egress();
+    egress_pct = 0;
+    while (egress_queue.size() > 0) @(posedge clk);
+    wait_cycles(2);
+  endtask
+
+  // wait until every packet offered so far has been accepted
+  task automatic wait_ingress_empty();
+    int offered;
+    offered = ingress_offered;
+    while (ingress_accepted < offered) @(posedge clk);
+    wait_cycles(20);
+  endtask
+
+  // sustained workload: both pipes at four keys in every five cycles
+  task automatic test_workload();
+    int window;
+    int egress_start;
+    int ingress_start;
+    int egress_rate;
+    int ingress_rate;
+    cycle_limit = 60000;
+    setup_protection(2);
+    wait_settled();
+
+    pattern_four_in_five = 1;
+    backlog_limit = 64;
+    traffic(MODE_RANDOM, 100, 100);
+    wait_cycles(1000);
+    window = 12000;
+    egress_start = egress_accepted;
+    ingress_start = ingress_accepted;
+    wait_cycles(window);
+    egress_rate = ((egress_accepted - egress_start) * 1000 + window / 2) / window;
+    ingress_rate = ((ingress_accepted - ingress_start) * 1000 + window / 2) / window;
+    traffic(MODE_OFF, 0, 0);
+    pattern_four_in_five = 0;
+    $display("workload: %0d egress and %0d ingress keys in %0d cycles, backlog %0d and %0d",
+             egress_accepted - egress_start, ingress_accepted - ingress_start, window,
+             egress_queue.size(), ingress_queue.size());
+    $display("FIGURE egress_keys_per_kcycle %0d", egress_rate);
+    $display("FIGURE ingress_keys_per_kcycle %0d", ingress_rate);
+    wait_quiet();
+  endtask
+
+  // verdict latency without contention, then ordering and one bank
+  task automatic test_latency();
+    bit [191:0] inserted[$];
+    cycle_limit = 70000;
+    setup_protection(4);
+    wait_settled();
+    for (int i = 0; i < 48; i++) begin
+      bit [191:0] k;
+      k = make_key(random_port(100), 12'(i % 2));
+      send_egress(k);
+      inserted.push_back(k);
+      wait_cycles(3);
+    end
+    wait_quiet();
+
+    max_latency = 0;
+    for (int i = 0; i < 144; i++) begin
+      case (i % 3)
+        0: send_ingress(inserted[i / 3]);
+        1: send_ingress(make_key(random_port(100), 12'($urandom_range(1))));
+        default: send_ingress(make_key(random_port(0), 12'($urandom_range(3))));
+      endcase
+      wait_quiet();
+    end
+    $display("FIGURE verdict_latency_cycles %0d", max_latency);
+    if (max_latency > 16) fail($sformatf("verdict latency %0d cycles without contention, limit 16", max_latency));
+    if (model.exact_verdicts < 144 || tally_hit.size() == 0) fail("latency keys were not looked up");
+
+    ordering();
+    one_bank();
+    stress();
+  endtask
+
+  // insert then lookup of one key at gaps of -3 to 4 cycles
+  task automatic ordering();
+    int seen_hit[int];
+    int seen_miss[int];
+    tally_clear(cycle);
+    for (int round = 0; round < 8; round++) begin
+      for (int gap = -3; gap <= 4; gap++) begin
+        bit [191:0] k;
+        int free_before;
+        k = make_key(random_port(100), 12'($urandom_range(1)));
+        free_before = model.free_verdicts;
+        @(posedge clk);
+        if (gap >= 0) begin
+          send_egress(k);
+          wait_cycles(gap);
+          send_ingress(k);
+        end else begin
+          send_ingress(k);
+          wait_cycles(-gap);
+          send_egress(k);
+        end
+        wait_quiet();
+        if ((gap >= 2 || gap <= -2) && model.free_verdicts != free_before)
+          fail($sformatf("lookup at gap %0d was not checked exactly", gap));
+        if (gap >= 2 && tally_get(tally_hit, int'(k[171:160]), k[143:128]) == 0)
+          fail($sformatf("lookup at gap %0d did not hit", gap));
+        if (tally_get(tally_hit, int'(k[171:160]), k[143:128]) > 0) seen_hit[gap]++;
+        else seen_miss[gap]++;
+        tally_clear(cycle);
+      end
+    end
+    for (int gap = -3; gap <= 4; gap++)
+      $display("gap %0d: %0d hits, %0d misses", gap, seen_hit.exists(gap) ? seen_hit[gap] : 0,
+               seen_miss.exists(gap) ? seen_miss[gap] : 0);
+
+    // two keys of one bucket, inserted and looked up back to back
+    for (int round = 0; round < 6; round++) begin
+      bit [191:0] first;
+      bit [191:0] second;
+      int b;
+      first = make_key(PORT_DNS, 12'd1);
+      b = bucket_of(first);
+      second = key_in_bank(b / (256 * BANKS), (b / 256) % BANKS, b % 256, b % 256, PORT_NTP, 12'd1);
+      @(posedge clk);
+      send_egress(first);
+      send_egress(second);
+      send_ingress(second);
+      send_ingress(first);
+      send_ingress(second);
+      send_ingress(first);
+      wait_quiet();
+    end
+  endtask
+
+  // many keys to one bank: credits run out, ready falls, nothing is lost
+  task automatic one_bank();
+    bit [191:0] keys[$];
+    int shard;
+    int bank;
+    shard = 1;
+    bank = 5 % BANKS;
+    for (int i = 0; i < 192; i++)
+      keys.push_back(key_in_bank(shard, bank, 0, 255, random_port(90), 12'($urandom_range(1))));
+
+    // both pipes flat out into the bank
+    backlog_limit = 1000;
+    saw_egress_stall = 0;
+    saw_ingress_stall = 0;
+    foreach (keys[i]) send_egress(keys[i]);
+    wait_cycles(3);
+    foreach (keys[i]) begin
+      send_ingress(keys[i]);
+      if (i % 4 == 0) send_ingress(key_in_bank(shard, bank, 0, 255, random_port(100), 12'($urandom_range(1))));
+    end
+    wait_quiet();
+    if (!saw_egress_stall) fail("egress ready never fell with every key in one bank");
+    if (!saw_ingress_stall) fail("ingress ready never fell with every key in one bank");
+
+    // every insert is still there unless its bucket replaced it
+    tally_clear(cycle);
+    foreach (keys[i]) send_ingress(keys[i]);
+    wait_quiet();
+    if (tally_hit.size() == 0) fail("no key of the bank hit after the burst");
+
+    // keys of one bank mixed with keys elsewhere, lookups two cycles behind
+    for (int i = 0; i < 64; i++) begin
+      bit [191:0] k;
+      k = (i % 2) ? key_in_bank(shard, bank, 0, 255, PORT_DNS, 12'($urandom_range(1))) : random_key();
+      send_egress(k);
+      keys.push_back(k);
+    end
+    wait_cycles(2);
+    for (int i = keys.size() - 64; i < keys.size(); i++) send_ingress(keys[i]);
+    wait_quiet();
+    backlog_limit = 8;
+  endtask
+
+  // shortest epoch, one bank saturated, probes looked up past their wrap
+  task automatic test_aging();
+    bit [191:0] probes[$];
+    int probe_epoch[$];
+    int shard;
+    int bank;
+    cycle_limit = 80000;
+    protected_ports = '{PORT_DNS};
+    write_config(TARGET_EPOCH, 12'd0, 32'd4096);
+    write_config(TARGET_SWEEP, 12'd0, 32'd0);
+    write_class(0, PORT_DNS, 4'd1);
+    write_config(TARGET_POLICY, 12'd0, policy_word(16'h0002, 6, 1));
+    write_config(TARGET_POLICY, 12'd1, policy_word(16'h0002, 6, 3));
+    wait_quiet();
+    shard = 2;
+    bank = 3 % BANKS;
+    for (int i = 0; i < 128; i++) key_set.push_back(key_in_bank(shard, bank, 0, 127, PORT_DNS, 12'd1));
+    lookup_set = key_set;
+
+    // probes go in during epochs 1 to 3 and are looked up in epochs 8 to 12
+    backlog_limit = 16;
+    traffic(MODE_SET, 100, 100);
+    for (int epoch = 1; epoch <= 12; epoch++) begin
+      wait_after_advance(1200);
+      if (epoch == 8) tally_clear(cycle);
+      if (epoch <= 3) begin
+        for (int i = 0; i < 4; i++) begin
+          bit [191:0] k;
+          k = key_in_bank(shard, bank, 128, 255, PORT_DNS, 12'd0);
+          send_egress(k);
+          probes.push_back(k);
+          probe_epoch.push_back(epoch);
+        end
+      end
+      wait_cycles(400);
+      if (epoch >= 8) foreach (probes[i]) send_ingress(probes[i]);
+    end
+    wait_cycles(200);
+    traffic(MODE_OFF, 0, 0);
+    wait_quiet();
+    if (!saw_egress_stall || !saw_ingress_stall) fail("the bank was never saturated");
+
+    // ages 5 to 11 in epochs 8 to 12: twelve hits, the rest misses
+    if (tally_get(tally_hit, 0, PORT_DNS) != 12 || tally_get(tally_miss, 0, PORT_DNS) != 48)
+      fail($sformatf("probes gave %0d hits and %0d misses, expected 12 and 48",
+                     tally_get(tally_hit, 0, PORT_DNS), tally_get(tally_miss, 0, PORT_DNS)));
+  endtask
+
+  // protection widened, narrowed, remapped and cancelled in mid-traffic
+  task automatic test_protection();
+    int customers[4];
+    bit [15:0] ports[2];
+    cycle_limit = 90000;
+    customers = '{100, 101, 102, 103};
+    ports = '{PORT_NTP, PORT_SNMP};
+    protected_ports = '{PORT_NTP, PORT_SNMP};
+    write_config(TARGET_EPOCH, 12'd0, 32'd4096);
+    write_class(1, PORT_NTP, 4'd2);
+    write_class(2, PORT_SNMP, 4'd3);
+    write_config(TARGET_POLICY, 12'd101, policy_word(16'h0004, 6, 1));
+    write_config(TARGET_POLICY, 12'd103, policy_word(16'h001C, 6, 1));
+    wait_quiet();
+    foreach (customers[c]) foreach (ports[p]) for (int i = 0; i < 6; i++)
+      key_set.push_back(make_key(ports[p], 12'(customers[c])));
+    lookup_set = key_set;
+    customer_count = 4;
+    flood = 1;
+    traffic(MODE_SET, 30, 30);
+    fork
+      counter_crossing();
+    join_none
+    wait_settled();
+    wait_after_advance(1500);
+    if (tally_get(tally_hit, 101, PORT_NTP) == 0 || tally_get(tally_hit, 103, PORT_SNMP) == 0)
+      fail("the first widenings did not reach the ingress copy");
+
+    // widen 100, narrow 101, remap entry 2 to class 4, widen 102
+    pause_egress();
+    write_config(TARGET_POLICY, 12'd100, policy_word(16'h0004, 6, 1));
+    write_config(TARGET_POLICY, 12'd101, policy_word(16'h0000, 6, 1));
+    write_class(2, PORT_SNMP, 4'd4);
+    write_config(TARGET_POLICY, 12'd102, policy_word(16'h0004, 6, 1));
+    read_config(TARGET_PENDING, 12'd0);
+    read_config(TARGET_CLASS, 12'd2);
+    read_config(TARGET_POLICY, 12'd100);
+    wait_ingress_empty();
+    egress_pct = 30;
+    tally_clear(cycle + 40);
+
+    // two advances later, narrow 102 again: its widening must not land
+    wait_after_advance(0);
+    wait_after_advance(1500);
+    pause_egress();
+    write_config(TARGET_POLICY, 12'd102, policy_word(16'h0000, 6, 1));
+    read_config(TARGET_PENDING, 12'd0);
+    wait_ingress_empty();
+    egress_pct = 30;
+
+    // before the seventh advance
+    for (int i = 0; i < 3; i++) wait_after_advance(0);
+    wait_after_advance(1500);
+    if (tally_get(tally_hit, 100, PORT_NTP) != 0 || tally_get(tally_bypass, 100, PORT_NTP) == 0)
+      fail("customer 100 class 2 was looked up before seven advances");
+    if (tally_get(tally_hit, 101, PORT_NTP) != 0 || tally_get(tally_miss, 101, PORT_NTP) != 0)
+      fail("customer 101 class 2 was looked up after it was narrowed");
+    if (tally_get(tally_bypass, 103, PORT_SNMP) == 0 || tally_class[tally_key(103, PORT_SNMP)] != 0)
+      fail("remapped entry was not class 0 in the ingress copy before seven advances");
+    if (tally_get(tally_hit, 103, PORT_NTP) == 0) fail("customer 103 class 2 stopped hitting");
+
+    // after the seventh advance of those writes
+    wait_after_advance(600);
+    read_config(TARGET_PENDING, 12'd0);
+    tally_clear(cycle);
+    wait_after_advance(0);
+    wait_after_advance(2000);
+    if (tally_get(tally_hit, 100, PORT_NTP) == 0) fail("customer 100 class 2 did not hit after seven advances");
+    if (tally_get(tally_hit, 103, PORT_SNMP) == 0 || tally_class[tally_key(103, PORT_SNMP)] != 4)
+      fail("remapped keys did not hit as class 4 after seven advances");
+    if (tally_get(tally_bypass, 102, PORT_NTP) == 0 || tally_get(tally_hit, 102, PORT_NTP) != 0
+        || tally_get(tally_miss, 102, PORT_NTP) != 0)
+      fail("cancelled widening of customer 102 reached the ingress copy");
+    read_config(TARGET_PENDING, 12'd0);
+    read_config(TARGET_CLASS, 12'd2);
+    read_config(TARGET_POLICY, 12'd102);
+    traffic(MODE_OFF, 0, 0);
+    flood = 0;
+    wait_quiet();
+    if (!crossing_done) fail("counter 0 never reached 65,536 during the run");
+    read_counter(0, 0);
+    read_counter(0, 1);
+    wait_quiet();
+  endtask
+
+  // low then high half of counter 0 around its 16-bit carry, under traffic
+  bit crossing_done;
+
+  task automatic counter_crossing();
+    int keys_before_high;
+    crossing_done = 0;
+    while (model.observed[0] + expected.size() + ingress_queue.size() < 65536 - 24) @(posedge clk);
+    read_counter(0, 0);
+    wait_cycles(80);
+    keys_before_high = model.observed[0] + expected.size() + ingress_queue.size() - 1;
+    read_counter(0, 1);
+    read_counter(1, 0);
+    read_counter(1, 1);
+    if (keys_before_high < 65536 + 8) fail("counter 0 did not pass 65,536 between the two reads");
+    crossing_done = 1;
+  endtask
+
+  // registers, ECC and the pending queue, then counters
+  task automatic test_counters();
+    bit [191:0] crowd[$];
+    bit [191:0] k;
+    int b;
+    cycle_limit = 60000;
+
+    // reset values and errors
+    read_config(TARGET_CLASS, 12'd0);
+    read_config(TARGET_CLASS, 12'd15);
+    read_config(TARGET_EPOCH, 12'd0);
+    read_config(TARGET_SWEEP, 12'd0);
+    read_config(TARGET_PENDING, 12'd0);
+    read_config(TARGET_POLICY, 12'd0);
+    read_config(TARGET_POLICY, 12'd4095);
+    read_config(16'd5, 12'd0);
+    read_config(16'hFFFF, 12'd0);
+    read_config(TARGET_CLASS, 12'd16);
+    read_config(TARGET_EPOCH, 12'd1);
+    read_config(TARGET_PENDING, 12'd2);
+    write_config(TARGET_PENDING, 12'd0, 32'd1);
+    write_config(16'd7, 12'd0, 32'd1);
+    write_config(TARGET_SWEEP, 12'd4, 32'd1);
+    send_ingress(config_packet(4'd3, 16'd0, 12'h010, 0));
+    send_ingress(config_packet(4'd3, 16'd0, 12'h80F, 0));
+    for (int kind = 4; kind < 16; kind++) send_ingress(config_packet(4'(kind), 16'd0, 12'd0, 0));
+    wait_quiet();
+
+    // register writes; an epoch length below 4,096 acts as 4,096
+    write_config(TARGET_EPOCH, 12'd0, 32'hF000_0064);
+    write_config(TARGET_SWEEP, 12'd0, 32'hFFFF_FFF5);
+    read_config(TARGET_EPOCH, 12'd0);
+    read_config(TARGET_SWEEP, 12'd0);
+    write_config(TARGET_SWEEP, 12'd0, 32'd0);
+    write_config(TARGET_POLICY, 12'd7, policy_word(16'h0000, 6, 1, 11'h5A5));
+    write_class(3, 16'd4444, 4'd0);
+    read_config(TARGET_POLICY, 12'd7);
+    read_config(TARGET_CLASS, 12'd3);
+    wait_quiet();
+
+    // ECC: one flip corrected, two flips read as an error
+    write_config(TARGET_POLICY, 12'd300, policy_word(16'h0000, 5, 2, 11'h123), 32'h0000_0080, 7'd0);
+    write_config(TARGET_POLICY, 12'd301, policy_word(16'h0000, 4, 1, 11'h321), 32'h0000_0008, 7'h04);
+    write_config(TARGET_POLICY, 12'd303, policy_word(16'h0000, 3, 3, 11'h0F0), 32'h0000_0000, 7'h01);
+    write_config(TARGET_POLICY, 12'd304, policy_word(16'h0000, 2, 2, 11'h00F), 32'h8000_0001, 7'd0);
+    wait_quiet();
+    read_config(TARGET_POLICY, 12'd300);
+    read_config(TARGET_POLICY, 12'd301);
+    read_config(TARGET_POLICY, 12'd303);
+    read_config(TARGET_POLICY, 12'd304);
+    read_config(TARGET_POLICY, 12'd300);
+    wait_quiet();
+    wait_cycles(40);
+    read_counter(7, 0);
+    read_counter(7, 1);
+    wait_quiet();
+
+    // four widenings fill the pending queue; a fifth is busy
+    standard_classes();
+    standard_policies(4);
+    read_config(TARGET_PENDING, 12'd0);
+    write_config(TARGET_POLICY, 12'd2, policy_word(16'h0002, 6, 1));
+    write_class(9, 16'd7777, 4'd5);
+    write_config(TARGET_POLICY, 12'd1, policy_word(16'h0006, 3, 2));
+    write_config(TARGET_POLICY, 12'd5, policy_word(16'h0000, 3, 2));
+    write_class(10, 16'd8888, 4'd0);
+    read_config(TARGET_PENDING, 12'd0);
+    read_config(TARGET_POLICY, 12'd2);
+    read_config(TARGET_POLICY, 12'd5);
+    read_config(TARGET_CLASS, 12'd9);
+    read_config(TARGET_CLASS, 12'd0);
+    read_config(TARGET_POLICY, 12'd1);
+    wait_quiet();
+
+    // recorded at once, looked up only after seven advances
+    k = make_key(PORT_DNS, 12'd0);
+    send_egress(k);
+    wait_cycles(10);
+    send_ingress(k);
+    wait_quiet();
+    wait_cycles(2000);
+    read_config(TARGET_PENDING, 12'd0);
+    wait_quiet();
+
+    // protected traffic: hits, misses of every action, replacements
+    wait_settled();
+    send_egress(k);
+    wait_cycles(10);
+    send_ingress(k);
+    wait_quiet();
+    if (tally_get(tally_hit, 0, PORT_DNS) == 0) fail("customer 0 did not hit after seven advances");
+    crowd.push_back(make_key(PORT_DNS, 12'd0));
+    b = bucket_of(crowd[0]);
+    for (int i = 1; i < 6; i++)
+      crowd.push_back(key_in_bank(b / (256 * BANKS), (b / 256) % BANKS, b % 256, b % 256, PORT_DNS, 12'd0));
+    foreach (crowd[i]) begin
+      send_egress(crowd[i]);
+      wait_cycles(4);
+    end
+    foreach (crowd[i]) send_ingress(crowd[i]);
+    wait_quiet();
+    traffic(MODE_RANDOM, 60, 60);
+    wait_cycles(3000);
+    traffic(MODE_OFF, 0, 0);
+    wait_quiet();
+    write_config(TARGET_POLICY, 12'd1, policy_word(16'h0006, 3, 1));
+    wait_quiet();
+    traffic(MODE_RANDOM, 60, 60);
+    wait_cycles(2000);
+    traffic(MODE_OFF, 0, 0);
+    wait_quiet();
+    wait_cycles(40);
+    for (int c = 0; c < 8; c++) begin
+      read_counter(c, 0);
+      read_counter(c, 1);
+    end
+    wait_quiet();
+
+    // two flips in both copies of a protected word: nothing protected
+    write_config(TARGET_POLICY, 12'd0, policy_word(16'h0006, 6, 1), 32'h0000_0100, 7'h02);
+    wait_quiet();
+    k = make_key(PORT_DNS, 12'd0);
+    send_egress(k);
+    wait_cycles(10);
+    send_ingress(k);
+    read_config(TARGET_POLICY, 12'd0);
+    wait_quiet();
+
+    // one flip: corrected, but the mask read as zero, so it is held back again
+    write_config(TARGET_POLICY, 12'd0, policy_word(16'h0006, 6, 1), 32'h0000_0002, 7'h00);
+    read_config(TARGET_PENDING, 12'd0);
+    wait_quiet();
+    send_egress(k);
+    wait_cycles(10);
+    send_ingress(k);
+    read_config(TARGET_POLICY, 12'd0);
+    wait_quiet();
+    wait_cycles(40);
+    read_counter(7, 0);
+    read_counter(7, 1);
+    wait_quiet();
+  endtask
+
+  task automatic core_reset_pulse(int hold);
+    #($urandom_range(1, 600) * 0.001);
+    rst_n = 1'b0;
+    wait_cycles(hold);
+    #($urandom_range(1, 600) * 0.001);
+    rst_n = 1'b1;
+  endtask
+
+  // core reset alone in mid-traffic and in mid-BIST
+  task automatic test_core_reset();
+    bit [63:0] value;
+    int capture_cycle;
+    int update_cycle;
+    int release_cycle;
+    int cycles;
+    cycle_limit = 90000;
+    setup_protection(4);
+    tap_ir(IR_SCAN_CFG);
+    tap_dr(2, 64'd2, value, capture_cycle, update_cycle);
+
+    traffic(MODE_RANDOM, 60, 60);
+    wait_cycles(1500);
+    core_reset_pulse(40);
+    release_cycle = cycle;
+    wait_cycles(4);
+    if (egr_valid !== 1'b1 || ing_valid !== 1'b1) fail("no access waiting when the core reset ended");
+    wait_ready(INIT_WALK_CYCLES + 6000);
+    wait_cycles(500);
+    traffic(MODE_OFF, 0, 0);
+    wait_quiet();
+
+    // the TAP kept its instruction and SCAN_CFG
+    tap_dr(2, 64'd0, value, capture_cycle, update_cycle);
+    if (value[1:0] !== 2'b10) fail($sformatf("SCAN_CFG %b after a core reset, expected 10", value[1:0]));
+
+    // configuration is back to reset values
+    read_config(TARGET_EPOCH, 12'd0);
+    read_config(TARGET_CLASS, 12'd0);
+    read_config(TARGET_PENDING, 12'd0);
+    read_counter(0, 0);
+    read_counter(0, 1);
+    setup_protection(4);
+    traffic(MODE_RANDOM, 60, 60);
+    wait_cycles(2000);
+    traffic(MODE_OFF, 0, 0);
+    wait_quiet();
+
+    // mid-BIST: BIST restarts after the reset, then the init walk
+    bist_start(update_cycle);
+    model.init_walk();
+    wait_cycles(8);
+    expect_ready_low = 1;
+    wait_cycles(5000);
+    core_reset_pulse(40);
+    release_cycle = cycle;
+    bist_wait_done(release_cycle, BIST_LIMIT_CYCLES + 2 * INIT_WALK_CYCLES, cycles);
+    $display("BIST done %0d cycles after the core reset ended", cycles);
+    bist_stop(update_cycle);
+    expect_ready_low = 0;
+    wait_init_walk(update_cycle);
+
+    setup_protection(4);
+    traffic(MODE_RANDOM, 60, 60);
+    wait_cycles(2000);
+  endtask
+
+  // TAP reset alone in mid-traffic and in mid-BIST
+  task automatic test_tap_reset();
+    int update_cycle;
+    int release_cycle;
+    bit [63:0] value;
+    int capture_cycle;
+    cycle_limit = 80000;
+    setup_protection(4);
+    tap_ir(IR_SCAN_CFG);
+    tap_dr(2, 64'd2, value, capture_cycle, update_cycle);
+
+    traffic(MODE_RANDOM, 50, 50);
+    wait_cycles(1500);
+    longest_ready_low = 0;
+    #($urandom_range(1, 9000) * 0.001);
+    trst_n = 1'b0;
+    #55;
+    tap_release_and_idcode("after a TAP reset in mid-traffic");
+    tap_ir(IR_SCAN_CFG);
+    tap_dr(2, 64'd0, value, capture_cycle, update_cycle);
+    if (value[1:0] !== 2'b00) fail($sformatf("SCAN_CFG %b after a TAP reset, expected 00", value[1:0]));
+    wait_cycles(3000);
+    traffic(MODE_OFF, 0, 0);
+    wait_quiet();
+    if (longest_ready_low > 64) fail($sformatf("ready low for %0d cycles around a TAP reset", longest_ready_low));
+
+    bist();
+
+    // BIST started under traffic, whose packets in flight are lost, then
+    // stopped by a TAP reset: the init walk follows and traffic resumes
+    traffic(MODE_RANDOM, 60, 60);
+    wait_cycles(1000);
+    bist_start(update_cycle);
+    wait_cycles(32);
+    expected.delete();
+    model.init_walk();
+    expect_ready_low = 1;
+    wait_cycles(6000);
+    trst_n = 1'b0;
+    release_cycle = cycle;
+    #45;
+    expect_ready_low = 0;
+    tap_release_and_idcode("after a TAP reset in mid-BIST");
+    wait_init_walk(release_cycle);
+    tap_ir(IR_BIST_CTRL);
+    tap_dr(1, 64'd0, value, capture_cycle, update_cycle);
+    if (value[0] !== 1'b0) fail("BIST_CTRL not cleared by the TAP reset");
+
+    // class entries and counters stay, policies were cleared
+    read_config(TARGET_CLASS, 12'd1);
+    read_config(TARGET_POLICY, 12'd0);
+    standard_policies(4);
+    wait_cycles(5000);
+    traffic(MODE_OFF, 0, 0);
+    wait_quiet();
+  endtask
+
+  // release trst_n and read IDCODE from the first TCK cycle on
+  task automatic tap_release_and_idcode(string when);
+    @(negedge tck);
+    tms = 1'b0;
+    tdi = 1'b0;
+    #3 trst_n = 1'b1;
+    @(posedge tck);
+    tap_read_idcode(when);
+  endtask
+
+  // BIST from the TAP, IDCODE, BYPASS and SCAN_CFG
+  task automatic bist();
+    bit [63:0] value;
+    int capture_cycle;
+    int update_cycle;
+    int start;
+    int cycles;
+    tap_ir(IR_IDCODE);
+    tap_read_idcode("selected");
+    tap_ir(IR_BYPASS);
+    tap_dr(9, 64'h0B5, value, capture_cycle, update_cycle);
+    if (value[8:0] !== {8'hB5, 1'b0}) fail($sformatf("BYPASS shifted %03h", value[8:0]));
+    tap_ir(4'b0110);
+    tap_dr(9, 64'h14A, value, capture_cycle, update_cycle);
+    if (value[8:0] !== {8'h4A, 1'b0}) fail($sformatf("unused instruction shifted %03h, expected bypass", value[8:0]));
+    tap_ir(IR_SCAN_CFG);
+    tap_dr(2, 64'd2, value, capture_cycle, update_cycle);
+    if (value[1:0] !== 2'b00) fail($sformatf("SCAN_CFG %b after reset", value[1:0]));
+    tap_dr(2, 64'd0, value, capture_cycle, update_cycle);
+    if (value[1:0] !== 2'b10) fail($sformatf("SCAN_CFG read back %b, expected 10", value[1:0]));
+    tap_ir(IR_IDCODE);
+    tap_read_idcode("selected again");
+
+    bist_start(start);
+    model.init_walk();
+    wait_cycles(8);
+    expect_ready_low = 1;
+    bist_wait_done(start, BIST_LIMIT_CYCLES, cycles);
+    $display("FIGURE bist_cycles %0d", cycles);
+    wait_cycles(200);
+    bist_stop(update_cycle);
+    expect_ready_low = 0;
+    wait_init_walk(update_cycle);
+
+    // counters survive BIST, policies and the pending queue do not
+    read_counter(0, 0);
+    read_counter(0, 1);
+    read_config(TARGET_POLICY, 12'd3);
+    read_config(TARGET_CLASS, 12'd1);
+    read_config(TARGET_PENDING, 12'd0);
+    wait_quiet();
+
+    // traffic across the next epoch advances
+    standard_policies(4);
+    wait_quiet();
+    traffic(MODE_RANDOM, 40, 40);
+    wait_cycles(5000);
+    traffic(MODE_OFF, 0, 0);
+    wait_quiet();
+  endtask
+
+  // random order on a small key set, with backpressure, reads and odd packets
+  task automatic stress();
+    bit [191:0] keys[$];
+    int b;
+    for (int i = 0; i < 40; i++) keys.push_back(random_key());
+    keys.push_back(make_key(PORT_NTP, 12'd0));
+    b = bucket_of(keys[keys.size() - 1]);
+    for (int i = 0; i < 6; i++)
+      keys.push_back(key_in_bank(b / (256 * BANKS), (b / 256) % BANKS, b % 256, b % 256,
+                                 protected_ports[$urandom_range(1)], 12'($urandom_range(1))));
+    set_backpressure(1, 60);
+    for (int step = 0; step < 14000; step++) begin
+      int pick;
+      @(posedge clk);
+      if (egress_queue.size() < 4 && $urandom_range(99) < 40) begin
+        bit [191:0] k;
+        k = keys[$urandom_range(keys.size() - 1)];
+        if ($urandom_range(99) < 6) k[175:172] = 4'($urandom_range(1, 15));
+        send_egress(k);
+      end
+      if (ingress_queue.size() < 4 && $urandom_range(99) < 40) begin
+        pick = $urandom_range(999);
+        if (pick < 860) send_ingress(keys[$urandom_range(keys.size() - 1)]);
+        else if (pick < 900) send_ingress(config_packet(4'($urandom_range(4, 15)), 16'($urandom_range(4)), 12'($urandom), $urandom));
+        else if (pick < 960) read_config(16'($urandom_range(6)), 12'($urandom_range(3) == 0 ? $urandom_range(20) : 0));
+        else if (pick < 980) begin
+          int c;
+          c = $urandom_range(7);
+          read_counter(c, 0);
+          read_counter(c, 1);
+        end else if (pick < 985) begin
+          send_ingress(config_packet(4'd3, 16'd0, 12'(16 + $urandom_range(255)), 0));
+        end else if (pick < 990) begin
+          write_config(TARGET_PENDING, 12'd0, 32'd3);
+        end else if (pick < 994) begin
+          // window and action only: never a widening
+          int c;
+          c = $urandom_range(3);
+          write_config(TARGET_POLICY, 12'(c),
+                       policy_word(model.policy_egress[c][15:0], $urandom_range(7), $urandom_range(3)));
+        end
+      end
+      if (step % 3000 == 2999) begin
+        set_backpressure(0, 0);
+        wait_cycles(200);
+        set_backpressure(1, 60);
+      end
+    end
+    set_backpressure(0, 100);
+    wait_quiet();
+  endtask
+
