@@ -9,8 +9,8 @@ that matches no live request, gets the customer's miss action. Everything
 in this document is seen at the ports of the top level ``rrm``, or at the
 ports of the hardened partition ``rrm_shard`` where stated. All ports are
 synchronous to ``clk`` except the TAP ports (``tck``) and the two resets.
-``BANKS`` is the number of bucket banks in each shard (8 in this
-implementation) and is a constant of the package ``rrm_pkg``.
+``BANKS`` is the number of bucket banks in each shard (10 in this
+implementation, so the design holds 44 macros) and is a constant of the package ``rrm_pkg``.
 
 Ports of ``rrm``
 ----------------
@@ -173,10 +173,10 @@ bank serves it.
 
 At every advance each bank starts a walk over its 256 rows, and clears
 every way of age 7. The walk uses cycles in which the bank has no queued
-request. A walk whose bank has not served it for 8 cycles takes the next
-cycle ahead of the queue, so a walk ends within 2,048 cycles of its start,
-however busy the bank. The sweep interval register sets the least spacing
-of walk steps in idle cycles. A way therefore never reaches age 8 and never
+request, one row at a time. It takes at least one step in every 8 cycles,
+ahead of the queue when the bank is busy, so a walk ends within 2,048
+cycles of its start however busy the bank. The sweep interval register sets
+the least spacing of walk steps in idle cycles. A way therefore never reaches age 8 and never
 looks young again.
 
 Configuration packets
@@ -361,7 +361,7 @@ instruction  code     bits   data register
 IDCODE       0001     32     ``0x1A5A1001``, selected at reset
 SCAN_CFG     0010     2      [0] test mode, [1] serial chains
 BIST_CTRL    0011     1      [0] run BIST
-BIST_STATUS  0100     37     [0] done, [36:1] fail per macro (read only)
+BIST_STATUS  0100     45     [0] done, [44:1] fail per macro (read only)
 BYPASS       1111     1      bypass; every other code also selects it
 ===========  =======  =====  ===============================================
 
@@ -401,7 +401,7 @@ Ports of ``rrm_shard``
 ----------------------
 
 Every port is on the shard's south edge and registered inside the shard.
-``BB`` is the number of bank-index bits (3 for 8 banks).
+``BB`` is the number of bank-index bits (4 for 10 banks).
 
 =================  =====  ==========  ==========================================
 port               dir    width       function

@@ -1,0 +1,55 @@
+# scan flops in place of plain ones, before placement so that timing counts them
+# Each DFFHQN becomes the SDFH of its drive and threshold voltage. SE goes to scan_en,
+# and SI loops back from the flop's own QN until the chains are stitched by placement.
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set scan_enable [$block findNet scan_en]
+if {$scan_enable eq "NULL"} {
+  utl::error FLW 901 "scan swap: no net scan_en"
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  if {$scan_master eq "NULL"} {
+    utl::error FLW 902 "scan swap: no scan twin for $master_name"
+  }
+
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+
+  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  set output [dict get $nets QN]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block ${name}_qn]
+    [$scan_flop findITerm QN] connect $output
+  }
+  [$scan_flop findITerm SI] connect $output
+  incr swapped
+}
+
+set plain 0
+foreach inst [$block getInsts] {
+  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+    incr plain
+  }
+}
+if {$plain > 0} {
+  utl::error FLW 903 "scan swap: $plain flops have no scan twin"
+}
+utl::info FLW 904 "scan swap: $swapped flops replaced by scan flops"

@@ -1,0 +1,49 @@
+export DESIGN_NAME = rrm_shard
+export DESIGN_NICKNAME = rrm_shard
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
+include $(PROJECT_DIR)/flow/common/settings.mk
+
+# netlist and constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/rrm_shard_func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# setup at the slow corner, hold at both; the bank macros have one view for both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export SHARD_UTILIZATION = 63
+export PLACE_GROWTH = 0.02
+export SOUTH_STRIP = 16.5
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# macros, taps and power grid
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+export MACRO_HALO = 2
+export MACRO_ROW_GAP = 1
+export MACRO_PLACE_HALO = $(MACRO_HALO) $(MACRO_HALO)
+export MACRO_ROWS_HALO_X = $(MACRO_HALO)
+export MACRO_ROWS_HALO_Y = $(MACRO_HALO)
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export TNS_END_PERCENT = 100
+export PLACE_SETUP_MARGIN = 0
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_report.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl

@@ -1,0 +1,58 @@
+include = "signoff/rrm_shard.limits.toml"
+design = "designs/rrm_shard.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rrm_shard_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rrm_shard_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rrm_shard_bist.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[files]
+synth = "build/rrm_shard/synth.v"
+def = "build/rrm_shard/final.def"
+gds = "build/rrm_shard/final.gds"
+
+# every port: drive and load
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# partition ports: 60% of the period outside the shard, on either side
+[[timing.port]]
+name = ["rst_n", "ins_*", "lkp_*", "res_*", "evict", "epoch*", "sweep_interval*", "bist_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.4032]
+output_ns = [0.0, 0.4032]
+
+[[timing.port]]
+name = ["rst_n", "ins_*", "lkp_*", "res_*", "evict", "epoch*", "sweep_interval*", "bist_*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# scan ports: 40% of the period; scan_out leaves lockup latches that open at the falling edge
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.2688]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.168]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
