@@ -1,0 +1,167 @@
+# synthesis by gatesyn, place and route by laypnr in the OpenROAD flow scripts
+GATESYN := gatesyn
+LAYPNR := /usr/local/bin/laypnr
+OPENROAD := openroad
+SYNTH_EFFORT := medium
+
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+comma := ,
+
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+stage_log = $(BUILD)/$(1)/$(2).log
+run_logged = @echo "$(notdir $(basename $(1))): log in $(1)"; $(2) > $(1) 2>&1 || { tail -30 $(1); exit 1; }
+
+# the stock flow, with laypnr and the level's own hooks
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/$* \
+  FLOW_VARIANT=base \
+  NUM_CORES=$(PNR_THREADS) \
+  OPENROAD_EXE=$(LAYPNR) \
+  DONT_USE_CELLS="$(DONT_USE) $(DONT_USE_$*)"
+
+# a stage's database as DEF
+to_def = @ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit -no_init flow/common/odb_to_def.tcl > $(2).log 2>&1 || { tail $(2).log; exit 1; }
+
+# synthesis at the slow corner
+SYNTH_ENV = SYNTH_TOP=$* \
+  SYNTH_FILES="$(RTL_$*)" \
+  SYNTH_INCLUDE=rtl \
+  SYNTH_BLACKBOXES="$(BLACKBOXES_$*)" \
+  SYNTH_LIBS="$(SLOW_LIBS) $(foreach macro,$(MACROS_$*),$(KIT_DIR)/lib/NLDM/$(macro).lib) $(wildcard $(foreach block,$(BLACKBOXES_$*),$(BUILD)/$(block)/views/$(block)_slow.lib))" \
+  SYNTH_TECH_LEF=$(KIT_TECH_LEF) \
+  SYNTH_LEFS="$(KIT_CELL_LEFS) $(foreach macro,$(MACROS_$*),$(KIT_DIR)/lef/$(macro).lef)" \
+  SYNTH_DONT_USE="$(DONT_USE) $(DONT_USE_$*)" \
+  SYNTH_SDC=constraints/$*_func.sdc \
+  SYNTH_SDC_DIR=/opt/signoff \
+  SYNTH_EFFORT=$(SYNTH_EFFORT) \
+  SYNTH_THREADS=$(SYNTH_THREADS)
+
+$(BUILD)/%/synth.v: $$(RTL_$$*) constraints/%_func.sdc tools/synth.tcl flow/common/settings.mk
+	@mkdir -p $(BUILD)/$*/synth
+	$(call run_logged,$(call stage_log,$*,synth),$(SYNTH_ENV) SYNTH_OUT=$(BUILD)/$*/synth SYNTH_NETLIST=$@ $(GATESYN) tools/synth.tcl)
+
+# cell count by unit, from a build that keeps the modules
+$(BUILD)/%/units/cells_by_unit.rpt: $$(RTL_$$*) constraints/%_func.sdc tools/synth.tcl flow/common/settings.mk
+	@mkdir -p $(BUILD)/$*/units
+	$(call run_logged,$(call stage_log,$*,units),$(SYNTH_ENV) SYNTH_UNITS=1 SYNTH_OUT=$(BUILD)/$*/units $(GATESYN) tools/synth.tcl)
+
+# floorplan, macros, taps, power grid and scan flops
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v constraints/%_func.sdc $$(wildcard flow/$$*/*.tcl flow/$$*/*.mk) flow/common/scan_swap.tcl flow/common/settings.mk
+	@mkdir -p $(call results,$*)
+	cp $(BUILD)/$*/synth.v $(call results,$*)/1_2_yosys.v
+	cp constraints/$*_func.sdc $(call results,$*)/1_2_yosys.sdc
+	$(call run_logged,$(call stage_log,$*,floorplan),$(ORFS) do-1_synth do-floorplan)
+	cp $(call results,$*)/2_floorplan.odb $@
+	$(call to_def,$@,$(@:.odb=.def))
+
+# global and detailed placement with timing repair
+$(BUILD)/%/placed.odb: $(BUILD)/%/floorplan.odb flow/common/place_repair.tcl flow/common/place_report.tcl
+	$(call run_logged,$(call stage_log,$*,place),$(ORFS) do-place)
+	cp $(call results,$*)/3_place.odb $@
+	cp $(BUILD)/$*/reports/asap7/$*/base/3_place_timing.rpt $(BUILD)/$*/placed_timing.rpt
+	$(call to_def,$@,$(@:.odb=.def))
+
+# clock tree
+$(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/common/post_cts.tcl
+	$(call run_logged,$(call stage_log,$*,cts),$(ORFS) do-cts)
+	cp $(call results,$*)/4_cts.odb $@
+	$(call to_def,$@,$(@:.odb=.def))
+
+# global and detailed routing
+$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb
+	$(call run_logged,$(call stage_log,$*,route),$(ORFS) do-route)
+	cp $(call results,$*)/5_route.odb $@
+	$(call to_def,$@,$(@:.odb=.def))
+
+# fill, final reports, GDS and netlist
+$(BUILD)/%/final.odb: $(BUILD)/%/routed.odb
+	$(call run_logged,$(call stage_log,$*,final),$(ORFS) do-finish do-gds)
+	cp $(call results,$*)/6_final.odb $@
+	cp $(call results,$*)/6_final.gds $(BUILD)/$*/final.gds
+	cp $(call results,$*)/6_final.v $(BUILD)/$*/final.v
+	$(call to_def,$@,$(@:.odb=.def))
+
+# abstract and timing views of a hardened level, one session for each corner (slow, typical, fast)
+VIEW_STAGE := final
+view_env = VIEW_ODB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SDC=$(BUILD)/$(1)/views/view.sdc \
+  PLATFORM_DIR=$(KIT_DIR) VIEW_CLOCKED=$(if $(filter placed floorplan,$(VIEW_STAGE)),0,1) \
+  VIEW_LIBS="$(2) $(foreach macro,$(MACROS_$(1)),$(KIT_DIR)/lib/NLDM/$(macro).lib)"
+
+define view_rule
+$(BUILD)/$(1)/views/$(1)_slow.lib: $(BUILD)/$(1)/$(VIEW_STAGE).odb constraints/$(1)_func.sdc flow/common/views.tcl
+	@mkdir -p $(BUILD)/$(1)/views
+	grep -v '^set_driving_cell' constraints/$(1)_func.sdc > $(BUILD)/$(1)/views/view.sdc
+	$$(call run_logged,$(BUILD)/$(1)/views_slow.log,$(call view_env,$(1),$(SLOW_LIBS)) \
+	  VIEW_LIB=$$@ VIEW_LEF=$(BUILD)/$(1)/views/$(1).lef $(LAYPNR) -exit -no_init flow/common/views.tcl)
+	$$(call run_logged,$(BUILD)/$(1)/views_typical.log,$(call view_env,$(1),$(TYPICAL_LIBS)) \
+	  VIEW_LIB=$(BUILD)/$(1)/views/$(1)_typical.lib VIEW_LEF= $(LAYPNR) -exit -no_init flow/common/views.tcl)
+	$$(call run_logged,$(BUILD)/$(1)/views_fast.log,$(call view_env,$(1),$(FAST_LIBS)) \
+	  VIEW_LIB=$(BUILD)/$(1)/views/$(1)_fast.lib VIEW_LEF= $(LAYPNR) -exit -no_init flow/common/views.tcl)
+endef
+
+# equivalence of a stage's netlist and the RTL, proved by eqcheck in the real build folder
+# eqcheck refuses paths through links and inputs in its working folder, so they go one folder below.
+EQ_STAGE := placed
+# CI proves the netlist of the last stage that it reaches, for example EQ_STAGE=routed.
+EQ_BUDGET := 1800
+eq_dir = $$(cd $(BUILD) && pwd -P)/$(1)/eqcheck
+eq_clocks_rrm_shard := clk
+eq_clocks_rrm := clk, tck
+eq_extra_rrm := control_rule: off
+
+$(BUILD)/%.v: $(BUILD)/%.odb flow/common/write_netlist.tcl
+	@ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_init flow/common/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
+
+$(BUILD)/%/eqcheck/report.json: $(BUILD)/%/$$(EQ_STAGE).v $(BUILD)/%/synth.v $$(RTL_$$*)
+	rm -rf $(call eq_dir,$*) && mkdir -p $(call eq_dir,$*)/in
+	$(call run_logged,$(call stage_log,$*,eqcheck_ref),$(GATESYN) ref --top $* -I rtl \
+	  $(foreach lib,$(SLOW_LIBS) $(foreach macro,$(MACROS_$*),$(KIT_DIR)/lib/NLDM/$(macro).lib),--lib $(lib)) \
+	  $(foreach box,$(BLACKBOXES_$*),--blackbox $(box)) \
+	  -o $(call eq_dir,$*)/in/ref.v --findings $(call eq_dir,$*)/in/findings.txt $(RTL_$*))
+	cp $(BUILD)/$*/$(EQ_STAGE).v $(call eq_dir,$*)/in/net.v
+	cp -r $(BUILD)/$*/synth/stages $(call eq_dir,$*)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: $*" \
+	  "verilog_design2_top: $*" \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIBS) $(foreach macro,$(MACROS_$*),$(KIT_DIR)/lib/NLDM/$(macro).lib),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(eq_clocks_$*)]" \
+	  "constants: {scan_en: 0}" \
+	  "ignored_cells: ['TAPCELL*']" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: $(EQ_BUDGET)" \
+	  "threads: $(SYNTH_THREADS)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" \
+	  $(eq_extra_$*) > $(call eq_dir,$*)/job.yaml
+	@echo "eqcheck: log in $(call eq_dir,$*)/run.log"
+	cd $(call eq_dir,$*) && eqcheck --config job.yaml > run.log 2>&1 || { tail -12 run.log; exit 1; }
+	@tail -1 $(call eq_dir,$*)/run.log
+
+# stage targets of each level
+define level_targets
+.PHONY: synth-$(1) units-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) views-$(1) equiv-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+units-$(1): $(BUILD)/$(1)/units/cells_by_unit.rpt
+floorplan-$(1): $(BUILD)/$(1)/floorplan.odb
+place-$(1): $(BUILD)/$(1)/placed.odb
+cts-$(1): $(BUILD)/$(1)/cts.odb
+route-$(1): $(BUILD)/$(1)/routed.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+views-$(1): $(BUILD)/$(1)/views/$(1)_slow.lib
+equiv-$(1): $(BUILD)/$(1)/$(EQ_STAGE).v $(BUILD)/$(1)/eqcheck/report.json
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
+$(eval $(call view_rule,rrm_shard))
+
+# floorplan check, in OpenROAD on the DEF
+check_floorplan = CHECK_DEF=$(1) CHECK_CONFIG=$(2) \
+  KIT_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x128.lef" \
+  $(OPENROAD) -exit -no_init -no_splash flow/check_floorplan.tcl
