@@ -116,6 +116,7 @@ module rrm_bank
   logic [GAP_BITS-1:0]       sweep_gap;
   logic                      sweep_forced;
   logic                      sweep_spare;
+  logic                      sweep_open;
   logic                      insert_held;
 
   logic                      write_back;
@@ -296,7 +297,9 @@ module rrm_bank
   // an insert read three slots before a forced sweep slot would write back in that slot,
   // so it is held for one slot and the sweep keeps its spacing
   assign sweep_forced = walk_active && sweep_gap == GAP_FORCED;
-  assign sweep_spare = walk_active && sweep_gap >= sweep_interval;
+  // one idle-slot step at a time, so a key that arrives waits at most for that step's write-back
+  assign sweep_open = (read_valid && read_op == OP_SWEEP) || (merge_valid && merge_op == OP_SWEEP);
+  assign sweep_spare = walk_active && !sweep_open && sweep_gap >= sweep_interval;
   assign insert_held = walk_active && sweep_gap == GAP_HOLD;
 
   // slot priority

@@ -1,7 +1,7 @@
 package rrm_pkg;
 
   // sizing
-  localparam int BANKS = 8;
+  localparam int BANKS = 10;
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int SHARDS = 4;
   localparam int ROWS = 256;
