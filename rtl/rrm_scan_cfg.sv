@@ -16,6 +16,7 @@ module rrm_scan_cfg
   logic serial;
   logic [SHARDS-1:0][15:0] shard_chain_source;
   logic [79:0] scan_out_next;
+  logic [SHARDS-1:0][15:0] shard_lockup_q;
 
   rrm_sync u_sync_test_mode (
     .clk(clk),
@@ -50,9 +51,11 @@ module rrm_scan_cfg
     for (genvar j = 0; j < 16; j++) begin : g_chain
       rrm_lockup u_lockup (
         .clk(clk),
-        .d(shard_chain_source[s][j]),
-        .q(shard_scan_in[s][j])
+        .d(shard_chain_source[s][j] & test_mode),
+        .q(shard_lockup_q[s][j])
       );
+
+      assign shard_scan_in[s][j] = shard_lockup_q[s][j] & test_mode;
     end
   end
 
@@ -69,8 +72,10 @@ module rrm_scan_cfg
   end
 
   // each pin is driven by a rising-edge flop, so a shard chain's lockup latch never reaches the pin
+  // Test mode gates every chain crossing, so that the half-cycle paths through the lockup
+  // latches carry a constant outside test mode and need no timing exception there.
   always_ff @(posedge clk) begin
-    scan_out <= scan_out_next;
+    scan_out <= scan_out_next & {80{test_mode}};
   end
 
 endmodule
