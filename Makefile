@@ -53,3 +53,36 @@ check-floorplan: $(BUILD)/rrm_shard/placed.def
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/rrm_shard $(BUILD)/rrm $(BUILD)/signoff
+
+# floorplan targets on the placed top; each bad case must fail on the item that it breaks
+TOP_CHECK = KIT_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_DIR)/lef/fakeram7_2048x39.lef" \
+  SHARD_LEF=$(BUILD)/rrm_shard/views/rrm_shard.lef \
+  $(OPENROAD) -exit -no_init -no_splash flow/check_top_floorplan.tcl
+TOP_CASES := tests/cases/check_top_floorplan
+
+.PHONY: check-top-floorplan
+check-top-floorplan: $(BUILD)/rrm/placed.def
+	CHECK_DEF=$< CHECK_CONFIG=flow/rrm/config.mk $(TOP_CHECK) > $(BUILD)/rrm/check_top_floorplan.log 2>&1 \
+	  || { grep FAIL $(BUILD)/rrm/check_top_floorplan.log; exit 1; }
+	@for case in $(TOP_CASES)/*.tcl; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if CHECK_DEF=$< CHECK_CONFIG=flow/rrm/config.mk CHECK_CASE=$$case $(TOP_CHECK) > $(BUILD)/rrm/check_case.log 2>&1; then \
+	    echo "$$case: the check passed a bad layout"; exit 1; fi; \
+	  grep -q "^FAIL $$expect " $(BUILD)/rrm/check_case.log || { echo "$$case: $$expect not reported"; exit 1; }; \
+	done
+	@if CHECK_DEF=$< CHECK_CONFIG=$(TOP_CASES)/bad_config.mk $(TOP_CHECK) > $(BUILD)/rrm/check_case.log 2>&1; then \
+	  echo "bad settings passed"; exit 1; fi
+	grep -q "^FAIL layers:settings " $(BUILD)/rrm/check_case.log
+	@echo "top floorplan check: passed, and failed on every bad case"
+
+# layout pictures, drawn by OpenROAD from a stage's DEF: make picture-rrm PICTURE_STAGE=placed
+PICTURE_STAGE := placed
+PICTURE_LEFS_rrm_shard := $(KIT_DIR)/lef/fakeram_256x128.lef
+PICTURE_LEFS_rrm := $(KIT_DIR)/lef/fakeram7_2048x39.lef $(BUILD)/rrm_shard/views/rrm_shard.lef
+
+picture-%: $(BUILD)/%/$$(PICTURE_STAGE).def
+	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(PICTURE_LEFS_$*)" PICTURE_DEF=$< \
+	  PICTURE_IMAGE=$(BUILD)/$*/$*_$(PICTURE_STAGE).png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+	  || { tail $(BUILD)/$*/picture.log; exit 1; }
+	@echo "picture: $(BUILD)/$*/$*_$(PICTURE_STAGE).png"

@@ -80,7 +80,8 @@
   "model": "model/rrm_model.sv",
   "macros": [
     "fakeram7_2048x39",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rrm_shard"
   ],
   "platform": "asap7",
   "flow": {

@@ -43,9 +43,11 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# the TAP's flops keep their asynchronous reset and stay out of the chains
 set plain 0
 foreach inst [$block getInsts] {
-  if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^DFF} $master_name] && ![regexp {^DFFASRHQN} $master_name]} {
     incr plain
   }
 }

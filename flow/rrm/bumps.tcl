@@ -1,0 +1,71 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set notch_x [expr {[$die xMin] + [$die dx] / 2}]
+set notch_y [expr {[$die yMin] + [$die dy] / 2}]
+set m9 [$tech findLayer M9]
+
+# each rail's bumps 50 um apart, VSS offset by half a pitch both ways, over the L only
+set bump_pitch [expr {50 * $dbu}]
+set pad_half [expr {8 * $dbu}]
+set offsets {VDD 0.25 VSS 0.75}
+
+# supply pins under each pad, on the M9 straps of its net; sign-off feeds the grid there
+set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
+dict for {net_name fraction} $offsets {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if { $bterm eq "NULL" } {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setIoType INOUT
+    $bterm setSigType [$net getSigType]
+  }
+
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if { ![$shape isVia] && [$shape getTechLayer] eq $m9 } {
+        lappend straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+
+  set points {}
+  set bumps 0
+  for {set y [expr {[$die yMin] + round($fraction * $bump_pitch)}]} {$y < [$die yMax]} {incr y $bump_pitch} {
+    for {set x [expr {[$die xMin] + round($fraction * $bump_pitch)}]} {$x < [$die xMax]} {incr x $bump_pitch} {
+      set x1 [expr {$x - $pad_half}]
+      set y1 [expr {$y - $pad_half}]
+      set x2 [expr {$x + $pad_half}]
+      set y2 [expr {$y + $pad_half}]
+      if { $x1 < [$die xMin] || $y1 < [$die yMin] || $x2 > [$die xMax] || $y2 > [$die yMax] \
+        || ($x2 > $notch_x && $y2 > $notch_y) } {
+        continue
+      }
+      set pieces 0
+      foreach strap $straps {
+        lassign $strap sx1 sy1 sx2 sy2
+        if { $sx2 <= $x1 || $sx1 >= $x2 || $sy2 <= $y1 || $sy1 >= $y2 } {
+          continue
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $m9 [expr {max($sx1, $x1)}] [expr {max($sy1, $y1)}] \
+          [expr {min($sx2, $x2)}] [expr {min($sy2, $y2)}]
+        $bpin setPlacementStatus FIRM
+        set centre [expr {double($sx1 + $sx2) / 2 / $dbu}]
+        foreach step {-6 0 6} {
+          lappend points [format {["M9", %.3f, %.3f]} $centre [expr {double($y) / $dbu + $step}]]
+        }
+        incr pieces
+      }
+      if { $pieces == 0 } {
+        utl::error FLW 936 "no $net_name strap on M9 under the bump at ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+      }
+      incr bumps
+    }
+  }
+  puts $sources "sources.$net_name = \[[join $points {, }]\]"
+  utl::info FLW 937 "$net_name: $bumps bumps, [llength $points] source points"
+}
+close $sources

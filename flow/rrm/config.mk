@@ -1,0 +1,61 @@
+export DESIGN_NAME = rrm
+export DESIGN_NICKNAME = rrm
+export PLATFORM = asap7
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
+include $(PROJECT_DIR)/flow/common/settings.mk
+
+# constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/rrm_func.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# macros: the policy SRAMs and the shard's abstract
+SHARD_VIEWS ?= $(PROJECT_DIR)/build/rrm_shard/views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SHARD_VIEWS)/rrm_shard.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SHARD_VIEWS)/rrm_shard_slow.lib
+
+# outline: a 3:2 box whose north-east quadrant, the notch, belongs to the traffic manager;
+# its size follows from the shard's abstract and the south-east channel
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
+export OUTLINE_MARGIN = 2.16
+export NOTCH_GAP = 1.08
+export SHARD_GAP = 5.4
+export CHANNEL_NETS = 340
+export CHANNEL_USE = 0.65
+export M6_STRAP_WIDTH = 0.288
+export M6_STRAP_SPACING = 0.096
+export M6_STRAP_PITCH = 5.4
+
+# floorplan, pins, taps and power grid
+export POLICY_CHANNEL = 10.8
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export SCAN_SWAP_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export IO_CONSTRAINTS = $(DESIGN_DIR)/pins.tcl
+export KEY_PIN_PITCH = 0.48
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/bumps.tcl
+
+# signal routing ends at M7; M8 and M9 carry only the supply mesh
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export PLACE_SETUP_MARGIN = 0
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_legal.tcl
+export PLACE_REPORT_TCL = $(PROJECT_DIR)/flow/common/place_report.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+
+# final reports: M8 and M9 get the extraction rules' resistance, which the platform leaves out
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/supply_rc.tcl
