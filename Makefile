@@ -86,3 +86,21 @@ picture-%: $(BUILD)/%/$$(PICTURE_STAGE).def
 	  $(OPENROAD) -exit -no_init -no_splash flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || { tail $(BUILD)/$*/picture.log; exit 1; }
 	@echo "picture: $(BUILD)/$*/$*_$(PICTURE_STAGE).png"
+
+# continuous integration: the bench and its mutants, the flow at full size as far as
+# each level goes, constraints before routing, equivalence and the floorplan checks
+CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci ci-bench ci-flow
+ci: ci-bench ci-flow
+
+ci-bench:
+	signoff run signoff/rrm.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/rrm.ci
+	signoff run signoff/rrm_shard.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/rrm_shard.ci
+
+ci-flow:
+	$(MAKE) final-rrm_shard views-rrm_shard check-floorplan
+	$(MAKE) equiv-rrm_shard EQ_STAGE=final
+	$(MAKE) place-rrm check-top-floorplan
+	$(MAKE) equiv-rrm EQ_STAGE=placed
+	$(MAKE) early

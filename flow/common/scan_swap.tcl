@@ -55,3 +55,6 @@ if {$plain > 0} {
   utl::error FLW 903 "scan swap: $plain flops have no scan twin"
 }
 utl::info FLW 904 "scan swap: $swapped flops replaced by scan flops"
+
+# case analysis names flop pins that the swap has just replaced, so the constraints are read again
+source $::env(LEVEL_SDC)
