@@ -403,39 +403,39 @@ Ports of ``rrm_shard``
 Every port is on the shard's south edge and registered inside the shard.
 ``BB`` is the number of bank-index bits (4 for 10 banks).
 
-=================  =====  ==========  ==========================================
-port               dir    width       function
-=================  =====  ==========  ==========================================
-``clk``            in     1           core clock
-``rst_n``          in     1           synchronized core reset, active low
-``ins_valid``      in     1           insert valid
-``ins_bank``       in     BB          bank
-``ins_row``        in     8           row
-``ins_fp``         in     24          fingerprint
-``ins_class``      in     4           class
-``lkp_valid``      in     1           lookup valid
-``lkp_bank``       in     BB          bank
-``lkp_row``        in     8           row
-``lkp_fp``         in     24          fingerprint
-``lkp_class``      in     4           class
-``lkp_window``     in     3           aging window
-``lkp_tag``        in     6           reorder-buffer slot
-``ins_credit``     out    BANKS       a freed egress queue entry, per bank
-``lkp_credit``     out    BANKS       a freed ingress queue entry, per bank
-``res_valid``      out    1           lookup result valid
-``res_tag``        out    6           its reorder-buffer slot
-``res_hit``        out    1           hit
-``evict``          out    1           one replacement
-``epoch``          in     3           epoch, delayed
-``sweep_interval`` in     3           sweep interval register
-``bist_run``       in     1           run BIST (level)
-``bist_done``      out    1           BIST finished
-``bist_fail``      out    BANKS       BIST failure per bank
-``scan_en``        in     1           scan shift enable
-``test_mode``      in     1           scan test mode
-``scan_in``        in     16          shard chain inputs
-``scan_out``       out    16          shard chain outputs, from lockup latches
-=================  =====  ==========  ==========================================
+===================  =====  ==========  ==========================================
+port                 dir    width       function
+===================  =====  ==========  ==========================================
+``clk``              in     1           core clock
+``rst_n``            in     1           synchronized core reset, active low
+``ins_valid``        in     1           insert valid
+``ins_bank``         in     BB          bank
+``ins_row``          in     8           row
+``ins_fp``           in     24          fingerprint
+``ins_class``        in     4           class
+``lkp_valid``        in     1           lookup valid
+``lkp_bank``         in     BB          bank
+``lkp_row``          in     8           row
+``lkp_fp``           in     24          fingerprint
+``lkp_class``        in     4           class
+``lkp_window``       in     3           aging window
+``lkp_tag``          in     6           reorder-buffer slot
+``ins_credit``       out    BANKS       a freed egress queue entry, per bank
+``lkp_credit``       out    BANKS       a freed ingress queue entry, per bank
+``res_valid``        out    1           lookup result valid
+``res_tag``          out    6           its reorder-buffer slot
+``res_hit``          out    1           hit
+``evict``            out    1           one replacement
+``epoch``            in     3           epoch, delayed
+``sweep_interval``   in     3           sweep interval register
+``bist_run``         in     1           run BIST (level)
+``bist_done``        out    1           BIST finished
+``bist_fail``        out    BANKS       BIST failure per bank
+``scan_en``          in     1           scan shift enable
+``test_mode``        in     1           scan test mode
+``scan_in``          in     16          shard chain inputs
+``scan_out``         out    16          shard chain outputs, from lockup latches
+===================  =====  ==========  ==========================================
 
 A shard accepts one insert and one lookup per cycle. The top never sends a
 bank more requests of one pipe than that pipe's eight credits allow. A
