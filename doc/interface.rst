@@ -299,9 +299,9 @@ case                outcome
 ==================  =====================================================
 
 Inserts to one bucket are applied in acceptance order, so the replacement
-order is that order. Lookups and inserts of other buckets of one bank are
-served in acceptance order, inserts first within a cycle, but their order
-has no visible effect. Verdicts and answers leave in ingress acceptance
+order is that order. Other requests of one bank are served in the order in
+which they reach its queue, which has no visible effect beyond the table
+above. Verdicts and answers leave in ingress acceptance
 order.
 
 A configuration write accepted in cycle ``tw`` drops ``ing_ready`` from the

@@ -1,0 +1,183 @@
+Valdivia-RRM design review
+==========================
+
+The plan was reviewed before design work by readers who had no part in it
+and who were given only the requirements and the plan. They worked concrete
+cases through it and recomputed its budgets, and every fault was shown with
+its failing case. Cases R1 to R9 come from that review. Cases C1 to C5 were
+found on a second reading of the corrected plan, and cases D1 and D2 by runs
+during design work. The design plan contains every fix below.
+
+Severity is high where traffic gets wrong verdicts or loses keys, or where a
+target cannot be met. It is medium where the fault is confined to the time
+of a configuration change, to answers and counters, or to a margin, and low
+where software that rereads would not notice it. Bench runs are named by the
+option that selects them. The message model and the bank model are the two
+Murphi models, and M1 to M4 are their counterexamples, as listed in the
+design plan, section "Protocol models".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 47 8 25 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One 8-entry queue a bank shared by both pipes leaves each pipe four
+       credits. Three to five keys are accepted before a bank is charged and
+       a credit is held about six cycles, so at 0.8 keys a cycle some bank is
+       nearly always short and a pipe takes only 0.3 to 0.7 keys a cycle. An
+       uneven split overflows the queue when both pipes hit one bank.
+     - high
+     - 16 entries a bank, eight credits per pipe charged at the hash output,
+       and ready only while every bank has four free credits of that pipe.
+     - workload, latency (192 keys into one bank from both pipes), message
+       model and its counterexample M1
+   * - R2
+     - Two policy macros stacked in a column are 333 um tall in a 200 um
+       quadrant, and pins on the long side of a macro cannot face a pipe
+       that runs along the south edge.
+     - high
+     - One row of four in the corner, the ingress pair R0 facing the
+       ingress pipe, the egress pair MY facing east. The egress policy stage
+       may take one more cycle.
+     - floorplan check in CI, timing of the egress policy stage after top
+       placement
+   * - R3
+     - Setting ``BANKS`` from the cell count changes the macro count, the
+       BIST status width and the shard width. At ``BANKS`` = 10 a shard of
+       34,200 um2 does not fit two to a quadrant.
+     - high
+     - ``BANKS`` even, 4 to 10, set at the first synthesis, which chose
+       ``BANKS`` = 10 because no value in the range reaches the estimated
+       60,000 cells a shard. The macro count 4 x ``BANKS`` + 4 = 44 is
+       stated, the shard macros are placed by query from ``BANKS``, and the
+       outline is derived from the shard.
+     - first synthesis record, shard placement run 5, floorplan check in CI
+   * - R4
+     - Shards 190 um tall in a 200 um quadrant leave a 10 um channel for
+       about 340 nets, 93% of its M4 and M6 tracks, with shard 3's corner
+       registers in it.
+     - medium
+     - The outline is derived at run time from the shard abstract and the
+       channel's M4 and M6 track count, for at most 65% of the tracks (at
+       least 15.3 um). Corner registers are placed in the channel, and the
+       scan ports of shards 2 and 3 are pinned straight below them.
+     - congestion of the top global route, floorplan check in CI
+   * - R5
+     - A sweep step and an insert of one row overlap. The sweep clears an
+       age-7 way, the insert writes back its older merge, and the way comes
+       back to look live once the epoch wraps. Separately, a forced step every
+       16 cycles makes a walk 4,096 cycles long, exactly the shortest epoch,
+       and one lost slot lets a row miss its epoch.
+     - high
+     - The sweep step is a read-modify-write under rule 3, which the RTL
+       meets by forwarding the merged row. A forced step comes at least
+       every 8 cycles (a walk within 2,048 cycles), and an insert treats an
+       age-7 way as free.
+     - aging, shard unit bench, bank model and its counterexample M3
+   * - R6
+     - A class is enabled in cycle 0. The request accepted in cycle -1 used
+       the old egress copy and was not recorded, and its response in cycle 1
+       reads the new ingress copy and is dropped. A class-table remap makes
+       every live way miss.
+     - medium
+     - A widening reaches the egress copy at once and the ingress copy seven
+       epoch advances later, and a narrowing goes the other way round. A remap
+       is a narrowing and a widening. Pending changes wait in a 4-entry
+       queue, and a write that finds it full is answered busy.
+     - protection
+   * - R7
+     - A counter read answered at decode misses the packets still in the
+       banks. A 16-bit answer cannot hold a policy word or a class entry, and
+       replacements have no path to the counters.
+     - medium
+     - Counters count at reorder-buffer retirement and are sampled at the
+       head. An answer has a 2-bit kind and 30 data bits, and counters are
+       read in halves. The shard has an ``evict`` output.
+     - counters
+   * - R8
+     - Ready is still 1 in the cycle between the synchronizer's assertion and
+       the clear of the flops, and a key is taken as the logic enters reset.
+       Separate synchronizers in the shards can release a cycle apart from the
+       top, and a shard in reset still receives keys.
+     - high
+     - One synchronizer at the top, the reset pipelined to the shards with a
+       matched delay, and the ready registers cleared before the logic enters
+       reset (the stage that clears them is C5).
+     - core_reset, tap_reset, each with an access in the first cycle after
+       the reset
+   * - R9
+     - A shard chain ends in a lockup latch that opens at the falling edge.
+       With a 2.0 ns output delay, about 0.48 ns of the 5 ns shift cycle is
+       left for insertion delay, the multiplexer and over 210 um of route to
+       the pin.
+     - medium
+     - Every chain that reaches a top pin ends in a rising-edge top flop after
+       the partition lockup latch.
+     - shift-mode timing at sign-off, scan shift simulation of every chain in
+       both configurations
+   * - C1
+     - The forced sweep step ranked below the queue head. A saturated bank
+       never offers it a slot, an age-7 way is not cleared, and it wraps to
+       age 0 after the epoch wraps, so stale entries look live.
+     - high
+     - Slot priority is write-back, forced sweep step, queue head, sweep step
+       in a spare slot.
+     - aging (shortest epoch, saturated bank across an epoch wrap), bank
+       model and its counterexample M2
+   * - C2
+     - An insert refreshed a way on a fingerprint match alone. After a class
+       remap the way keeps its old class, and lookups with the new class miss
+       for as long as the client stays active.
+     - high
+     - A way is refreshed only when fingerprint and class both match.
+       Otherwise the insert allocates a way.
+     - protection (a remap with the same client keys)
+   * - C3
+     - A delayed widening could land after a later narrowing of the same
+       entry, or after an init walk that follows BIST, and leave lookups on
+       with recording off.
+     - high
+     - A new write cancels and restarts the pending change of its entry, and
+       the init walk empties the queue.
+     - protection (a widening, then a narrowing two advances later)
+   * - C4
+     - A 32-bit counter read as two halves could be torn by a carry between
+       the two reads.
+     - low
+     - The low-half read saves the high half of the same sample, and the next
+       high-half read returns it. Software reads the low half first.
+     - protection (a counter read torn across a carry)
+   * - C5
+     - The ready outputs were cleared from the first stage of the reset
+       synchronizer, which can be metastable, and could pass that state to
+       the ports.
+     - high
+     - The ready registers are cleared from the second stage, and the first
+       stage drives only the second.
+     - crossings check at sign-off (the first stage drives only the second),
+       core_reset
+   * - D1
+     - A lookup could wait behind up to three idle-slot sweep write-backs,
+       and a hit took 17 cycles in the latency run, over the limit of 16.
+     - high
+     - Only one idle-slot sweep step is open at a time, so a key waits for
+       at most one sweep write-back. The latency run measures 15 cycles.
+     - latency
+   * - D2
+     - In functional mode the half-cycle paths through the lockup latches
+       of the scan chains failed timing after placement by up to 268 ps.
+     - high
+     - Test mode gates every chain crossing, so outside test mode these
+       paths carry a constant and need no timing exception.
+     - functional-mode timing of the top placement
+
+The review also recomputed the pin counts and pitch on each edge, the widths
+of the key and way fields, the 13-stage latency against 16, the shard area at
+63%, the split of the IR limit and the BIST time from the TAP, and found no
+fault in them. Of the checks named above, sign-off (shift-mode timing and
+the crossings check) and the scan shift simulation have not run yet.
