@@ -109,7 +109,7 @@ EQ_BUDGET := 1800
 eq_dir = $$(cd $(BUILD) && pwd -P)/$(1)/eqcheck
 eq_clocks_rrm_shard := clk
 eq_clocks_rrm := clk, tck
-eq_extra_rrm := control_rule: off
+eq_extra_rrm := 'control_rule: off'
 
 $(BUILD)/%.v: $(BUILD)/%.odb flow/common/write_netlist.tcl
 	@ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_init flow/common/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
