@@ -318,7 +318,7 @@ Ready rules
 and BIST. ``ing_ready`` is also 0 while a configuration write is applied, in
 the cycle that a maturing pending change steals to write the ingress copy,
 while fewer than four reorder-buffer slots are free, and while some bank
-of some shard has fewer than four of the ingress pipe's eight queue
+of some shard has fewer than five of the ingress pipe's eight queue
 credits free. ``egr_ready`` is also 0 in a cycle that a configuration
 write steals, and while some bank has fewer than four of the egress pipe's
 credits free. No accepted key waits at the port: its latency to the bank

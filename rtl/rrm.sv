@@ -23,9 +23,10 @@ module rrm
   output logic [79:0]         scan_out
 );
 
-  // a key reaches the shard pins 5 (ingress) or 6 (egress) cycles after acceptance and is served
-  // a few cycles later, so seven registers keep the bank's epoch within two cycles of its acceptance
-  localparam int EPOCH_DELAY = 7;
+  // keys of both pipes reach the shard pins 6 cycles after acceptance, and the shard serves an
+  // uncontended key with the epoch of its pins two cycles later, so eight registers give it the
+  // epoch of its acceptance cycle
+  localparam int EPOCH_DELAY = 8;
 
   // reset and modes
   logic                                 ready_enable;
@@ -44,14 +45,14 @@ module rrm
   logic [3:0]                           ing_port_kind;
   logic [15:0]                          ing_port_target;
   logic                                 ing_hash_valid;
-  logic [1:0]                           ing_hash_shard;
-  logic [BANK_BITS-1:0]                 ing_hash_bank;
+  logic [SHARDS-1:0][BANKS-1:0]         ing_hash_select;
   logic [7:0]                           ing_hash_row;
   logic [FP_BITS-1:0]                   ing_hash_fp;
   logic [CLASS_BITS-1:0]                ing_hash_class;
   logic [29:0]                          ing_policy_word;
   logic                                 ing_policy_double;
   logic                                 ing_ecc_event;
+  logic                                 ing_protect;
   logic [1:0][38:0]                     ing_ram_rdata;
   logic                                 ing_decide_valid;
   logic                                 ing_decide_lookup;
@@ -71,12 +72,12 @@ module rrm
   logic                                 egr_port_valid;
   logic [175:0]                         egr_port_key;
   logic                                 egr_hash_valid;
-  logic [1:0]                           egr_hash_shard;
-  logic [BANK_BITS-1:0]                 egr_hash_bank;
+  logic [SHARDS-1:0][BANKS-1:0]         egr_hash_select;
   logic [7:0]                           egr_hash_row;
   logic [FP_BITS-1:0]                   egr_hash_fp;
   logic [CLASS_BITS-1:0]                egr_hash_class;
   logic                                 egr_ecc_event;
+  logic                                 egr_protect;
   logic [1:0][38:0]                     egr_ram_rdata;
   logic                                 egr_credits_ok;
 
@@ -124,7 +125,7 @@ module rrm
   logic [3:0]                           slot_mature;
   logic                                 walk_write;
   logic [10:0]                          walk_addr;
-  logic                                 config_hold;
+  logic                                 config_hold_ahead;
   logic                                 config_steal;
   logic [SHARDS-1:0][EPOCH_BITS-1:0]    shard_epoch;
 
@@ -189,7 +190,7 @@ module rrm
     .ing_handle   (ing_handle),
     .rob_space    (rob_space),
     .credits_ok   (ing_credits_ok),
-    .config_hold  (config_hold),
+    .hold_ahead   (config_hold_ahead),
     .port_valid   (ing_port_valid),
     .port_key     (ing_port_key),
     .port_handle  (ing_port_handle)
@@ -212,17 +213,14 @@ module rrm
     .class_read_index  (class_read_index),
     .class_read_entry  (class_read_entry),
     .hash_valid        (ing_hash_valid),
-    .hash_shard        (ing_hash_shard),
-    .hash_bank         (ing_hash_bank),
+    .hash_select       (ing_hash_select),
     .hash_row          (ing_hash_row),
     .hash_fp           (ing_hash_fp),
     .hash_class        (ing_hash_class)
   );
 
   // every key and every policy access reads the ingress copy; keys and policy reads count errors
-  rrm_policy #(
-    .EXTRA_STAGE (0)
-  ) u_ingress_policy (
+  rrm_policy u_ingress_policy (
     .clk            (clk),
     .clear          (clear),
     .read_valid     (ing_port_valid & (ing_port_kind <= 4'd2)),
@@ -239,23 +237,24 @@ module rrm
     .bist_addr      (ram_bist_addr[1:0]),
     .bist_wdata     (ram_bist_wdata[1:0]),
     .ram_rdata      (ing_ram_rdata),
+    .check_class    (ing_hash_class),
+    .protect        (ing_protect),
     .word           (ing_policy_word),
     .word_double    (ing_policy_double),
     .ecc_event      (ing_ecc_event)
   );
 
   rrm_dispatch #(
-    .POLICY_DELAY (0)
+    .READY_AHEAD (1)
   ) u_ingress_dispatch (
     .clk            (clk),
     .clear          (clear),
     .key_valid      (ing_hash_valid),
-    .key_shard      (ing_hash_shard),
-    .key_bank       (ing_hash_bank),
+    .key_select     (ing_hash_select),
     .key_row        (ing_hash_row),
     .key_fp         (ing_hash_fp),
     .key_class      (ing_hash_class),
-    .policy_mask    (ing_policy_word[15:0]),
+    .policy_protect (ing_protect),
     .policy_window  (ing_policy_word[18:16]),
     .policy_action  (ing_policy_word[20:19]),
     .decide_tag     (decide_tag),
@@ -302,16 +301,13 @@ module rrm
     .class_read_index  (4'd0),
     .class_read_entry  (egr_class_entry),
     .hash_valid        (egr_hash_valid),
-    .hash_shard        (egr_hash_shard),
-    .hash_bank         (egr_hash_bank),
+    .hash_select       (egr_hash_select),
     .hash_row          (egr_hash_row),
     .hash_fp           (egr_hash_fp),
     .hash_class        (egr_hash_class)
   );
 
-  rrm_policy #(
-    .EXTRA_STAGE (1)
-  ) u_egress_policy (
+  rrm_policy u_egress_policy (
     .clk            (clk),
     .clear          (clear),
     .read_valid     (egr_port_valid & (egr_port_key[KEY_KIND_LSB +: 4] == 4'd0)),
@@ -328,23 +324,22 @@ module rrm
     .bist_addr      (ram_bist_addr[3:2]),
     .bist_wdata     (ram_bist_wdata[3:2]),
     .ram_rdata      (egr_ram_rdata),
+    .check_class    (egr_hash_class),
+    .protect        (egr_protect),
     .word           (egr_policy_word),
     .word_double    (egr_policy_double),
     .ecc_event      (egr_ecc_event)
   );
 
-  rrm_dispatch #(
-    .POLICY_DELAY (1)
-  ) u_egress_dispatch (
+  rrm_dispatch u_egress_dispatch (
     .clk            (clk),
     .clear          (clear),
     .key_valid      (egr_hash_valid),
-    .key_shard      (egr_hash_shard),
-    .key_bank       (egr_hash_bank),
+    .key_select     (egr_hash_select),
     .key_row        (egr_hash_row),
     .key_fp         (egr_hash_fp),
     .key_class      (egr_hash_class),
-    .policy_mask    (egr_policy_word[15:0]),
+    .policy_protect (egr_protect),
     .policy_window  (egr_policy_word[18:16]),
     .policy_action  (egr_policy_word[20:19]),
     .decide_tag     ('0),
@@ -404,7 +399,7 @@ module rrm
     .walk_active            (walk_active),
     .walk_write             (walk_write),
     .walk_addr              (walk_addr),
-    .ingress_hold           (config_hold),
+    .ingress_hold_ahead     (config_hold_ahead),
     .egress_steal           (config_steal)
   );
 

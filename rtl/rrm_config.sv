@@ -40,7 +40,7 @@ module rrm_config
   output logic                  walk_active,
   output logic                  walk_write,
   output logic [10:0]           walk_addr,
-  output logic                  ingress_hold,
+  output logic                  ingress_hold_ahead,
   output logic                  egress_steal
 );
 
@@ -76,7 +76,22 @@ module rrm_config
   logic [11:0]                   stage3_index;
   logic [31:0]                   stage3_data;
   logic [38:0]                   stage3_flip;
-  logic [6:1]                    write_flight;
+  logic                          stage4_valid;
+  logic [3:0]                    stage4_kind;
+  logic [15:0]                   stage4_target;
+  logic [11:0]                   stage4_index;
+  logic [31:0]                   stage4_data;
+  logic [38:0]                   stage4_flip;
+  logic                          stage5_valid;
+  logic [3:0]                    stage5_kind;
+  logic [15:0]                   stage5_target;
+  logic [11:0]                   stage5_index;
+  logic [31:0]                   stage5_data;
+  logic [38:0]                   stage5_flip;
+  logic [29:0]                   word_q;
+  logic                          double_q;
+  logic [31:0]                   answer_next;
+  logic [8:1]                    write_flight;
   logic                          is_write;
   logic                          is_read;
   logic                          is_counter;
@@ -126,6 +141,7 @@ module rrm_config
   logic [QUEUE-1:0]              mature_ready;
   logic [1:0]                    mature_first;
   logic                          mature_write;
+  logic                          mature_start;
 
   // packet fields from the port register
   assign packet_config = packet_valid & (packet_kind != 4'd0);
@@ -134,9 +150,13 @@ module rrm_config
     if (clear) begin
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
+      stage4_valid <= 1'b0;
+      stage5_valid <= 1'b0;
     end else begin
       stage2_valid <= packet_config;
       stage3_valid <= stage2_valid;
+      stage4_valid <= stage3_valid;
+      stage5_valid <= stage4_valid;
     end
   end
 
@@ -151,62 +171,78 @@ module rrm_config
     stage3_index <= stage2_index;
     stage3_data <= stage2_data;
     stage3_flip <= stage2_flip;
+    stage4_kind <= stage3_kind;
+    stage4_target <= stage3_target;
+    stage4_index <= stage3_index;
+    stage4_data <= stage3_data;
+    stage4_flip <= stage3_flip;
+    stage5_kind <= stage4_kind;
+    stage5_target <= stage4_target;
+    stage5_index <= stage4_index;
+    stage5_data <= stage4_data;
+    stage5_flip <= stage4_flip;
+  end
+
+  // policy word of the packet, registered after its correction
+  always_ff @(posedge clk) begin
+    word_q <= policy_word;
+    double_q <= policy_double;
   end
 
   // writes in flight, port register to egress copy
   always_ff @(posedge clk) begin
     if (clear) begin
-      write_flight[6:2] <= '0;
+      write_flight[8:2] <= '0;
     end else begin
-      write_flight[6:2] <= write_flight[5:1];
+      write_flight[8:2] <= write_flight[7:1];
     end
   end
 
   assign write_flight[1] = packet_valid & (packet_kind == KIND_WRITE);
 
   // decode at the policy stage
-  assign is_write = stage3_kind == KIND_WRITE;
-  assign is_read = stage3_kind == KIND_READ;
-  assign is_counter = stage3_kind == KIND_COUNTER;
+  assign is_write = stage5_kind == KIND_WRITE;
+  assign is_read = stage5_kind == KIND_READ;
+  assign is_counter = stage5_kind == KIND_COUNTER;
 
   always_comb begin
-    case (stage3_target)
+    case (stage5_target)
       TARGET_POLICY: index_ok = 1'b1;
-      TARGET_CLASS: index_ok = stage3_index[11:4] == 8'd0;
-      TARGET_EPOCH: index_ok = stage3_index == 12'd0;
-      TARGET_SWEEP: index_ok = stage3_index == 12'd0;
-      TARGET_PENDING: index_ok = (stage3_index == 12'd0) & !is_write;
+      TARGET_CLASS: index_ok = stage5_index[11:4] == 8'd0;
+      TARGET_EPOCH: index_ok = stage5_index == 12'd0;
+      TARGET_SWEEP: index_ok = stage5_index == 12'd0;
+      TARGET_PENDING: index_ok = (stage5_index == 12'd0) & !is_write;
       default: index_ok = 1'b0;
     endcase
   end
 
   assign request_error = ((is_write | is_read) & !index_ok)
-                       | (is_counter & (stage3_index[11:4] != 8'd0))
-                       | (is_read & (stage3_target == TARGET_POLICY) & policy_double)
+                       | (is_counter & (stage5_index[11:4] != 8'd0))
+                       | (is_read & (stage5_target == TARGET_POLICY) & double_q)
                        | !(is_write | is_read | is_counter);
 
-  assign class_read_index = stage3_index[3:0];
-  assign write_policy = is_write & (stage3_target == TARGET_POLICY);
-  assign write_class = is_write & (stage3_target == TARGET_CLASS);
+  assign class_read_index = stage5_index[3:0];
+  assign write_policy = is_write & (stage5_target == TARGET_POLICY);
+  assign write_class = is_write & (stage5_target == TARGET_CLASS);
 
   // ingress copy keeps only protection it already had
   always_comb begin
     if (write_class) begin
-      if (stage3_data[19:0] == class_read_entry) begin
-        ingress_value = {12'd0, stage3_data[19:0]};
+      if (stage5_data[19:0] == class_read_entry) begin
+        ingress_value = {12'd0, stage5_data[19:0]};
         held_back = 1'b0;
       end else begin
-        ingress_value = {16'd0, stage3_data[15:0]};
-        held_back = stage3_data[19:16] != 4'd0;
+        ingress_value = {16'd0, stage5_data[15:0]};
+        held_back = stage5_data[19:16] != 4'd0;
       end
     end else begin
-      ingress_value = {stage3_data[31:16], stage3_data[15:0] & policy_word[15:0]};
-      held_back = (stage3_data[15:0] & ~policy_word[15:0]) != 16'd0;
+      ingress_value = {stage5_data[31:16], stage5_data[15:0] & word_q[15:0]};
+      held_back = (stage5_data[15:0] & ~word_q[15:0]) != 16'd0;
     end
   end
 
   // pending-change queue lookup
-  assign change_key = {write_class, stage3_index};
+  assign change_key = {write_class, stage5_index};
 
   always_comb begin
     for (int i = 0; i < QUEUE; i++) begin
@@ -230,7 +266,7 @@ module rrm_config
   end
 
   assign busy = (write_policy | write_class) & held_back & !(|queue_match) & !(|queue_free);
-  assign act_load = stage3_valid & is_write & !request_error & !busy;
+  assign act_load = stage5_valid & is_write & !request_error & !busy;
 
   // answer
   always_comb begin
@@ -241,8 +277,8 @@ module rrm_config
   end
 
   always_comb begin
-    case (stage3_target)
-      TARGET_POLICY: read_data = policy_word;
+    case (stage5_target)
+      TARGET_POLICY: read_data = word_q;
       TARGET_CLASS: read_data = {10'd0, class_read_entry};
       TARGET_EPOCH: read_data = {2'd0, epoch_length};
       TARGET_SWEEP: read_data = {27'd0, sweep_interval};
@@ -250,21 +286,32 @@ module rrm_config
     endcase
   end
 
-  assign answer_valid = stage3_valid;
-  assign answer_counter = is_counter & !request_error;
-
   always_comb begin
     if (request_error) begin
-      answer_word = {WORD_ERROR, 30'd0};
+      answer_next = {WORD_ERROR, 30'd0};
     end else if (busy) begin
-      answer_word = {WORD_BUSY, 30'd0};
+      answer_next = {WORD_BUSY, 30'd0};
     end else if (is_read) begin
-      answer_word = {WORD_DONE, read_data};
+      answer_next = {WORD_DONE, read_data};
     end else if (is_counter) begin
-      answer_word = {WORD_DONE, 26'd0, stage3_index[3:0]};
+      answer_next = {WORD_DONE, 26'd0, stage5_index[3:0]};
     end else begin
-      answer_word = {WORD_DONE, 30'd0};
+      answer_next = {WORD_DONE, 30'd0};
     end
+  end
+
+  // the reorder buffer takes answers one cycle after the decision, in step with the keys
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      answer_valid <= 1'b0;
+    end else begin
+      answer_valid <= stage5_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    answer_counter <= is_counter & !request_error;
+    answer_word <= answer_next;
   end
 
   // accepted write
@@ -278,15 +325,15 @@ module rrm_config
   always_ff @(posedge act_clk) begin
     act_policy <= write_policy;
     act_class <= write_class;
-    act_epoch <= stage3_target == TARGET_EPOCH;
-    act_sweep <= stage3_target == TARGET_SWEEP;
+    act_epoch <= stage5_target == TARGET_EPOCH;
+    act_sweep <= stage5_target == TARGET_SWEEP;
     act_pend <= (write_policy | write_class) & held_back;
     act_cancel <= (write_policy | write_class) & !held_back & (|queue_match);
     act_slot <= (|queue_match) ? match_slot : free_slot;
-    act_index <= stage3_index;
+    act_index <= stage5_index;
     act_ingress_value <= ingress_value;
-    act_egress_value <= stage3_data;
-    act_flip <= stage3_flip;
+    act_egress_value <= stage5_data;
+    act_flip <= stage5_flip;
   end
 
   always_ff @(posedge clk) begin
@@ -425,7 +472,7 @@ module rrm_config
     end else begin
       case (mature_state)
         MATURE_IDLE: begin
-          if ((|mature_ready) && (write_flight == '0)) begin
+          if (mature_start) begin
             mature_state <= MATURE_HOLD;
             mature_slot <= mature_first;
           end
@@ -435,7 +482,7 @@ module rrm_config
         end
         MATURE_ENCODE: begin
           // a write accepted around the hold goes first
-          if (write_flight[1] || write_flight[2]) begin
+          if (write_flight[1] || write_flight[2] || write_flight[3]) begin
             mature_state <= MATURE_IDLE;
           end else begin
             mature_state <= MATURE_WRITE;
@@ -463,7 +510,13 @@ module rrm_config
 
   assign walk_write = walk_active & !reset & !bist_active;
 
-  // ingress port: low from the cycle after a write is accepted until the egress copy is written
-  assign ingress_hold = (|write_flight[5:1]) | (mature_state == MATURE_HOLD);
+  // a write accepted in the cycle before the start is caught in the encode state, so the start
+  // takes registers only
+  assign mature_start = (mature_state == MATURE_IDLE) & (|mature_ready) & (write_flight[8:2] == '0);
+
+  // Ingress port: low from the cycle after a write is accepted until the egress copy is written,
+  // and in the hold cycle of a maturing change. The port registers this one cycle ahead, and it
+  // sees the first two cycles of a write in flight itself.
+  assign ingress_hold_ahead = (|write_flight[6:2]) | (!clear & mature_start);
 
 endmodule

@@ -1,17 +1,16 @@
 module rrm_dispatch
   import rrm_pkg::*;
 #(
-  parameter int POLICY_DELAY = 0
+  parameter bit READY_AHEAD = 0
 ) (
   input  logic                                clk,
   input  logic                                clear,
   input  logic                                key_valid,
-  input  logic [1:0]                          key_shard,
-  input  logic [BANK_BITS-1:0]                key_bank,
+  input  logic [SHARDS-1:0][BANKS-1:0]        key_select,
   input  logic [7:0]                          key_row,
   input  logic [FP_BITS-1:0]                  key_fp,
   input  logic [CLASS_BITS-1:0]               key_class,
-  input  logic [15:0]                         policy_mask,
+  input  logic                                policy_protect,
   input  logic [2:0]                          policy_window,
   input  logic [1:0]                          policy_action,
   input  logic [TAG_BITS-1:0]                 decide_tag,
@@ -32,86 +31,115 @@ module rrm_dispatch
 
   localparam int CREDITS = 8;
   localparam int CREDIT_BITS = 4;
-  localparam int STAGES = POLICY_DELAY + 1;
-  localparam int READY_CREDITS = 4;
+  localparam int READY_CREDITS = READY_AHEAD ? 5 : 4;
 
-  logic [STAGES-1:0]                   stage_valid;
-  logic [STAGES-1:0][1:0]              stage_shard;
-  logic [STAGES-1:0][BANK_BITS-1:0]    stage_bank;
-  logic [STAGES-1:0][7:0]              stage_row;
-  logic [STAGES-1:0][FP_BITS-1:0]      stage_fp;
-  logic [STAGES-1:0][CLASS_BITS-1:0]   stage_class;
-  logic [1:0]                          decide_shard;
-  logic [BANK_BITS-1:0]                decide_bank;
-  logic [2:0]                          decide_window;
-  logic                                protect_bit;
-  logic                                hub_valid;
-  logic [1:0]                          hub_shard;
-  logic [BANK_BITS-1:0]                hub_bank;
-  logic [7:0]                          hub_row;
-  logic [FP_BITS-1:0]                  hub_fp;
-  logic [CLASS_BITS-1:0]               hub_class;
-  logic [2:0]                          hub_window;
-  logic [TAG_BITS-1:0]                 hub_tag;
-  logic [SHARDS-1:0][BANKS-1:0]        credit_q;
+  logic                                       check_valid;
+  logic [SHARDS-1:0][BANKS-1:0]               check_select;
+  logic [7:0]                                 check_row;
+  logic [FP_BITS-1:0]                         check_fp;
+  logic [CLASS_BITS-1:0]                      check_class;
+  logic [SHARDS-1:0]                          check_shard;
+  logic [BANKS-1:0]                           check_bank;
+  logic [BANK_BITS-1:0]                       check_bank_index;
+  logic                                       check_lookup;
+  logic                                       result_valid;
+  logic                                       result_lookup;
+  logic [CLASS_BITS-1:0]                      result_class;
+  logic [1:0]                                 result_action;
+  logic [2:0]                                 check_window;
+  logic                                       hub_valid;
+  logic [SHARDS-1:0]                          hub_shard;
+  logic [BANK_BITS-1:0]                       hub_bank;
+  logic [7:0]                                 hub_row;
+  logic [FP_BITS-1:0]                         hub_fp;
+  logic [CLASS_BITS-1:0]                      hub_class;
+  logic [2:0]                                 hub_window;
+  logic [TAG_BITS-1:0]                        hub_tag;
+  logic [SHARDS-1:0][BANKS-1:0]               unsent_select;
+  logic [SHARDS-1:0][BANKS-1:0]               refund;
+  logic [SHARDS-1:0][BANKS-1:0]               credit_q;
   logic [SHARDS-1:0][BANKS-1:0][CREDIT_BITS-1:0] free;
-  logic [SHARDS-1:0][BANKS-1:0]        bank_ok;
-  logic [SHARDS-1:0][BANKS-1:0]        charge;
-  logic [SHARDS-1:0][BANKS-1:0]        refund;
+  logic [SHARDS-1:0][BANKS-1:0][CREDIT_BITS-1:0] free_next;
+  logic [SHARDS-1:0][BANKS-1:0]               bank_ok;
 
-  // hash result to the decision stage
+  // hash result, one cycle to meet the policy word
   always_ff @(posedge clk) begin
     if (clear) begin
-      stage_valid <= '0;
+      check_valid <= 1'b0;
+      check_select <= '0;
     end else begin
-      stage_valid[0] <= key_valid;
-      for (int i = 1; i < STAGES; i++) begin
-        stage_valid[i] <= stage_valid[i-1];
+      check_valid <= key_valid;
+      check_select <= key_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    check_row <= key_row;
+    check_fp <= key_fp;
+    check_class <= key_class;
+  end
+
+  // protection check
+  assign check_lookup = check_valid & (check_class != '0) & policy_protect;
+  assign check_window = (policy_window == 3'd7) ? 3'd6 : policy_window;
+
+  always_comb begin
+    check_shard = '0;
+    check_bank = '0;
+    for (int s = 0; s < SHARDS; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        check_shard[s] = check_shard[s] | check_select[s][b];
+        check_bank[b] = check_bank[b] | check_select[s][b];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage_shard[0] <= key_shard;
-    stage_bank[0] <= key_bank;
-    stage_row[0] <= key_row;
-    stage_fp[0] <= key_fp;
-    stage_class[0] <= key_class;
-    for (int i = 1; i < STAGES; i++) begin
-      stage_shard[i] <= stage_shard[i-1];
-      stage_bank[i] <= stage_bank[i-1];
-      stage_row[i] <= stage_row[i-1];
-      stage_fp[i] <= stage_fp[i-1];
-      stage_class[i] <= stage_class[i-1];
+  always_comb begin
+    check_bank_index = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      check_bank_index = check_bank_index | (check_bank[b] ? BANK_BITS'(b) : '0);
     end
   end
 
-  // protection check
-  assign decide_valid = stage_valid[STAGES-1];
-  assign decide_shard = stage_shard[STAGES-1];
-  assign decide_bank = stage_bank[STAGES-1];
-  assign decide_class = stage_class[STAGES-1];
-  assign protect_bit = policy_mask[decide_class];
-  assign decide_lookup = decide_valid & (decide_class != '0) & protect_bit;
-  assign decide_action = policy_action;
-  assign decide_window = (policy_window == 3'd7) ? 3'd6 : policy_window;
+  // decision, registered twice for the reorder buffer, which fills a slot two cycles after
+  // the check to meet the configuration answers
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      result_valid <= 1'b0;
+      result_lookup <= 1'b0;
+      decide_valid <= 1'b0;
+      decide_lookup <= 1'b0;
+    end else begin
+      result_valid <= check_valid;
+      result_lookup <= check_lookup;
+      decide_valid <= result_valid;
+      decide_lookup <= result_lookup;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_class <= check_class;
+    result_action <= policy_action;
+    decide_class <= result_class;
+    decide_action <= result_action;
+  end
 
   // hub register
   always_ff @(posedge clk) begin
     if (clear) begin
       hub_valid <= 1'b0;
     end else begin
-      hub_valid <= decide_lookup;
+      hub_valid <= check_lookup;
     end
   end
 
   always_ff @(posedge clk) begin
-    hub_shard <= decide_shard;
-    hub_bank <= decide_bank;
-    hub_row <= stage_row[STAGES-1];
-    hub_fp <= stage_fp[STAGES-1];
-    hub_class <= decide_class;
-    hub_window <= decide_window;
+    hub_shard <= check_shard;
+    hub_bank <= check_bank_index;
+    hub_row <= check_row;
+    hub_fp <= check_fp;
+    hub_class <= check_class;
+    hub_window <= check_window;
     hub_tag <= decide_tag;
   end
 
@@ -121,7 +149,7 @@ module rrm_dispatch
       request_valid <= '0;
     end else begin
       for (int s = 0; s < SHARDS; s++) begin
-        request_valid[s] <= hub_valid & (hub_shard == 2'(s));
+        request_valid[s] <= hub_valid & hub_shard[s];
       end
     end
   end
@@ -137,11 +165,16 @@ module rrm_dispatch
     end
   end
 
-  // credits: charged at the hash output, refunded for a key that is not sent
+  // credits: a key is charged from the hash's registered one-hot; a key that is not sent is
+  // refunded two cycles after its check, from registered terms only
   always_ff @(posedge clk) begin
     if (clear) begin
+      unsent_select <= '0;
+      refund <= '0;
       credit_q <= '0;
     end else begin
+      unsent_select <= check_select;
+      refund <= (result_valid & !result_lookup) ? unsent_select : '0;
       credit_q <= credit;
     end
   end
@@ -149,8 +182,7 @@ module rrm_dispatch
   always_comb begin
     for (int s = 0; s < SHARDS; s++) begin
       for (int b = 0; b < BANKS; b++) begin
-        charge[s][b] = key_valid & (key_shard == 2'(s)) & (key_bank == BANK_BITS'(b));
-        refund[s][b] = decide_valid & !decide_lookup & (decide_shard == 2'(s)) & (decide_bank == BANK_BITS'(b));
+        free_next[s][b] = free[s][b] - CREDIT_BITS'(key_select[s][b]) + CREDIT_BITS'(refund[s][b]) + CREDIT_BITS'(credit_q[s][b]);
       end
     end
   end
@@ -161,16 +193,73 @@ module rrm_dispatch
         if (clear) begin
           free[s][b] <= CREDIT_BITS'(CREDITS);
         end else begin
-          free[s][b] <= free[s][b] - CREDIT_BITS'(charge[s][b]) + CREDIT_BITS'(refund[s][b]) + CREDIT_BITS'(credit_q[s][b]);
+          free[s][b] <= free_next[s][b];
         end
       end
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < SHARDS; s++) begin
-      for (int b = 0; b < BANKS; b++) begin
-        bank_ok[s][b] = free[s][b] >= CREDIT_BITS'(READY_CREDITS);
+  // ready from a register of the port: the counters after this cycle's update see every key
+  // accepted four or more cycles before the ready register takes them, so READY_CREDITS covers
+  // the four after it and the one that ready admits
+  if (READY_AHEAD) begin : g_ahead
+    logic [SHARDS-1:0][BANKS-1:0][6:3] free_least;
+
+    // registered thresholds around READY_CREDITS, picked by this cycle's change, so that no
+    // adder lies on the ready path
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          for (int k = 3; k <= 6; k++) begin
+            if (clear) begin
+              free_least[s][b][k] <= 1'b1;
+            end else begin
+              free_least[s][b][k] <= free_next[s][b] >= CREDIT_BITS'(k);
+            end
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          case ({key_select[s][b], refund[s][b], credit_q[s][b]})
+            3'b011: bank_ok[s][b] = free_least[s][b][READY_CREDITS - 2];
+            3'b001, 3'b010, 3'b111: bank_ok[s][b] = free_least[s][b][READY_CREDITS - 1];
+            3'b000, 3'b101, 3'b110: bank_ok[s][b] = free_least[s][b][READY_CREDITS];
+            default: bank_ok[s][b] = free_least[s][b][READY_CREDITS + 1];
+          endcase
+        end
+      end
+    end
+
+  // ready from the counters and the key charged in this cycle: they see every key accepted
+  // three or more cycles before, so READY_CREDITS covers the three after it and the one that
+  // ready admits
+  end else begin : g_current
+    logic [SHARDS-1:0][BANKS-1:0] free_four;
+    logic [SHARDS-1:0][BANKS-1:0] free_five;
+
+    always_ff @(posedge clk) begin
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          if (clear) begin
+            free_four[s][b] <= 1'b1;
+            free_five[s][b] <= 1'b1;
+          end else begin
+            free_four[s][b] <= free_next[s][b] >= CREDIT_BITS'(READY_CREDITS);
+            free_five[s][b] <= free_next[s][b] >= CREDIT_BITS'(READY_CREDITS + 1);
+          end
+        end
+      end
+    end
+
+    always_comb begin
+      for (int s = 0; s < SHARDS; s++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          bank_ok[s][b] = key_select[s][b] ? free_five[s][b] : free_four[s][b];
+        end
       end
     end
   end

@@ -1,6 +1,4 @@
-module rrm_policy #(
-  parameter int EXTRA_STAGE = 0
-) (
+module rrm_policy (
   input  logic             clk,
   input  logic             clear,
   input  logic             read_valid,
@@ -17,6 +15,8 @@ module rrm_policy #(
   input  logic [1:0][10:0] bist_addr,
   input  logic [1:0][38:0] bist_wdata,
   output logic [1:0][38:0] ram_rdata,
+  input  logic [3:0]       check_class,
+  output logic             protect,
   output logic [29:0]      word,
   output logic             word_double,
   output logic             ecc_event
@@ -30,7 +30,12 @@ module rrm_policy #(
   logic        count_read;
   logic [38:0] raw_code;
   logic        raw_count;
-  logic [38:0] decode_code;
+  logic [6:0]  expected;
+  logic [6:0]  syndrome;
+  logic [31:0] code_data;
+  logic [6:0]  class_column;
+  logic        mask_raw;
+  logic [6:0]  mask_column;
   logic        decode_count;
   logic        corrected;
 
@@ -82,27 +87,40 @@ module rrm_policy #(
     end
   end
 
-  // the egress macros sit far from the hub, so their word takes one more register
-  if (EXTRA_STAGE != 0) begin : g_extra
-    always_ff @(posedge clk) begin
-      decode_code <= raw_code;
-    end
+  // syndrome register, ahead of the correction; the class-mask bit of the key and its
+  // check column are picked here, off the path of the check
+  rrm_secded_enc u_check (
+    .data  (raw_code[31:0]),
+    .check (expected)
+  );
 
-    always_ff @(posedge clk) begin
-      if (clear) begin
-        decode_count <= 1'b0;
-      end else begin
-        decode_count <= raw_count;
-      end
+  rrm_secded_enc u_column (
+    .data  (32'd1 << check_class),
+    .check (class_column)
+  );
+
+  always_ff @(posedge clk) begin
+    syndrome <= expected ^ raw_code[38:32];
+    code_data <= raw_code[31:0];
+    mask_raw <= raw_code[6'(check_class)];
+    mask_column <= class_column;
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      decode_count <= 1'b0;
+    end else begin
+      decode_count <= raw_count;
     end
-  end else begin : g_direct
-    assign decode_code = raw_code;
-    assign decode_count = raw_count;
   end
 
   rrm_secded_dec u_decode (
-    .code          (decode_code),
+    .code_data     (code_data),
+    .syndrome      (syndrome),
+    .mask_raw      (mask_raw),
+    .mask_column   (mask_column),
     .data          (decoded),
+    .mask_bit      (protect),
     .corrected     (corrected),
     .uncorrectable (word_double)
   );

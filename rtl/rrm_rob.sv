@@ -37,9 +37,17 @@ module rrm_rob
   localparam logic [1:0] SLOT_COUNTER = 2'd3;
 
   logic [TAG_BITS-1:0]                tail;
-  logic [TAG_BITS-1:0]                head;
+  logic [ROB_SLOTS-1:0]               head;
+  logic [ROB_SLOTS-1:0]               head_for_low;
+  logic [ROB_SLOTS-1:0]               head_for_high;
+  logic [TAG_BITS-1:0]                head_index;
   logic [LEVEL_BITS-1:0]              level;
+  logic [LEVEL_BITS-1:0]              level_up;
+  logic [LEVEL_BITS-1:0]              level_down;
   logic [TAG_BITS-1:0]                tag_c2;
+  logic [TAG_BITS-1:0]                tag_c3;
+  logic [TAG_BITS-1:0]                tag_c5;
+  logic [TAG_BITS-1:0]                fill_tag;
   logic [ROB_SLOTS-1:0]               slot_done;
   logic [ROB_SLOTS-1:0]               slot_hit;
   logic [ROB_SLOTS-1:0][15:0]         slot_low;
@@ -55,10 +63,16 @@ module rrm_rob
   logic [ROB_SLOTS-1:0]               result_hit_set;
   logic                               head_done;
   logic                               head_hit;
+  logic                               result_at_head;
+  logic                               result_hit_at_head;
   logic [15:0]                        head_low;
   logic [15:0]                        head_high;
   logic [1:0]                         head_kind;
-  logic                               counter_wait;
+  logic                               sample_armed;
+  logic [3:0]                         sample_index;
+  logic                               sample_ok;
+  logic [15:0]                        sample_half;
+  logic [15:0]                        sample_high;
   logic [CLASS_BITS-1:0]              head_class;
   logic [1:0]                         head_action;
   logic [2:0]                         read_counter;
@@ -82,21 +96,43 @@ module rrm_rob
   logic                               retire_lookup;
   logic                               retire_miss;
 
-  // allocation at the port register, in order; the decision stage is two cycles behind
+  // allocation at the port register, in order; the check stage is three cycles behind and
+  // the fill two more
   always_ff @(posedge clk) begin
     tag_c2 <= tail;
-    decide_tag <= tag_c2;
+    tag_c3 <= tag_c2;
+    decide_tag <= tag_c3;
+    tag_c5 <= decide_tag;
+    fill_tag <= tag_c5;
   end
+
+  // The head pointer is one-hot and the level has its neighbours ready, so retiring drives
+  // only selects. The pointer has copies for the two halves of the slot word, to spread its
+  // load.
+  assign level_up = level + 1'b1;
+  assign level_down = level - 1'b1;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       tail <= '0;
-      head <= '0;
+      head <= ROB_SLOTS'(1);
+      head_for_low <= ROB_SLOTS'(1);
+      head_for_high <= ROB_SLOTS'(1);
+      head_index <= '0;
       level <= '0;
     end else begin
       tail <= tail + TAG_BITS'(alloc_valid);
-      head <= head + TAG_BITS'(retire_valid);
-      level <= level + LEVEL_BITS'(alloc_valid) - LEVEL_BITS'(retire_valid);
+      if (retire_valid) begin
+        head <= {head[ROB_SLOTS-2:0], head[ROB_SLOTS-1]};
+        head_for_low <= {head_for_low[ROB_SLOTS-2:0], head_for_low[ROB_SLOTS-1]};
+        head_for_high <= {head_for_high[ROB_SLOTS-2:0], head_for_high[ROB_SLOTS-1]};
+        head_index <= head_index + 1'b1;
+      end
+      case ({alloc_valid, retire_valid})
+        2'b10: level <= level_up;
+        2'b01: level <= level_down;
+        default: level <= level;
+      endcase
     end
   end
 
@@ -146,8 +182,8 @@ module rrm_rob
     logic [1:0]  kind_q;
 
     assign alloc_here = alloc_valid & (tail == TAG_BITS'(i));
-    assign fill_here = fill_valid & (decide_tag == TAG_BITS'(i));
-    assign retire_here = retire_valid & (head == TAG_BITS'(i));
+    assign fill_here = fill_valid & (fill_tag == TAG_BITS'(i));
+    assign retire_here = retire_valid & head[i];
 
     rrm_clock_gate u_low_gate (
       .clk         (clk),
@@ -197,30 +233,68 @@ module rrm_rob
     end
   end
 
+  // a result for the head slot retires in the cycle that it arrives, ahead of its slot
+  always_comb begin
+    result_at_head = 1'b0;
+    result_hit_at_head = 1'b0;
+    for (int s = 0; s < SHARDS; s++) begin
+      if (result_valid_q[s] && (result_tag_q[s] == head_index)) begin
+        result_at_head = 1'b1;
+        result_hit_at_head = result_hit_q[s];
+      end
+    end
+  end
+
   // head of the buffer
-  assign head_done = slot_done[head];
-  assign head_hit = slot_hit[head];
-  assign head_low = slot_low[head];
-  assign head_high = slot_high[head];
-  assign head_kind = slot_kind[head];
+  always_comb begin
+    head_done = result_at_head;
+    head_hit = result_hit_at_head;
+    head_low = '0;
+    head_high = '0;
+    head_kind = '0;
+    for (int i = 0; i < ROB_SLOTS; i++) begin
+      head_done = head_done | (head[i] & slot_done[i]);
+      head_hit = head_hit | (head[i] & slot_hit[i]);
+      head_low = head_low | (head_for_low[i] ? slot_low[i] : '0);
+      head_high = head_high | (head_for_high[i] ? slot_high[i] : '0);
+      head_kind = head_kind | (head[i] ? slot_kind[i] : '0);
+    end
+  end
   assign head_class = head_high[5:2];
   assign head_action = head_high[1:0];
 
-  // a counter read waits one cycle after a verdict, until that verdict is counted
-  assign counter_wait = (head_kind == SLOT_COUNTER) & event_verdict;
-  assign retire_valid = head_done & out_space & !counter_wait;
+  // A counter read takes its index from the head in one cycle, samples the counter in the next
+  // and retires in a later one, so that the counter select stays off the retire path. By the
+  // sample every earlier verdict has been counted, because the read was already at the head.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      sample_armed <= 1'b0;
+      sample_ok <= 1'b0;
+    end else begin
+      sample_armed <= head_done & (head_kind == SLOT_COUNTER) & !retire_valid;
+      sample_ok <= sample_armed & !retire_valid;
+    end
+  end
 
-  assign read_counter = head_low[3:1];
-  assign read_high = head_low[0];
+  assign read_counter = sample_index[3:1];
+  assign read_high = sample_index[0];
   assign read_value = count[read_counter];
   assign read_half = read_high ? (saved_valid[read_counter] ? saved_high[read_counter] : read_value[31:16]) : read_value[15:0];
+
+  always_ff @(posedge clk) begin
+    sample_index <= head_low[3:0];
+    sample_half <= read_half;
+    sample_high <= read_value[31:16];
+  end
+
+  assign retire_valid = head_done & out_space & ((head_kind != SLOT_COUNTER) | sample_ok);
 
   always_comb begin
     case (head_kind)
       SLOT_BYPASS: retire_word = {WORD_VERDICT, 6'd0, 1'b0, 1'b0, head_class, 2'd0, head_low};
       SLOT_LOOKUP: retire_word = {WORD_VERDICT, 6'd0, 1'b1, head_hit, head_class, head_hit ? 2'd0 : head_action, head_low};
       SLOT_ANSWER: retire_word = {head_high, head_low};
-      default: retire_word = {WORD_DONE, 14'd0, read_half};
+      default: retire_word = {WORD_DONE, 14'd0, sample_half};
     endcase
   end
 
@@ -278,7 +352,7 @@ module rrm_rob
       if (read_high) begin
         saved_valid[read_counter] <= 1'b0;
       end else begin
-        saved_high[read_counter] <= read_value[31:16];
+        saved_high[read_counter] <= sample_high;
         saved_valid[read_counter] <= 1'b1;
       end
     end

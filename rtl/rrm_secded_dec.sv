@@ -1,6 +1,10 @@
 module rrm_secded_dec (
-  input  logic [38:0] code,
+  input  logic [31:0] code_data,
+  input  logic [6:0]  syndrome,
+  input  logic        mask_raw,
+  input  logic [6:0]  mask_column,
   output logic [31:0] data,
+  output logic        mask_bit,
   output logic        corrected,
   output logic        uncorrectable
 );
@@ -33,20 +37,29 @@ module rrm_secded_dec (
     end
   endfunction
 
+  // syndromes that no single flipped bit gives
+  function automatic logic [127:0] double_table();
+    int weight;
+    logic [6:0] value;
+    for (int v = 0; v < 128; v++) begin
+      value = 7'(v);
+      weight = 0;
+      for (int k = 0; k < 7; k++) begin
+        weight = weight + int'(value[k]);
+      end
+      double_table[v] = (v != 0) & (weight != 1);
+      for (int i = 0; i < 32; i++) begin
+        if (value == column(i)) begin
+          double_table[v] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
   localparam logic [31:0][6:0] COLUMNS = column_table();
+  localparam logic [127:0] DOUBLE = double_table();
 
-  logic [6:0]  expected;
-  logic [6:0]  syndrome;
   logic [31:0] flip;
-  logic        check_bit_error;
-  logic        data_bit_error;
-
-  rrm_secded_enc u_check (
-    .data  (code[31:0]),
-    .check (expected)
-  );
-
-  assign syndrome = expected ^ code[38:32];
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -54,11 +67,11 @@ module rrm_secded_dec (
     end
   end
 
-  // a weight-one syndrome is a flipped check bit
-  assign check_bit_error = (syndrome != 7'd0) & ((syndrome & (syndrome - 7'd1)) == 7'd0);
-  assign data_bit_error = |flip;
-  assign corrected = check_bit_error | data_bit_error;
-  assign uncorrectable = (syndrome != 7'd0) & !corrected;
-  assign data = uncorrectable ? 32'd0 : code[31:0] ^ flip;
+  assign uncorrectable = DOUBLE[syndrome];
+  assign corrected = (syndrome != 7'd0) & !uncorrectable;
+  assign data = uncorrectable ? 32'd0 : code_data ^ flip;
+
+  // one class-mask bit, picked with its column a stage earlier, for the protection check
+  assign mask_bit = (mask_raw ^ (syndrome == mask_column)) & !uncorrectable;
 
 endmodule
