@@ -88,3 +88,29 @@ sign-off configuration must carry.
 Not checked: shift-mode hold (the flow times functional mode only), IR drop
 of the M5 and M6 mesh at 2.7 um pitch, the scan chains (not yet stitched),
 and every sign-off check beyond the early ones.
+
+BANKS = 10
+----------
+
+After the first synthesis ``BANKS`` was set to 10 (see the first synthesis
+record), and the shard was taken to its final report and views again.
+
+===  ========================================  =========  ======  ==========  =============
+run  change                                    WNS (ps)   TNS     hold (ps)   utilization
+===  ========================================  =========  ======  ==========  =============
+5    BANKS = 10, same scripts                  +14.1      0       -0.1        63.0%
+6    one idle-slot sweep step open at a time   +22.3      0       -0.2        63.0%
+7    case analysis read again after the swap   +22.0      0       -0.1        62.8%
+===  ========================================  =========  ======  ==========  =============
+
+The ten banks stand as five facing pairs, three in the upper row and two
+in the lower row beside the interface logic, across 26.4 um strips. The
+core is 179.44 x 185.76 um. Run 7 has 41,487 standard cells with its taps
+(6,874 um2) and synthesized to 34,362 cells. Before run 7 the placed
+constraints had lost the case analysis on the BIST sequencer's state flops
+(the scan swap replaces them), so placement also timed BIST paths in
+functional mode; run 7 times functional mode alone. Hold is read with ideal
+clocks before the tree. The floorplan check passes on run 7.
+
+.. image:: pictures/rrm_shard_placed.png
+   :width: 300

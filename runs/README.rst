@@ -1,0 +1,31 @@
+Runs
+====
+
+One row a run that decided something. Timing is at SS (0.63 V, 100 C) with
+5% derates and 20 ps setup and 8 ps hold uncertainty, at 672 ps; before the
+clock tree the clocks are ideal. Every figure rests on the typical-only
+SRAM views and is an estimate. The record named in the last column gives
+the paths and the diagnosis.
+
+=========  =========  ========  =========  ========  ========  ========  ===========  ===================
+level      run        stage     WNS (ps)   TNS (ps)  hold      overflow  router DRC   record
+=========  =========  ========  =========  ========  ========  ========  ===========  ===================
+shard      1          placed    +21.2      0         +5.8      n/a       n/a          shard placement
+shard      2          routed    +26.7      0         +5.8      0         4            shard placement
+shard      3          final     +3.5       0         +5.8      0         0            shard placement
+shard      4          final     +22.4      0         -0.1      0         0            shard placement
+shard      5          placed    +14.1      0         -0.1      n/a       n/a          shard placement
+shard      6          placed    +22.3      0         -0.2      n/a       n/a          shard placement
+shard      7          placed    +22.0      0         -0.1      n/a       n/a          shard placement
+top        1          placed    -268.3     -45,720   n/a       n/a       n/a          top placement
+top        2          placed    -56.1      -12,340   +20.7     n/a       n/a          top placement
+top        3          placed    +41.1      0         +16.0     n/a       n/a          top placement
+=========  =========  ========  =========  ========  ========  ========  ===========  ===================
+
+Area: shard runs 1 to 4 at BANKS = 8 had 29,897 placed cells at 62.75%;
+runs 5 to 7 at BANKS = 10 have 41,487 at 62.8 to 63.0%. Top run 3 has
+45,443 standard cells, 5,641 um2. Shard runs 5 to 7 reached the final
+report for the views, which was not read for these rows.
+
+Records: First synthesis, Shard floorplan and placement, Top floorplan
+and placement, and Floorplan check on a bad input.
