@@ -66,7 +66,10 @@ total, units build               21,471    the flat build has 21,440
 
 With ``BANKS`` = 8 each bank adds about 3,050 cells, so the shard would reach
 about 33,600 cells at ``BANKS`` = 10, the largest value of the plan's range.
-No value of ``BANKS`` brings the shard near 60,000 cells.
+No value of ``BANKS`` brings the shard near 60,000 cells. ``BANKS`` was
+therefore set to 10, and the synthesis of that shard gave 34,392 cells
+(19,433 um2 with its ten macros). The estimate of 60,000 cells a shard was
+high by about 40%, and the plan now carries the measured count.
 
 Timing at synthesis
 -------------------

@@ -16,6 +16,10 @@ sdc = ["constraints/rrm_shard_bist.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# the policy macros of the top, which the bench builds around the shard
+[[macro]]
+name = "fakeram7_2048x39"
+
 [files]
 synth = "build/rrm_shard/synth.v"
 def = "build/rrm_shard/final.def"
