@@ -37,21 +37,21 @@ module rrm_secded_dec (
     end
   endfunction
 
-  // syndromes that no single flipped bit gives
+  // syndromes that no single flipped bit gives: the columns are the first 32 values of weight three
   function automatic logic [127:0] double_table();
     int weight;
+    int columns_seen;
     logic [6:0] value;
+    columns_seen = 0;
     for (int v = 0; v < 128; v++) begin
       value = 7'(v);
       weight = 0;
       for (int k = 0; k < 7; k++) begin
         weight = weight + int'(value[k]);
       end
-      double_table[v] = (v != 0) & (weight != 1);
-      for (int i = 0; i < 32; i++) begin
-        if (value == column(i)) begin
-          double_table[v] = 1'b0;
-        end
+      double_table[v] = (v != 0) && (weight != 1) && !(weight == 3 && columns_seen < 32);
+      if (weight == 3) begin
+        columns_seen = columns_seen + 1;
       end
     end
   endfunction
