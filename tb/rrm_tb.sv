@@ -632,7 +632,7 @@ module rrm_tb;
     tap_ir(IR_BIST_STATUS);
     while (cycle < start + 20000) @(posedge clk);
     forever begin
-      tap_dr(37, 64'd0, status, capture_cycle, update_cycle);
+      tap_dr(4 * BANKS + 5, 64'd0, status, capture_cycle, update_cycle);
       if (status[0]) break;
       if (capture_cycle - start > limit) begin
         fail($sformatf("BIST not done %0d cycles after it started", capture_cycle - start));
@@ -641,7 +641,7 @@ module rrm_tb;
       end
     end
     cycles = capture_cycle - start;
-    if (status[36:1] !== '0) fail($sformatf("BIST fail bits %09h", status[36:1]));
+    if (status[4 * BANKS + 4:1] !== '0) fail($sformatf("BIST fail bits %011h", status[4 * BANKS + 4:1]));
     if (cycles > limit) fail($sformatf("BIST done only %0d cycles after it started", cycles));
   endtask
 
@@ -712,7 +712,8 @@ module rrm_tb;
 
   task automatic standard_policies(int customers);
     customer_count = customers;
-    write_config(TARGET_POLICY, 12'd0, policy_word(16'h0006, 6, 1, 11'h2A5));
+    // bit 0 of a class mask protects nothing: class 0 keys of this customer still bypass
+    write_config(TARGET_POLICY, 12'd0, policy_word(16'h0007, 6, 1, 11'h2A5));
     write_config(TARGET_POLICY, 12'd1, policy_word(16'h0006, 3, 3, 11'h15A));
     for (int c = 2; c < customers; c++)
       write_config(TARGET_POLICY, 12'(c), policy_word(16'h0000, $urandom_range(7), $urandom_range(3), 11'($urandom)));

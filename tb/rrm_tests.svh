@@ -641,6 +641,16 @@
     expect_ready_low = 0;
     wait_init_walk(update_cycle);
 
+    // done falls once run is cleared
+    begin
+      bit [63:0] status;
+      int capture_cycle;
+      int status_update;
+      tap_ir(IR_BIST_STATUS);
+      tap_dr(4 * BANKS + 5, 64'd0, status, capture_cycle, status_update);
+      if (status[0] !== 1'b0) fail("BIST_STATUS done still set after run was cleared");
+    end
+
     // counters survive BIST, policies and the pending queue do not
     read_counter(0, 0);
     read_counter(0, 1);
