@@ -69,3 +69,19 @@ check beyond the early ones.
 
 .. image:: pictures/rrm_placed.png
    :width: 600
+
+Early sign-off
+--------------
+
+``make early`` on the placed DEFs of shard run 7 and top run 3 (commit
+``efbe20e``, in a clean checkout with the locked limits beside it)::
+
+   rrm_shard: PASS lock, placement (taps of 37,063 cells), exceptions, constrained, sdc
+   figures: timed_endpoints=85060 exceptions=7 excepted_endpoints=0
+   rrm:       PASS lock, placement (taps of 28,742 cells), exceptions, constrained, sdc
+   figures: timed_endpoints=58254 exceptions=30 excepted_endpoints=664 max_delays_ns=15.672
+   note: timed by set_max_delay alone, with no port budget: rst_n, trst_n
+
+The same run proved the final shard netlist and the placed top netlist
+equal to the RTL with ``scan_en`` held at 0, and both floorplan checks
+passed. Slack, clocks, electrical, layout, power and the decks were not run.
