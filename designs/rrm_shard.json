@@ -62,7 +62,8 @@
       "+test=protection",
       "+test=counters",
       "+test=core_reset",
-      "+test=tap_reset"
+      "+test=tap_reset",
+      "+test=scan"
     ]
   },
   "spec": "doc/interface.rst",

@@ -8,6 +8,7 @@ module rrm_tb;
   localparam bit [31:0] IDCODE_VALUE = 32'h1A5A_1001;
   localparam int INIT_WALK_CYCLES = 2048;
   localparam int BIST_LIMIT_CYCLES = 30000;
+  localparam int BIST_STATUS_BITS = 4 * BANKS + 5;
 
   // instructions
   localparam bit [3:0] IR_IDCODE = 4'b0001;
@@ -110,6 +111,10 @@ module rrm_tb;
   bit        expect_ready_low;
   bit        random_backpressure;
   int        backpressure_pct;
+  bit        scan_active;
+
+  // counter answers in arrival order: {counter, high, half}
+  bit [19:0] counter_log[$];
 
   // reset monitor
   logic      rst_n_seen;
@@ -191,7 +196,7 @@ module rrm_tb;
     if (!rst_n && reset_edges > 12 && vrd_valid === 1'b1)
       fail("verdict valid during a core reset");
 
-    if (rst_n && release_edges > 2 && $isunknown({egr_ready, ing_ready, vrd_valid}))
+    if (rst_n && release_edges > 2 && !scan_active && $isunknown({egr_ready, ing_ready, vrd_valid}))
       fail("unknown ready or verdict valid");
     if (expect_ready_low && (egr_ready === 1'b1 || ing_ready === 1'b1))
       fail("ready high while it must be low (BIST or init walk)");
@@ -235,15 +240,15 @@ module rrm_tb;
     model.resolve_until(cycle);
 
     // verdicts: held while not taken
-    if (hold_pending && rst_n && reset_edges == 0) begin
+    if (hold_pending && rst_n && reset_edges == 0 && !scan_active) begin
       if (vrd_valid !== 1'b1 || vrd_data !== hold_data)
         fail($sformatf("verdict changed while vrd_ready was low: %08h then valid %b data %08h",
                        hold_data, vrd_valid, vrd_data));
     end
-    hold_pending = (vrd_valid === 1'b1 && vrd_ready === 1'b0 && rst_n);
+    hold_pending = (vrd_valid === 1'b1 && vrd_ready === 1'b0 && rst_n && !scan_active);
     hold_data = vrd_data;
 
-    if (vrd_valid === 1'b1 && vrd_ready === 1'b1 && !(!rst_n && reset_edges > 12)) begin
+    if (vrd_valid === 1'b1 && vrd_ready === 1'b1 && !(!rst_n && reset_edges > 12) && !scan_active) begin
       take_verdict(vrd_data);
     end
 
@@ -281,6 +286,7 @@ module rrm_tb;
       model.resolve_counter(e, cycle);
       ok = model.counter_matches(e, word);
       model.saw_counter(e, word);
+      counter_log.push_back({3'(e.counter), e.high, word[15:0]});
     end else begin
       ok = e.accepts(word);
     end
@@ -632,7 +638,7 @@ module rrm_tb;
     tap_ir(IR_BIST_STATUS);
     while (cycle < start + 20000) @(posedge clk);
     forever begin
-      tap_dr(4 * BANKS + 5, 64'd0, status, capture_cycle, update_cycle);
+      tap_dr(BIST_STATUS_BITS, 64'd0, status, capture_cycle, update_cycle);
       if (status[0]) break;
       if (capture_cycle - start > limit) begin
         fail($sformatf("BIST not done %0d cycles after it started", capture_cycle - start));
@@ -641,8 +647,18 @@ module rrm_tb;
       end
     end
     cycles = capture_cycle - start;
-    if (status[4 * BANKS + 4:1] !== '0) fail($sformatf("BIST fail bits %011h", status[4 * BANKS + 4:1]));
+    if (status[BIST_STATUS_BITS-1:1] !== '0) fail($sformatf("BIST fail bits %011h", status[BIST_STATUS_BITS-1:1]));
     if (cycles > limit) fail($sformatf("BIST done only %0d cycles after it started", cycles));
+  endtask
+
+  // done must be 0 outside a finished run
+  task automatic bist_expect_not_done(string when);
+    bit [63:0] status;
+    int capture_cycle;
+    int update_cycle;
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(BIST_STATUS_BITS, 64'd0, status, capture_cycle, update_cycle);
+    if (status[0] !== 1'b0) fail($sformatf("BIST_STATUS done is 1 %s", when));
   endtask
 
   task automatic bist_start(output int update_cycle);
@@ -712,8 +728,7 @@ module rrm_tb;
 
   task automatic standard_policies(int customers);
     customer_count = customers;
-    // bit 0 of a class mask protects nothing: class 0 keys of this customer still bypass
-    write_config(TARGET_POLICY, 12'd0, policy_word(16'h0007, 6, 1, 11'h2A5));
+    write_config(TARGET_POLICY, 12'd0, policy_word(16'h0006, 6, 1, 11'h2A5));
     write_config(TARGET_POLICY, 12'd1, policy_word(16'h0006, 3, 3, 11'h15A));
     for (int c = 2; c < customers; c++)
       write_config(TARGET_POLICY, 12'(c), policy_word(16'h0000, $urandom_range(7), $urandom_range(3), 11'($urandom)));
@@ -751,6 +766,7 @@ module rrm_tb;
     expect_ready_low = 0;
     random_backpressure = 0;
     backpressure_pct = 100;
+    scan_active = 0;
     reset_edges = 0;
     release_edges = 0;
     reset_seen = 0;
@@ -786,6 +802,7 @@ module rrm_tb;
       "counters": test_counters();
       "core_reset": test_core_reset();
       "tap_reset": test_tap_reset();
+      "scan": test_scan();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     traffic(MODE_OFF, 0, 0);

@@ -54,8 +54,13 @@
   // verdict latency without contention, then ordering and one bank
   task automatic test_latency();
     bit [191:0] inserted[$];
-    cycle_limit = 70000;
+    cycle_limit = 75000;
     setup_protection(4);
+
+    // while the widenings wait for the ingress copy
+    reorder_fill();
+    replacement_count();
+    ecc_count();
     wait_settled();
     for (int i = 0; i < 48; i++) begin
       bit [191:0] k;
@@ -81,6 +86,8 @@
 
     ordering();
     one_bank();
+    shard_contention();
+    bank_floods();
     stress();
   endtask
 
@@ -194,6 +201,7 @@
     write_class(0, PORT_DNS, 4'd1);
     write_config(TARGET_POLICY, 12'd0, policy_word(16'h0002, 6, 1));
     write_config(TARGET_POLICY, 12'd1, policy_word(16'h0002, 6, 3));
+    write_config(TARGET_POLICY, 12'd2, policy_word(16'h0003, 4, 2));
     wait_quiet();
     shard = 2;
     bank = 3 % BANKS;
@@ -206,6 +214,7 @@
     for (int epoch = 1; epoch <= 12; epoch++) begin
       wait_after_advance(1200);
       if (epoch == 8) tally_clear(cycle);
+      if (epoch == 2) forward_rows_insert(shard, bank);
       if (epoch <= 3) begin
         for (int i = 0; i < 4; i++) begin
           bit [191:0] k;
@@ -217,6 +226,14 @@
       end
       wait_cycles(400);
       if (epoch >= 8) foreach (probes[i]) send_ingress(probes[i]);
+
+      // the saturated bank rests while the rows of the other banks are looked up
+      if (epoch == 8) begin
+        traffic(MODE_OFF, 0, 0);
+        wait_quiet();
+        forward_rows_lookup();
+        traffic(MODE_SET, 100, 100);
+      end
     end
     wait_cycles(200);
     traffic(MODE_OFF, 0, 0);
@@ -227,6 +244,82 @@
     if (tally_get(tally_hit, 0, PORT_DNS) != 12 || tally_get(tally_miss, 0, PORT_DNS) != 48)
       fail($sformatf("probes gave %0d hits and %0d misses, expected 12 and 48",
                      tally_get(tally_hit, 0, PORT_DNS), tally_get(tally_miss, 0, PORT_DNS)));
+  endtask
+
+  // rows of four keys in every bank but the saturated one, alternately of customer 1
+  // (window 6) and customer 2 (window 4, mask bit 0 also set)
+  bit [191:0] forward_rows[$];
+
+  task automatic forward_rows_insert(int skip_shard, int skip_bank);
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (s == skip_shard && b == skip_bank) continue;
+        for (int r = 0; r < 2; r++) begin
+          bit [191:0] k;
+          k = key_in_bank(s, b, 0, 255, PORT_DNS, 12'(1 + r));
+          forward_rows.push_back(k);
+          for (int i = 0; i < 3; i++) forward_rows.push_back(bucket_mate(k, i));
+        end
+      end
+    end
+    foreach (forward_rows[i]) send_egress(forward_rows[i]);
+  endtask
+
+  // Six epochs later every way is of age 6, so window 6 hits and window 4 misses. Each way
+  // is looked up in the cycle of an insert that refreshes way 0 of its row, and again one
+  // cycle after one, so the bank takes its age from the row forwarded by that insert's merge.
+  task automatic forward_rows_lookup();
+    int rows;
+    int hits;
+    int misses;
+    rows = forward_rows.size() / 4;
+
+    // class mask bit 0 of customer 2 is set, and protects nothing
+    hits = model.observed[1];
+    for (int i = 0; i < 16; i++) send_ingress(make_key(random_port(0), 12'd2));
+    wait_quiet();
+    if (model.observed[1] - hits != 16) fail("class 0 keys of a customer with mask bit 0 set were looked up");
+
+    hits = model.observed[2];
+    misses = model.observed[3];
+    for (int r = 0; r < rows; r++) begin
+      for (int i = 1; i < 4; i++) begin
+        for (int lag = 0; lag < 2; lag++) begin
+          send_egress(forward_rows[4 * r]);
+          wait_cycles(lag);
+          send_ingress(forward_rows[4 * r + i]);
+          wait_cycles(4);
+        end
+      end
+    end
+    wait_quiet();
+    if (model.observed[2] - hits != 6 * (rows / 2) || model.observed[3] - misses != 6 * (rows / 2))
+      fail($sformatf("forwarded rows gave %0d hits and %0d misses, expected %0d each",
+                     model.observed[2] - hits, model.observed[3] - misses, 6 * (rows / 2)));
+  endtask
+
+  // one key in every bank, looked up eight to fourteen advances later: the walk must have
+  // cleared it at age 7, with the sweep interval at its largest, or it would look young again
+  bit [191:0] sweep_probes[$];
+  int         sweep_probe_cycle;
+
+  task automatic sweep_probes_insert();
+    for (int s = 0; s < 4; s++)
+      for (int b = 0; b < BANKS; b++)
+        sweep_probes.push_back(key_in_bank(s, b, 0, 255, PORT_NTP, 12'd103));
+    sweep_probe_cycle = cycle;
+    foreach (sweep_probes[i]) send_egress(sweep_probes[i]);
+    wait_quiet();
+  endtask
+
+  task automatic sweep_probes_lookup();
+    int youngest;
+    int oldest;
+    youngest = model.advances_sure(cycle - 4) - model.advances_possible(sweep_probe_cycle + 200);
+    oldest = model.advances_possible(cycle + 200) - model.advances_sure(sweep_probe_cycle - 4);
+    $display("sweep probes looked up %0d to %0d advances after their inserts", youngest, oldest);
+    if (youngest < 8 || oldest > 14) fail("sweep probes looked up outside ages 8 to 14");
+    foreach (sweep_probes[i]) send_ingress(sweep_probes[i]);
   endtask
 
   // protection widened, narrowed, remapped and cancelled in mid-traffic
@@ -242,7 +335,9 @@
     write_class(2, PORT_SNMP, 4'd3);
     write_config(TARGET_POLICY, 12'd101, policy_word(16'h0004, 6, 1));
     write_config(TARGET_POLICY, 12'd103, policy_word(16'h001C, 6, 1));
+    write_config(TARGET_SWEEP, 12'd0, 32'd7);
     wait_quiet();
+    sweep_probes_insert();
     foreach (customers[c]) foreach (ports[p]) for (int i = 0; i < 6; i++)
       key_set.push_back(make_key(ports[p], 12'(customers[c])));
     lookup_set = key_set;
@@ -273,6 +368,7 @@
     // two advances later, narrow 102 again: its widening must not land
     wait_after_advance(0);
     wait_after_advance(1500);
+    sweep_probes_lookup();
     pause_egress();
     write_config(TARGET_POLICY, 12'd102, policy_word(16'h0000, 6, 1));
     read_config(TARGET_PENDING, 12'd0);
@@ -526,7 +622,7 @@
     model.init_walk();
     wait_cycles(8);
     expect_ready_low = 1;
-    wait_cycles(5000);
+    wait_cycles(2000);
     core_reset_pulse(40);
     release_cycle = cycle;
     bist_wait_done(release_cycle, BIST_LIMIT_CYCLES + 2 * INIT_WALK_CYCLES, cycles);
@@ -534,6 +630,7 @@
     bist_stop(update_cycle);
     expect_ready_low = 0;
     wait_init_walk(update_cycle);
+    bist_expect_not_done("after run was cleared following a core reset");
 
     setup_protection(4);
     traffic(MODE_RANDOM, 60, 60);
@@ -561,7 +658,7 @@
     tap_ir(IR_SCAN_CFG);
     tap_dr(2, 64'd0, value, capture_cycle, update_cycle);
     if (value[1:0] !== 2'b00) fail($sformatf("SCAN_CFG %b after a TAP reset, expected 00", value[1:0]));
-    wait_cycles(3000);
+    wait_cycles(2000);
     traffic(MODE_OFF, 0, 0);
     wait_quiet();
     if (longest_ready_low > 64) fail($sformatf("ready low for %0d cycles around a TAP reset", longest_ready_low));
@@ -577,7 +674,7 @@
     expected.delete();
     model.init_walk();
     expect_ready_low = 1;
-    wait_cycles(6000);
+    wait_cycles(3000);
     trst_n = 1'b0;
     release_cycle = cycle;
     #45;
@@ -587,12 +684,13 @@
     tap_ir(IR_BIST_CTRL);
     tap_dr(1, 64'd0, value, capture_cycle, update_cycle);
     if (value[0] !== 1'b0) fail("BIST_CTRL not cleared by the TAP reset");
+    bist_expect_not_done("after a TAP reset in mid-BIST");
 
     // class entries and counters stay, policies were cleared
     read_config(TARGET_CLASS, 12'd1);
     read_config(TARGET_POLICY, 12'd0);
     standard_policies(4);
-    wait_cycles(5000);
+    wait_cycles(3500);
     traffic(MODE_OFF, 0, 0);
     wait_quiet();
   endtask
@@ -634,22 +732,14 @@
     model.init_walk();
     wait_cycles(8);
     expect_ready_low = 1;
+    bist_expect_not_done("while BIST runs");
     bist_wait_done(start, BIST_LIMIT_CYCLES, cycles);
     $display("FIGURE bist_cycles %0d", cycles);
     wait_cycles(200);
     bist_stop(update_cycle);
     expect_ready_low = 0;
     wait_init_walk(update_cycle);
-
-    // done falls once run is cleared
-    begin
-      bit [63:0] status;
-      int capture_cycle;
-      int status_update;
-      tap_ir(IR_BIST_STATUS);
-      tap_dr(4 * BANKS + 5, 64'd0, status, capture_cycle, status_update);
-      if (status[0] !== 1'b0) fail("BIST_STATUS done still set after run was cleared");
-    end
+    bist_expect_not_done("after run was cleared");
 
     // counters survive BIST, policies and the pending queue do not
     read_counter(0, 0);
@@ -679,7 +769,7 @@
       keys.push_back(key_in_bank(b / (256 * BANKS), (b / 256) % BANKS, b % 256, b % 256,
                                  protected_ports[$urandom_range(1)], 12'($urandom_range(1))));
     set_backpressure(1, 60);
-    for (int step = 0; step < 14000; step++) begin
+    for (int step = 0; step < 11000; step++) begin
       int pick;
       @(posedge clk);
       if (egress_queue.size() < 4 && $urandom_range(99) < 40) begin
@@ -720,3 +810,308 @@
     wait_quiet();
   endtask
 
+
+  // one counter, low half then high half, read once the port is quiet
+  task automatic counter_value(int counter, output longint value);
+    int first;
+    wait_quiet();
+    wait_cycles(40);
+    first = counter_log.size();
+    read_counter(counter, 0);
+    read_counter(counter, 1);
+    wait_quiet();
+    value = 0;
+    if (counter_log.size() != first + 2) fail($sformatf("counter %0d read gave %0d answers", counter, counter_log.size() - first));
+    else value = {counter_log[first + 1][15:0], counter_log[first][15:0]};
+  endtask
+
+  function automatic bit bucket_empty(int b);
+    if (model.loose[b]) return 0;
+    for (int w = 0; w < 4; w++) if (model.rows[b][w].valid) return 0;
+    return 1;
+  endfunction
+
+  // Address deltas that leave bucket hash bits [17:0] unchanged, found by elimination over
+  // the address bits, because the hash is linear: a key xored with one stays in its bucket.
+  bit [127:0] bucket_deltas[$];
+
+  function automatic void find_bucket_deltas();
+    bit [17:0]  pivot_value[18];
+    bit [127:0] pivot_mask[18];
+    bit         pivot_used[18];
+    bit [31:0]  zero_hash;
+    zero_hash = crc32(192'd0, 32'h04C1_1DB7);
+    foreach (pivot_used[p]) pivot_used[p] = 0;
+    for (int j = 0; j < 128; j++) begin
+      bit [191:0] unit;
+      bit [17:0]  v;
+      bit [127:0] m;
+      bit         placed;
+      unit = '0;
+      unit[j] = 1'b1;
+      v = 18'(crc32(unit, 32'h04C1_1DB7) ^ zero_hash);
+      m = '0;
+      m[j] = 1'b1;
+      placed = 0;
+      for (int p = 17; p >= 0 && !placed; p--) begin
+        if (v[p]) begin
+          if (pivot_used[p]) begin
+            v ^= pivot_value[p];
+            m ^= pivot_mask[p];
+          end else begin
+            pivot_used[p] = 1;
+            pivot_value[p] = v;
+            pivot_mask[p] = m;
+            placed = 1;
+          end
+        end
+      end
+      if (!placed) bucket_deltas.push_back(m);
+    end
+  endfunction
+
+  // the n-th other key of the bucket of k, same port and customer
+  function automatic bit [191:0] bucket_mate(bit [191:0] k, int n);
+    bit [191:0] mate;
+    if (bucket_deltas.size() == 0) find_bucket_deltas();
+    mate = k ^ {64'd0, bucket_deltas[n]};
+    if (bucket_of(mate) != bucket_of(k) || fingerprint_of(mate) == fingerprint_of(k))
+      fail($sformatf("bucket mate %0d of a key is not in its bucket", n));
+    return mate;
+  endfunction
+
+  function automatic bit [191:0] key_in_bucket(int b, bit [15:0] port, bit [11:0] customer);
+    return key_in_bank(b / (256 * BANKS), (b / 256) % BANKS, b % 256, b % 256, port, customer);
+  endfunction
+
+  function automatic bit [191:0] key_in_empty_bucket(bit [15:0] port, bit [11:0] customer);
+    forever begin
+      bit [191:0] k;
+      k = make_key(port, customer);
+      if (bucket_empty(bucket_of(k))) return k;
+    end
+  endfunction
+
+  // exact replacement count: in every bank, six keys into one empty bucket, two of them
+  // again, and one key into another empty bucket, which replaces nothing
+  task automatic replacement_count();
+    bit [191:0] keys[$];
+    longint count_before;
+    longint count_after;
+    int events;
+    int expected_count;
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        bit [191:0] k;
+        do k = key_in_bank(s, b, 0, 255, PORT_DNS, 12'(b % 2)); while (!bucket_empty(bucket_of(k)));
+        keys.push_back(k);
+        for (int i = 0; i < 5; i++) keys.push_back(bucket_mate(k, i));
+        keys.push_back(keys[keys.size() - 1]);
+        keys.push_back(keys[keys.size() - 3]);
+        do k = key_in_bank(s, b, 0, 255, PORT_NTP, 12'(1 - b % 2)); while (!bucket_empty(bucket_of(k)));
+        keys.push_back(k);
+      end
+    end
+    counter_value(6, count_before);
+
+    // well clear of an advance, so every way's age is known
+    wait_after_advance(100);
+    events = model.replacements.size();
+    foreach (keys[i]) send_egress(keys[i]);
+    counter_value(6, count_after);
+
+    // the oldest way, lowest of equals, is replaced, so the count follows the epochs seen
+    expected_count = 0;
+    for (int i = events; i < model.replacements.size(); i++) begin
+      if (!model.replacements[i].sure) fail("replacement in a directed bucket not exactly known");
+      expected_count++;
+    end
+    if (expected_count < 80) fail($sformatf("only %0d replacements expected of six keys in one bucket of each bank", expected_count));
+    if (count_after - count_before != expected_count)
+      fail($sformatf("counter 6 rose by %0d, expected %0d replacements", count_after - count_before, expected_count));
+  endtask
+
+  // exact ECC count: every policy read of a word with one or two flipped bits counts once,
+  // in either pipe
+  task automatic ecc_count();
+    longint count_before;
+    longint count_after;
+    counter_value(7, count_before);
+    write_config(TARGET_POLICY, 12'd777, policy_word(16'h0000, 2, 1, 11'h3C3), 32'h0001_0000, 7'd0);
+    write_config(TARGET_POLICY, 12'd778, policy_word(16'h0000, 5, 2, 11'h0AA), 32'h0000_0000, 7'h41);
+    wait_quiet();
+    for (int i = 0; i < 5; i++) begin
+      send_egress(make_key(PORT_DNS, 12'd777));
+      wait_cycles(2);
+    end
+    for (int i = 0; i < 3; i++) send_ingress(make_key(PORT_DNS, 12'd777));
+    for (int i = 0; i < 2; i++) send_egress(make_key(PORT_NTP, 12'd778));
+    for (int i = 0; i < 4; i++) send_ingress(make_key(PORT_NTP, 12'd778));
+    counter_value(7, count_after);
+    if (count_after - count_before != 14) fail($sformatf("counter 7 rose by %0d, expected 14 flipped policy reads", count_after - count_before));
+  endtask
+
+  // verdicts held back: the reorder buffer fills to within four slots of its 64, then
+  // ing_ready stays low until verdicts leave
+  task automatic reorder_fill();
+    int first;
+    int accepted;
+    wait_quiet();
+    set_backpressure(0, 0);
+    first = ingress_accepted;
+    for (int i = 0; i < 80; i++) send_ingress(make_key(random_port(0), 12'(200 + i % 4)));
+    wait_cycles(300);
+    accepted = ingress_accepted - first;
+    $display("reorder buffer: %0d packets accepted with vrd_ready held at 0", accepted);
+    if (ing_ready !== 1'b0) fail("ing_ready high with the reorder buffer full");
+    if (accepted < 61 || accepted > 66)
+      fail($sformatf("%0d packets accepted with vrd_ready held at 0, expected 61 to 66", accepted));
+    set_backpressure(0, 100);
+    wait_quiet();
+  endtask
+
+  // results of many banks of one shard at once, so results wait in the shard's output
+  // buffers: lookups that hit and miss alternate, with inserts to the same shard beside them
+  task automatic shard_contention();
+    for (int shard = 0; shard < 4; shard++) begin
+      bit [191:0] recorded[$];
+      int hits;
+      int misses;
+      for (int i = 0; i < 100; i++)
+        recorded.push_back(key_in_bank(shard, i % BANKS, 0, 255, (i % 3) ? PORT_DNS : PORT_NTP, 12'(i % 2)));
+      foreach (recorded[i]) send_egress(recorded[i]);
+      wait_quiet();
+      hits = model.observed[2];
+      misses = model.observed[3];
+      for (int i = 0; i < 200; i++) begin
+        send_egress(key_in_bank(shard, (i * 3) % BANKS, 0, 255, PORT_DNS, 12'(i % 2)));
+        if (i % 2 == 0) send_ingress(recorded[i / 2]);
+        else send_ingress(key_in_bank(shard, (i * 7) % BANKS, 0, 255, PORT_NTP, 12'(i % 2)));
+      end
+      wait_quiet();
+      if (model.observed[2] - hits != 100 || model.observed[3] - misses != 100)
+        fail($sformatf("shard %0d burst gave %0d hits and %0d misses, expected 100 and 100",
+                       shard, model.observed[2] - hits, model.observed[3] - misses));
+    end
+  endtask
+
+  // every bank flooded in turn by both pipes until its credits run out, then every
+  // insert looked up
+  task automatic bank_floods();
+    bit [191:0] keys[$];
+    int hits;
+    for (int shard = 0; shard < 4; shard++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int i = 0; i < 14; i++) begin
+          bit [191:0] k;
+          k = key_in_bank(shard, bank, 0, 255, (i % 2) ? PORT_DNS : PORT_NTP, 12'(i % 2));
+          send_egress(k);
+          keys.push_back(k);
+          send_ingress(key_in_bank(shard, bank, 0, 255, PORT_DNS, 12'(i % 2)));
+        end
+      end
+    end
+    wait_quiet();
+    hits = model.observed[2];
+    foreach (keys[i]) send_ingress(keys[i]);
+    wait_quiet();
+    if (model.observed[2] - hits != keys.size())
+      fail($sformatf("%0d of %0d flooded inserts hit", model.observed[2] - hits, keys.size()));
+  endtask
+
+  // Each chain is traced from its scan_out pin back to the scan_in pin that drives it:
+  // after a flush with zeros every input sends a one and then the seven bits of its own
+  // index. The first change at an output marks the one, so the check holds for any chain
+  // length and any number of inversions along the chain.
+  task automatic trace_chains(int outputs, int flush, string configuration);
+    logic [79:0] reference;
+    int delay[80];
+    int source[80];
+    bit done[80];
+    int remaining;
+    int longest;
+    @(negedge clk);
+    scan_in = '0;
+    scan_en = 1'b1;
+    repeat (flush) @(negedge clk);
+    reference = scan_out;
+    if ($isunknown(reference)) fail($sformatf("%s chains: scan_out unknown after the flush", configuration));
+
+    for (int k = 0; k < outputs; k++) begin
+      delay[k] = -1;
+      source[k] = 0;
+      done[k] = 0;
+    end
+    remaining = outputs;
+    longest = 0;
+
+    // step n is driven for one cycle from the negedge of iteration n; it leaves a chain of
+    // delay d in the sample of iteration n + d
+    for (int n = 0; remaining > 0 && n <= flush + 16; n++) begin
+      for (int k = 0; k < 80; k++) scan_in[k] = (n == 0) ? 1'b1 : (n <= 7) ? 1'(k >> (n - 1)) : 1'b0;
+      @(negedge clk);
+      for (int k = 0; k < outputs; k++) begin
+        if (done[k]) continue;
+        if (delay[k] < 0) begin
+          if (scan_out[k] !== reference[k]) delay[k] = n;
+        end else if (n - delay[k] <= 7) begin
+          if (scan_out[k] !== reference[k]) source[k] |= 1 << (n - delay[k] - 1);
+        end else begin
+          if (scan_out[k] !== reference[k]) fail($sformatf("%s chains: scan_out[%0d] changed again after the index", configuration, k));
+          done[k] = 1;
+          remaining--;
+          if (delay[k] > longest) longest = delay[k];
+        end
+      end
+    end
+
+    for (int k = 0; k < outputs; k++) begin
+      if (delay[k] < 0) fail($sformatf("%s chains: scan_out[%0d] never followed an input within %0d cycles", configuration, k, flush));
+      else if (source[k] != k) fail($sformatf("%s chains: scan_out[%0d] is driven by scan_in[%0d]", configuration, k, source[k]));
+    end
+    $display("%s chains: %0d outputs traced, longest delay %0d cycles", configuration, outputs, longest + 1);
+    scan_en = 1'b0;
+  endtask
+
+  task automatic select_scan(bit [1:0] configuration);
+    bit [63:0] value;
+    int capture_cycle;
+    int update_cycle;
+    tap_ir(IR_SCAN_CFG);
+    tap_dr(2, 64'(configuration), value, capture_cycle, update_cycle);
+    tap_dr(2, 64'(configuration), value, capture_cycle, update_cycle);
+    if (value[1:0] !== configuration) fail($sformatf("SCAN_CFG read back %b, expected %b", value[1:0], configuration));
+  endtask
+
+  // scan chains in both configurations, then a TAP reset, a core reset and traffic
+  task automatic test_scan();
+    bit [63:0] value;
+    int capture_cycle;
+    int update_cycle;
+    cycle_limit = 40000;
+
+    // chain contents replace the core state, so the port checks rest until a core reset
+    set_backpressure(0, 0);
+    scan_active = 1;
+    select_scan(2'b01);
+    trace_chains(80, 1500, "parallel");
+    select_scan(2'b11);
+    trace_chains(16, 4000, "serial");
+
+    // leave test mode by a TAP reset
+    trst_n = 1'b0;
+    #55;
+    tap_release_and_idcode("after scan");
+    tap_ir(IR_SCAN_CFG);
+    tap_dr(2, 64'd0, value, capture_cycle, update_cycle);
+    if (value[1:0] !== 2'b00) fail($sformatf("SCAN_CFG %b after a TAP reset, expected 00", value[1:0]));
+
+    core_reset_pulse(40);
+    wait_cycles(4);
+    scan_active = 0;
+    set_backpressure(0, 100);
+    wait_ready(INIT_WALK_CYCLES + 6000);
+    setup_protection(4);
+    traffic(MODE_RANDOM, 60, 60);
+    wait_cycles(2000);
+  endtask
