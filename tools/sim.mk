@@ -1,7 +1,7 @@
 # testbench runs: the project simulator and Verilator, as the sign-off runs it
 
 SIM_TOP := rrm_tb
-SIM_RUNS := workload latency aging protection counters core_reset tap_reset
+SIM_RUNS := workload latency aging protection counters core_reset tap_reset scan
 SIM_RTL := rtl/rrm_pkg.sv $(filter-out rtl/rrm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := $(wildcard tb/models/*.sv)
 SIM_BENCH := model/rrm_model.sv tb/rrm_tb.sv
