@@ -18,7 +18,7 @@ The design is not signed off. It is synthesized and placed at full size
 at both levels, and placed timing meets 672 ps at SS. Clock trees, scan
 stitching, routing of the top, GDS and the full sign-off have not been run.
 The figures below come from the runs named, on commit `ca1324e` (layout)
-and `da8417c` (bench); `runs/` holds their records.
+and `8f20b0e` (bench and mutants); `runs/` holds their records.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -31,15 +31,18 @@ and `da8417c` (bench); `runs/` holds their records.
 | shard utilization | 63% | 62.8% | shard placement run 7 |
 | channels between partitions | at most 12 um | 5.4 um | top placement run 3 |
 | last netlist equal to the RTL | proved | proved: shard final, top placed | CI flow |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | top 20 of 30, shard 23 of 30; control draws passed | sign-off mutants, listed in `signoff/pending` |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | top 25 of 30, shard 25 of 30; control draws passed | sign-off mutants, listed in `signoff/pending` |
 | SLVT share | at most 32% | not measured at BANKS = 10 (6.3% at 8) | shard placement run 4 |
 | hold buffers, IR drop, coverage, gate-level runs, sign-off | see the plan | not run | |
 
 Open: clock trees at both levels and the top's routing, scan stitching and
 the scan shift simulation, GDS, hand-off views from extracted parasitics,
 IR drop, coverage, the whole `signoff run` at each level, the bench's
-mutant survivors, the bench's run time (31 s on an idle machine, up to 50 s on a
-loaded one, against 40 s), and the BIST run on the final netlist. The statement's
+mutant survivors (one short at each level), the ingress ready rule (with
+`vrd_ready` held low the reorder buffer fills to all 64 slots plus the
+verdict port, where the interface says ready falls with fewer than four
+slots free; nothing overflows, and the RTL or the wording must change), the
+bench's run time (45 s in the sign-off run against 40 s), and the BIST run on the final netlist. The statement's
 size estimates (275,000 cells, 36 macros) assumed 8 banks of larger
 shards; at the chosen `BANKS` = 10 the design has 44 macros and about
 160,000 synthesized cells (see the plan, Sizes and margins).
