@@ -51,9 +51,10 @@ set_output_delay {*}$outside -max 300 [get_ports {vrd_valid vrd_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {vrd_valid vrd_data*}]
 
 # core reset, 40% of the period
-set_input_delay {*}$outside -max [expr {0.4 * $period}] [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # rst_n is asynchronous and enters a two-flop synchronizer, so it keeps a bound of one period and no hold check.
+# Its delay counts from the clock's source edge, because the bound ignores clock latency and the tree's would be charged twice.
+set_input_delay -clock clk -max [expr {0.4 * $period}] [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 

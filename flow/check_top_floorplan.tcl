@@ -279,7 +279,7 @@ foreach bterm [$block getBTerms] {
         set edge west
       } elseif { [$box yMin] == [$die yMin] } {
         set edge south
-      } elseif { [$box xMax] <= $notch_x && [$box xMax] >= $notch_x - [$box getDY] * 2 \
+      } elseif { [$box xMax] <= $notch_x && [$box xMax] >= $notch_x - [$box getDY] * 4 \
         && [$box yMin] >= $notch_y } {
         set edge notch
       }

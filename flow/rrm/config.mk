@@ -9,10 +9,17 @@ include $(PROJECT_DIR)/flow/common/settings.mk
 export SDC_FILE = $(PROJECT_DIR)/constraints/rrm_func.sdc
 export LEVEL_SDC = $(SDC_FILE)
 
-# macros: the policy SRAMs and the shard's abstract
-SHARD_VIEWS ?= $(PROJECT_DIR)/build/rrm_shard/views
+# macros: the policy SRAMs and the shard's abstract and layout
+SHARD_BUILD ?= $(PROJECT_DIR)/build/rrm_shard
+SHARD_VIEWS ?= $(SHARD_BUILD)/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SHARD_VIEWS)/rrm_shard.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SHARD_VIEWS)/rrm_shard_slow.lib
+export ADDITIONAL_GDS = $(SHARD_BUILD)/final.gds
+
+# setup at the slow corner, hold at both; the policy macros have one view for both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SHARD_VIEWS)/rrm_shard_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SHARD_VIEWS)/rrm_shard_fast.lib
 
 # outline: a 3:2 box whose north-east quadrant, the notch, belongs to the traffic manager;
 # its size follows from the shard's abstract and the south-east channel

@@ -78,9 +78,9 @@ proc place_edge_pin { name layer_name edge along } {
       set size [list $width $pin_length]
     }
     notch {
-      # the pin stops one spacing short of the notch's routing blockage, which the router
-      # treats as metal
-      set setback [expr {double([[[ord::get_db_tech] findLayer $layer_name] getSpacing]) / $dbu}]
+      # The pin stops short of the notch's routing blockage, which the router treats as wide
+      # metal: the wide-metal spacing is three times the layer's minimum.
+      set setback [expr {3.0 * [[[ord::get_db_tech] findLayer $layer_name] getSpacing] / $dbu}]
       set location [list [expr {double($notch_x) / $dbu - $setback - $half}] $along]
       set size [list $pin_length $width]
     }
