@@ -317,9 +317,13 @@ Ready rules
 ``egr_ready`` and ``ing_ready`` are 0 during a core reset, the init walk
 and BIST. ``ing_ready`` is also 0 while a configuration write is applied, in
 the cycle that a maturing pending change steals to write the ingress copy,
-while fewer than four reorder-buffer slots are free, and while some bank
-of some shard has fewer than five of the ingress pipe's eight queue
-credits free. ``egr_ready`` is also 0 in a cycle that a configuration
+two cycles after the reorder buffer holds more than 60 of its 64 slots,
+and while some bank of some shard has fewer than five of the ingress
+pipe's eight queue credits free. Because ``ing_ready`` follows the
+reorder buffer's level two cycles late, up to three more packets can be
+accepted after the level passes 60, so with ``vrd_ready`` held at 0
+exactly 66 packets are accepted: 64 fill the reorder buffer and two wait
+in the verdict port. ``egr_ready`` is also 0 in a cycle that a configuration
 write steals, and while some bank has fewer than four of the egress pipe's
 credits free. No accepted key waits at the port: its latency to the bank
 queue is fixed.
