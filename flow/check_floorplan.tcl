@@ -164,7 +164,7 @@ proc source_port {net} {
       return ""
     }
     set cell [[$driver getMaster] getName]
-    if {[string match {INV*} $cell]} {
+    if {[regexp {^(CK)?INV} $cell]} {
       set inverted [expr {!$inverted}]
     } elseif {![string match {BUF*} $cell]} {
       return ""

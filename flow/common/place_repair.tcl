@@ -1,3 +1,15 @@
+# test ports under case analysis get no port buffer or tree from the stock repair, so
+# each gets a buffer at the port and the repair below builds its tree
+set block [ord::get_db_block]
+foreach port_name {scan_en test_mode} {
+  if { [$block findBTerm $port_name] ne "NULL" } {
+    insert_buffer -net $port_name -buffer_cell BUFx4f_ASAP7_75t_R \
+      -buffer_name ${port_name}_port -net_name ${port_name}_tree
+  }
+}
+estimate_parasitics -placement
+repair_design -case_ports
+
 # setup repair on the global placement, legalized by the detailed placement that follows
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(PLACE_SETUP_MARGIN) -verbose

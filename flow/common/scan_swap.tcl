@@ -9,7 +9,20 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 901 "scan swap: no net scan_en"
 }
 
+# flops kept out of the chains hold their function, with SE and SI on a tie cell of their own
+set exclusions {}
+set channel [open [file join [file dirname [info script]] scan_exclusions.txt]]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*([^#\s]\S*)} $line -> pattern]} {
+    lappend exclusions $pattern
+  }
+}
+close $channel
+lassign $::env(TIELO_CELL_AND_PORT) tie_cell tie_pin
+set tie_master [$db findMaster $tie_cell]
+
 set swapped 0
+set held 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$} $master_name -> drive vt]} {
@@ -33,13 +46,28 @@ foreach inst [$block getInsts] {
       [$scan_flop findITerm $pin] connect $net
     }
   }
-  [$scan_flop findITerm SE] connect $scan_enable
   set output [dict get $nets QN]
   if {$output eq "NULL"} {
     set output [odb::dbNet_create $block ${name}_qn]
     [$scan_flop findITerm QN] connect $output
   }
-  [$scan_flop findITerm SI] connect $output
+  set excluded 0
+  foreach pattern $exclusions {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    set tie [odb::dbInst_create $block $tie_master scan_hold_tie_$held]
+    set hold [odb::dbNet_create $block scan_hold_$held]
+    [$tie findITerm $tie_pin] connect $hold
+    [$scan_flop findITerm SE] connect $hold
+    [$scan_flop findITerm SI] connect $hold
+    incr held
+  } else {
+    [$scan_flop findITerm SE] connect $scan_enable
+    [$scan_flop findITerm SI] connect $output
+  }
   incr swapped
 }
 
@@ -54,7 +82,7 @@ foreach inst [$block getInsts] {
 if {$plain > 0} {
   utl::error FLW 903 "scan swap: $plain flops have no scan twin"
 }
-utl::info FLW 904 "scan swap: $swapped flops replaced by scan flops"
+utl::info FLW 904 "scan swap: $swapped flops replaced by scan flops, $held of them held out of the chains"
 
 # case analysis names flop pins that the swap has just replaced, so the constraints are read again
 source $::env(LEVEL_SDC)
