@@ -17,6 +17,8 @@ set_clock_uncertainty -hold 8 [get_clocks tck]
 set_case_analysis 0 [get_ports scan_en]
 # The BIST-select register is set for the whole run; its flop stores the bit and drives QN.
 set_case_analysis 0 [get_pins {u_bist.active*/QN}]
+# BIST runs with the synchronized test-mode bit of SCAN_CFG clear; its flop drives QN.
+set_case_analysis 1 [get_pins {u_scan_cfg.u_sync_test_mode.q*/QN}]
 
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

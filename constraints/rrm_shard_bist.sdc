@@ -9,6 +9,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # BIST mode: the March C- sequencer owns the banks
 # scan_en is held low because shift is timed in its own mode.
 set_case_analysis 0 [get_ports scan_en]
+# BIST runs with the top's test-mode bit clear.
+set_case_analysis 0 [get_ports test_mode]
 # The BIST sequencer's state bit 1 is set from the march to done, which gives the banks' test port to BIST.
 # Its flop stores the bit and drives QN.
 set_case_analysis 0 [get_pins {u_bist.state[1]*/QN}]

@@ -350,7 +350,9 @@ BIST_CTRL still requests BIST, BIST restarts first.
 ``trst_n`` resets the TAP alone: the controller goes to Test-Logic-Reset,
 the instruction becomes IDCODE, and SCAN_CFG and BIST_CTRL clear. The core
 then leaves test mode, and a BIST run stops. Leaving BIST starts the init
-walk. Traffic that is running with BIST off is not disturbed.
+walk. Traffic that is running with BIST off is not disturbed. ``trst_n``
+may fall at any time, and must rise with ``tms`` held at 1, so that the
+controller stays in Test-Logic-Reset at the first ``tck`` edge after it.
 
 Test access port
 ----------------
@@ -384,8 +386,9 @@ when run is cleared. Fail bit
 ``i`` is set if macro ``i`` returned a wrong word, and is valid while done
 is 1. Fail bits 0 to 3 are the policy macros (ingress low and high
 customers, egress low and high), and bit ``4 + BANKS * s + b`` is bank
-``b`` of shard ``s``. BIST is started with both key ports idle and every
-verdict taken. Packets in flight are otherwise lost, and the queues,
+``b`` of shard ``s``. BIST is started with both key ports idle, every
+verdict taken and SCAN_CFG test mode clear, and test mode stays clear
+while run is set. Packets in flight are otherwise lost, and the queues,
 credits and reorder buffer are cleared when BIST ends. Clearing run ends
 BIST and starts the init walk.
 

@@ -9,7 +9,11 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(VIEW_CLOCKED)} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {$::env(VIEW_SPEF) ne ""} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # the model carries no source latency, which the top adds itself
 set_clock_latency -source 0 [all_clocks]

@@ -6,7 +6,9 @@ PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
 include $(PROJECT_DIR)/flow/common/settings.mk
 
 # constraints
-export SDC_FILE = $(PROJECT_DIR)/constraints/rrm_func.sdc
+# layout constraints: the functional ones with the mode selects free
+export FUNC_SDC = $(PROJECT_DIR)/constraints/rrm_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/rrm_layout.sdc
 export LEVEL_SDC = $(SDC_FILE)
 
 # macros: the policy SRAMs and the shard's abstract and layout
@@ -54,6 +56,8 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
+# scan chains stitched by location after the first global placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export PLACE_SETUP_MARGIN = 0
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_legal.tcl
@@ -61,7 +65,8 @@ export PLACE_REPORT_TCL = $(PROJECT_DIR)/flow/common/place_report.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0
+# hold margin for the flat timing of the levels together, which reads a few ps worse
+export HOLD_SLACK_MARGIN = 6
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 
 # final reports: M8 and M9 get the extraction rules' resistance, which the platform leaves out

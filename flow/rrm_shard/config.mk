@@ -6,7 +6,9 @@ PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
 include $(PROJECT_DIR)/flow/common/settings.mk
 
 # netlist and constraints
-export SDC_FILE = $(PROJECT_DIR)/constraints/rrm_shard_func.sdc
+# layout constraints: the functional ones with the mode selects free
+export FUNC_SDC = $(PROJECT_DIR)/constraints/rrm_shard_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/rrm_shard_layout.sdc
 export LEVEL_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
@@ -39,11 +41,14 @@ export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
+# scan chains stitched by location after the first global placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export PLACE_SETUP_MARGIN = 0
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_report.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 0
+# hold margin for the flat timing of the levels together, which reads a few ps worse
+export HOLD_SLACK_MARGIN = 6
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl

@@ -1,0 +1,21 @@
+# layout: the functional constraints with every mode select left free, so that the
+# repairs also meet hold on the shift paths and setup and hold on the BIST paths
+source $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_pins {u_scan_cfg.u_sync_test_mode.q*/QN}]
+unset_case_analysis [get_pins {u_bist.active*/QN}]
+
+# scan_en and test mode change only in the shift mode, whose 5 ns period signs off their setup;
+# at the functional period their paths into the clock gates are not real
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -from [get_cells {u_scan_cfg.u_sync_test_mode.q*}]
+
+# Shift paths end on the scan inputs of flops, the chain lockups and the scan output registers,
+# or cross the shard pins of the chains; the shift mode's 5 ns period signs off their setup,
+# and the layout keeps their hold.
+set_false_path -setup -to [get_pins */SI]
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_cells {u_scan_cfg.g_shard*}]
+set_false_path -setup -to [get_cells {u_scan_cfg.scan_out*}]
+set_false_path -setup -from [get_pins {u_shard*/scan_out*}]
+set_false_path -setup -to [get_pins {u_shard*/scan_in*}]
