@@ -1,0 +1,187 @@
+# layout checks beyond sign-off: flat timing across the hierarchy, static IR drop in scan
+# shift, cell mix and the clock tree of each level
+CHECKS := $(BUILD)/checks
+CHECK_CASES := tests/cases
+
+# stage of each level's layout; a level that is not routed yet has no parasitics and no tree
+CHECK_STAGE := final
+CHECK_STAGE_rrm_shard = $(CHECK_STAGE)
+CHECK_STAGE_rrm = $(CHECK_STAGE)
+check_routed = $(if $(filter floorplan placed,$(CHECK_STAGE_$(1))),,1)
+check_clocked = $(if $(filter floorplan placed,$(CHECK_STAGE_$(1))),0,1)
+
+# The checks read the layout's database; with CHECK_TOOL=$(OPENROAD) they need CHECK_LAYOUT=def.
+CHECK_TOOL = $(PNR_TOOL)
+CHECK_LAYOUT := odb
+check_layout_odb = CHECK_ODB=$(BUILD)/$(1)/$(CHECK_STAGE_$(1)).odb
+check_layout_def = CHECK_DEF=$(BUILD)/$(1)/$(CHECK_STAGE_$(1)).def CHECK_LEFS="$(CHECK_LEFS_$(1))"
+check_layout = $(call check_layout_$(CHECK_LAYOUT),$(1))
+
+# Each level's netlist and parasitics come from its sign-off run. For a level that sign-off
+# has not run on yet, CHECK_SOURCE=own takes the stage's netlist and the checks' own extraction.
+CHECK_SOURCE := signoff
+CHECK_SOURCE_rrm_shard = $(CHECK_SOURCE)
+CHECK_SOURCE_rrm = $(CHECK_SOURCE)
+SIGNOFF_OUT_rrm_shard := $(BUILD)/signoff/rrm_shard
+SIGNOFF_OUT_rrm := $(BUILD)/signoff/rrm
+SIGNOFF_CORNER_slow := SS
+SIGNOFF_CORNER_fast := FF
+SIGNOFF_CORNER_typical := TT
+check_netlist_signoff = $(SIGNOFF_OUT_$(1))/layout/final.v
+check_netlist_own = $(BUILD)/$(1)/$(CHECK_STAGE_$(1)).v
+check_spef_signoff = $(SIGNOFF_OUT_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+check_spef_own = $(CHECKS)/$(1)/$(CHECK_STAGE_$(1)).spef
+check_netlist = $(call check_netlist_$(CHECK_SOURCE_$(1)),$(1))
+check_spef = $(if $(call check_routed,$(1)),$(call check_spef_$(CHECK_SOURCE_$(1)),$(1),$(2)))
+
+# libraries and layout views
+MACRO_LIBS = $(foreach macro,$(MACROS_rrm_shard) $(MACROS_rrm),$(KIT_DIR)/lib/NLDM/$(macro).lib)
+CHECK_LIBS_slow = $(SLOW_LIBS) $(MACRO_LIBS)
+CHECK_LIBS_fast = $(FAST_LIBS) $(MACRO_LIBS)
+CHECK_LIBS_typical = $(TYPICAL_LIBS) $(MACRO_LIBS)
+SHARD_VIEWS_DIR = $(BUILD)/rrm_shard/views
+CHECK_LEFS_rrm_shard = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x128.lef
+CHECK_LEFS_rrm = $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_DIR)/lef/fakeram7_2048x39.lef $(SHARD_VIEWS_DIR)/rrm_shard.lef
+CHECK_VIEWS_rrm_shard =
+CHECK_VIEWS_rrm = $(SHARD_VIEWS_DIR)/rrm_shard_$(1).lib
+CHECK_RC_rrm_shard = $(KIT_DIR)/setRC.tcl
+CHECK_RC_rrm = $(KIT_DIR)/setRC.tcl flow/rrm/supply_rc.tcl
+CHECK_THREADS := 4
+check_tool = $(CHECK_TOOL) -threads $(CHECK_THREADS) -exit -no_init
+
+# runs a check on each bad case, which must fail on the item named in its first line
+define expect_failures
+	@for case in $(1); do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if CHECK_CASE=$$case $(2) > $(3) 2>&1; then echo "$$case: the check passed a bad input"; exit 1; fi; \
+	  grep -q "^FAIL $$expect " $(3) || { echo "$$case: $$expect not reported, log in $(3)"; exit 1; }; \
+	  grep "^FAIL $$expect " $(3); \
+	done
+endef
+
+# parasitics of a level's routed layout; the kit has one set of rules for every corner
+$(CHECKS)/%.spef: $(BUILD)/%.def flow/checks/extract.tcl
+	@mkdir -p $(dir $@)
+	$(call run_logged,$(basename $@)_extract.log,CHECK_LEFS="$(CHECK_LEFS_$(patsubst %/,%,$(dir $*)))" CHECK_DEF=$< \
+	  RCX_RULES=$(KIT_DIR)/rcx_patterns.rules CHECK_SPEF=$@ \
+	  $(OPENROAD) -threads $(CHECK_THREADS) -exit -no_init -no_splash flow/checks/extract.tcl)
+
+.PHONY: extract-checks
+extract-checks: $(foreach level,$(LEVELS),$(if $(call check_routed,$(level)),$(if $(filter own,$(CHECK_SOURCE_$(level))),$(call check_spef_own,$(level)))))
+
+# flat timing: the top netlist with every shard copy, one session for each mode and corner
+FLAT_MODES := func shift bist
+FLAT_CORNERS := slow fast
+FLAT_CLOCKED = $(call check_clocked,rrm)
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(CHECK_LIBS_$(2))" \
+  FLAT_NETLISTS="$(call check_netlist,rrm) $(call check_netlist,rrm_shard)" FLAT_TOP=rrm \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_SPEF="rrm_shard $(call check_spef,rrm_shard,$(2))" \
+  FLAT_CLOCKED=$(FLAT_CLOCKED) FLAT_SDC=constraints/rrm_$(1).sdc FLAT_BLOCK_SDC=constraints/rrm_shard_$(1).sdc \
+  FLAT_TYPICAL_MACROS="$(MACROS_rrm_shard) $(MACROS_rrm)" FLAT_PENDING=signoff/pending
+FLAT_TOP_SPEF = $(call check_spef,rrm,$(2))
+
+.PHONY: check-flat-timing check-flat-timing-cases
+check-flat-timing: extract-checks
+	@mkdir -p $(CHECKS)/flat_timing
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	  $(call flat_env,$(mode),$(corner)) $(check_tool) flow/checks/flat_timing.tcl \
+	    > $(CHECKS)/flat_timing/$(mode)_$(corner).log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL) (setup|hold|inputs|case)' $(CHECKS)/flat_timing/$(mode)_$(corner).log; \
+	  grep -q '^flat timing check' $(CHECKS)/flat_timing/$(mode)_$(corner).log \
+	    || { echo "$(mode) $(corner): the check did not finish"; failed=1; };)) \
+	exit $$failed
+
+check-flat-timing-cases: extract-checks
+	@mkdir -p $(CHECKS)/flat_timing
+	$(call expect_failures,$(wildcard $(CHECK_CASES)/flat_timing/*.tcl),\
+	  $(call flat_env,func,slow) $(check_tool) flow/checks/flat_timing.tcl,$(CHECKS)/flat_timing/case.log)
+
+# static IR drop in shift, each level against its share of the limit; the top takes each
+# shard copy at the shard's own shift power
+ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
+IR_MACRO_POWER_rrm_shard = fakeram_256x128 0.003
+IR_MACRO_POWER_rrm = fakeram7_2048x39 0.004 rrm_shard $$(cat $(CHECKS)/rrm_shard/ir/power.txt)
+# the shard is fed where the top's M7 straps cross its M6 pins, the top at its bumps
+IR_SOURCES_rrm_shard = IR_SOURCE_LAYER=M6 IR_SOURCE_PITCH=$(M7_STRAP_PITCH) IR_SOURCE_SIZE=$(M7_STRAP_WIDTH)
+IR_SOURCES_rrm = IR_SOURCE_LAYER=M9 IR_SOURCE_PITCH=0 IR_SOURCE_SIZE=0
+M7_STRAP_PITCH := 10.8
+M7_STRAP_WIDTH := 0.544
+IR_VDD := 0.7
+ir_env = $(call check_layout,$(1)) IR_LIBS="$(CHECK_LIBS_typical) $(call CHECK_VIEWS_$(1),typical)" \
+  IR_CLOCKED=$(call check_clocked,$(1)) IR_SDC=constraints/$(1)_shift.sdc IR_SCAN_ENABLE=scan_en IR_SCAN_INPUTS="scan_in*" \
+  IR_SCAN_CELLS="SDFH* SDFL* DLLx*" IR_SPEF=$(call check_spef,$(1),typical) IR_RC="$(CHECK_RC_$(1))" \
+  IR_MACRO_POWER="$(IR_MACRO_POWER_$(1))" IR_LIMIT_PCT=$(call ir_limit,$(1)) IR_POWER_NET=VDD IR_GROUND_NET=VSS \
+  IR_VDD=$(IR_VDD) $(IR_SOURCES_$(1)) IR_OUT=$(CHECKS)/$(1)/ir
+
+.PHONY: check-ir-drop check-ir-drop-cases
+check-ir-drop: extract-checks
+	@mkdir -p $(CHECKS)/rrm_shard/ir $(CHECKS)/rrm/ir
+	@failed=0; \
+	$(foreach level,$(LEVELS), \
+	  echo "$(level):"; \
+	  $(call ir_env,$(level)) IR_POWER_FILE=$(CHECKS)/$(level)/ir/power.txt $(check_tool) flow/checks/ir_drop.tcl \
+	    > $(CHECKS)/$(level)/ir_drop.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|note)' $(CHECKS)/$(level)/ir_drop.log; \
+	  grep -q '^IR drop check' $(CHECKS)/$(level)/ir_drop.log || { echo "$(level): the check did not finish"; failed=1; };) \
+	exit $$failed
+
+check-ir-drop-cases: extract-checks
+	@mkdir -p $(CHECKS)/rrm_shard/ir
+	$(call expect_failures,$(wildcard $(CHECK_CASES)/ir_drop/*.tcl),\
+	  $(call ir_env,rrm_shard) IR_POWER_FILE= $(check_tool) flow/checks/ir_drop.tcl,$(CHECKS)/rrm_shard/ir_case.log)
+
+# threshold-voltage mix, hold buffers and utilization
+CELL_MIX_UTILIZATION_rrm_shard = $(shell sed -n 's/^export SHARD_UTILIZATION *= *//p' flow/rrm_shard/config.mk)
+CELL_MIX_UTILIZATION_rrm =
+cell_mix_env = $(call check_layout,$(1)) CHECK_HOLD_PATTERN='hold*' CHECK_SLVT_PCT=32 \
+  CHECK_HOLD_PCT=7 CHECK_UTILIZATION_PCT=$(CELL_MIX_UTILIZATION_$(1))
+
+.PHONY: check-cell-mix check-cell-mix-cases
+check-cell-mix:
+	@mkdir -p $(CHECKS)/rrm_shard $(CHECKS)/rrm
+	@failed=0; \
+	$(foreach level,$(LEVELS), \
+	  echo "$(level):"; \
+	  $(call cell_mix_env,$(level)) $(check_tool) flow/checks/cell_mix.tcl > $(CHECKS)/$(level)/cell_mix.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|note|utilization)' $(CHECKS)/$(level)/cell_mix.log; \
+	  grep -q '^cell mix check' $(CHECKS)/$(level)/cell_mix.log || { echo "$(level): the check did not finish"; failed=1; };) \
+	exit $$failed
+
+check-cell-mix-cases:
+	@mkdir -p $(CHECKS)/rrm_shard
+	$(call expect_failures,$(wildcard $(CHECK_CASES)/cell_mix/*.tcl),\
+	  $(call cell_mix_env,rrm_shard) $(check_tool) flow/checks/cell_mix.tcl,$(CHECKS)/rrm_shard/cell_mix_case.log)
+
+# clock insertion and skew at the slow corner; the top is balanced against the shard's own
+# insertion, which the shard's run leaves in clock.txt
+CLOCK_INSERTION_rrm_shard := 150
+CLOCK_INSERTION_rrm :=
+CLOCK_BLOCKS_rrm_shard :=
+CLOCK_BLOCKS_rrm := rrm_shard clk
+clock_env = $(call check_layout,$(1)) CHECK_LIBS="$(CHECK_LIBS_slow) $(call CHECK_VIEWS_$(1),slow)" \
+  CHECK_CLOCK=clk CHECK_TREE_CELLS="BUF* CLKBUF*" CHECK_GATE_CELLS="ICG*" CHECK_SRAMS="$(MACROS_$(1))" \
+  CHECK_SDC=constraints/$(1)_func.sdc CHECK_RC="$(CHECK_RC_$(1))" CHECK_SPEF=$(call check_spef,$(1),slow) \
+  CHECK_BLOCKS="$(CLOCK_BLOCKS_$(1))" CHECK_INSERTION_PS=$(CLOCK_INSERTION_$(1)) \
+  CHECK_BLOCK_INSERTION="$(if $(CLOCK_BLOCKS_$(1)),$$(cat $(CHECKS)/rrm_shard/clock.txt))"
+
+.PHONY: check-clock check-clock-cases
+check-clock: extract-checks
+	@mkdir -p $(CHECKS)/rrm_shard $(CHECKS)/rrm
+	@failed=0; \
+	$(foreach level,$(LEVELS), \
+	  echo "$(level):"; \
+	  $(call clock_env,$(level)) CHECK_FIGURES=$(CHECKS)/$(level)/clock.txt $(check_tool) flow/checks/clock_skew.tcl \
+	    > $(CHECKS)/$(level)/clock.log 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|note|registers|SRAM|insertion)' $(CHECKS)/$(level)/clock.log; \
+	  grep -q '^clock check' $(CHECKS)/$(level)/clock.log || { echo "$(level): the check did not finish"; failed=1; };) \
+	exit $$failed
+
+check-clock-cases: extract-checks
+	@mkdir -p $(CHECKS)/rrm_shard
+	$(call expect_failures,$(wildcard $(CHECK_CASES)/clock_skew/*.tcl),\
+	  $(call clock_env,rrm_shard) CHECK_FIGURES= $(check_tool) flow/checks/clock_skew.tcl,$(CHECKS)/rrm_shard/clock_case.log)
+
+.PHONY: checks check-cases
+checks: check-flat-timing check-ir-drop check-cell-mix check-clock
+check-cases: check-flat-timing-cases check-ir-drop-cases check-cell-mix-cases check-clock-cases

@@ -1,0 +1,167 @@
+# setup and hold of one mode at one corner, on the top netlist with every partition copy
+# linked in from its own netlist and parasitics
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set failures 0
+
+proc result {name pass detail} {
+  upvar #0 failures failures
+  if {$pass} {
+    puts [format "PASS %-24s %s" $name $detail]
+  } else {
+    puts [format "FAIL %-24s %s" $name $detail]
+    incr failures
+  }
+}
+
+proc finish {} {
+  upvar #0 failures failures
+  if {$failures} {
+    puts "flat timing check: $failures failed"
+    exit 1
+  }
+  puts "flat timing check: all passed"
+  exit 0
+}
+
+# one corner's libraries; the partitions come from their netlists, never from their timing views
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  if {![file readable $netlist]} {
+    result inputs 0 "netlist $netlist is missing"
+    finish
+  }
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# parasitics: the top's own, then one copy of the partition's for each of its instances
+proc read_parasitics {} {
+  set annotated {}
+  if {$::env(FLAT_TOP_SPEF) ne ""} {
+    read_spef $::env(FLAT_TOP_SPEF)
+    lappend annotated top
+  }
+  foreach {block spef} $::env(FLAT_BLOCK_SPEF) {
+    foreach inst [get_cells -filter "ref_name == $block" *] {
+      if {$spef ne ""} {
+        read_spef -path [get_full_name $inst] $spef
+        lappend annotated [get_full_name $inst]
+      }
+    }
+  }
+  return $annotated
+}
+set annotated [read_parasitics]
+set copies 0
+foreach {block spef} $::env(FLAT_BLOCK_SPEF) {
+  incr copies [llength [get_cells -filter "ref_name == $block" *]]
+}
+result inputs [expr {$copies > 0}] "$copies partition copies linked, parasitics on: [join $annotated {, }]"
+
+# the mode's constraints, read once the clocks can be propagated, so that port budgets
+# count from the built tree
+set ::clock_tree_built $::env(FLAT_CLOCKED)
+read_sdc $::env(FLAT_SDC)
+if {$::env(FLAT_CLOCKED)} {
+  set_propagated_clock [all_clocks]
+}
+
+# The constraints set port loads after the parasitics were read, and those loads are timed
+# only once the parasitics are read again.
+read_parasitics
+
+# The partition's own mode settings on registers inside it hold in every copy, so its case
+# analysis on inner pins is applied under each instance path.
+if {$::env(FLAT_BLOCK_SDC) ne ""} {
+  set channel [open $::env(FLAT_BLOCK_SDC)]
+  set text [read $channel]
+  close $channel
+  foreach {block spef} $::env(FLAT_BLOCK_SPEF) {
+    foreach inst [get_cells -filter "ref_name == $block" *] {
+      foreach {line value pattern} [regexp -all -inline -line {^\s*set_case_analysis\s+(\S+)\s+\[get_pins\s+\{([^\}]+)\}\]} $text] {
+        set pins [get_pins -quiet [get_full_name $inst]/$pattern]
+        result case:[get_full_name $inst] [expr {[llength $pins] > 0}] "$value on $pattern ([llength $pins] pins)"
+        if {[llength $pins]} {
+          set_case_analysis $value $pins
+        }
+      }
+    }
+  }
+}
+
+# macros with a typical view only, in the partitions too
+foreach macro $::env(FLAT_TYPICAL_MACROS) {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells]} {
+    set_timing_derate -early 0.90 -cell_delay $cells
+    set_timing_derate -late 1.10 -cell_delay $cells
+  }
+}
+
+# a bad case breaks the design on purpose, to show that the check catches it
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
+}
+
+# misses listed as pending, by key flat_timing/ITEM
+set pending {}
+if {[file readable $::env(FLAT_PENDING)]} {
+  set channel [open $::env(FLAT_PENDING)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^flat_timing/(\S+)\s} $line -> item]} {
+      lappend pending $item
+    }
+  }
+  close $channel
+}
+
+# Port budgets count from the mean clock arrival over every register of the linked design,
+# which here takes in the shards' registers as well, so port paths read differently from the
+# top's own sign-off run, which judges them. The verdict rests on paths between registers,
+# latches and macros; port paths are reported.
+proc register_slack {side} {
+  with_output_to_variable text {
+    report_checks -path_delay $side -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+      -group_path_count 1 -endpoint_path_count 1 -format end
+  }
+  set worst ""
+  foreach {line value} [regexp -all -inline -line {(-?[0-9.]+) \((?:MET|VIOLATED)\)\s*$} $text] {
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+if {$::env(FLAT_CLOCKED)} {
+  puts [format "port budgets count from a mean clock arrival of %.1f ps over %s" [mean_clock_arrival clk] \
+    "every register of the flat design"]
+}
+foreach {check side} {setup max hold min} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  set inner [register_slack $side]
+  set item $check/$mode/$corner
+  if {$inner eq ""} {
+    result $item 0 "no path between registers was found"
+    continue
+  }
+  set detail [format "between registers WNS %.1f ps; all paths WNS %.1f ps, TNS %.1f ps" \
+    [expr {$inner == 0 ? 0.0 : $inner}] [expr {$worst == 0 ? 0.0 : $worst}] $total]
+  if {$inner < 0 && $item in $pending} {
+    result $item 1 "$detail, listed in pending"
+  } else {
+    result $item [expr {$inner >= 0}] $detail
+  }
+  if {$worst < 0} {
+    report_checks -path_delay $side -slack_max 0 -group_path_count 10 -endpoint_path_count 1 -format end
+  }
+  if {$inner < 0} {
+    report_checks -path_delay $side -from [all_registers -clock_pins] -to [all_registers -data_pins] -digits 1
+  }
+}
+
+finish
