@@ -60,3 +60,15 @@ name = ["scan_*", "test_mode"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# scan chains are stitched after placement, so the chain ports are rewired in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["g_chain*", "scan_chain_*_lockup_*"]
+reason = "lockup latches of the scan chains, at clock-gate branch changes and at the chain outputs"
