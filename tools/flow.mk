@@ -2,6 +2,8 @@
 GATESYN := gatesyn
 LAYPNR := /usr/local/bin/laypnr
 OPENROAD := openroad
+# the place-and-route tool as the project's own scripts name it
+PNR_TOOL = $(LAYPNR)
 SYNTH_EFFORT := medium
 
 .SECONDEXPANSION:
@@ -48,16 +50,16 @@ $(BUILD)/%/units/cells_by_unit.rpt: $$(RTL_$$*) constraints/%_func.sdc tools/syn
 	$(call run_logged,$(call stage_log,$*,units),$(SYNTH_ENV) SYNTH_UNITS=1 SYNTH_OUT=$(BUILD)/$*/units $(GATESYN) tools/synth.tcl)
 
 # floorplan, macros, taps, power grid and scan flops
-$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v constraints/%_func.sdc $$(wildcard flow/$$*/*.tcl flow/$$*/*.mk) flow/common/scan_swap.tcl flow/common/settings.mk
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/synth.v constraints/%_func.sdc constraints/%_layout.sdc $$(wildcard flow/$$*/*.tcl flow/$$*/*.mk) flow/common/scan_swap.tcl flow/common/scan_exclusions.txt flow/common/settings.mk
 	@mkdir -p $(call results,$*)
 	cp $(BUILD)/$*/synth.v $(call results,$*)/1_2_yosys.v
-	cp constraints/$*_func.sdc $(call results,$*)/1_2_yosys.sdc
+	cp constraints/$*_layout.sdc $(call results,$*)/1_2_yosys.sdc
 	$(call run_logged,$(call stage_log,$*,floorplan),$(ORFS) do-1_synth do-floorplan)
 	cp $(call results,$*)/2_floorplan.odb $@
 	$(call to_def,$@,$(@:.odb=.def))
 
 # global and detailed placement with timing repair
-$(BUILD)/%/placed.odb: $(BUILD)/%/floorplan.odb flow/common/place_repair.tcl flow/common/place_report.tcl
+$(BUILD)/%/placed.odb: $(BUILD)/%/floorplan.odb flow/common/scan_stitch.tcl flow/common/place_repair.tcl flow/common/place_report.tcl
 	$(call run_logged,$(call stage_log,$*,place),$(ORFS) do-place)
 	cp $(call results,$*)/3_place.odb $@
 	cp $(BUILD)/$*/reports/asap7/$*/base/3_place_timing.rpt $(BUILD)/$*/placed_timing.rpt
@@ -86,6 +88,7 @@ $(BUILD)/%/final.odb: $(BUILD)/%/routed.odb
 # abstract and timing views of a hardened level, one session for each corner (slow, typical, fast)
 VIEW_STAGE := final
 view_env = VIEW_ODB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SDC=$(BUILD)/$(1)/views/view.sdc \
+  VIEW_SPEF=$(if $(filter final,$(VIEW_STAGE)),$(call results,$(1))/6_final.spef) \
   PLATFORM_DIR=$(KIT_DIR) VIEW_CLOCKED=$(if $(filter placed floorplan,$(VIEW_STAGE)),0,1) \
   VIEW_LIBS="$(2) $(foreach macro,$(MACROS_$(1)),$(KIT_DIR)/lib/NLDM/$(macro).lib)"
 
@@ -110,6 +113,10 @@ eq_dir = $$(cd $(BUILD) && pwd -P)/$(1)/eqcheck
 eq_clocks_rrm_shard := clk
 eq_clocks_rrm := clk, tck
 eq_extra_rrm := 'control_rule: off'
+# The scan chains are stitched in layout, so their outputs are compared in neither design, and
+# the copy of the netlist takes 0 on every SI pin: with the chains in place eqcheck finds no
+# relation between the registers, and scan_en = 0 holds every SE low anyway.
+eq_removed_ports := scan_out
 
 $(BUILD)/%.v: $(BUILD)/%.odb flow/common/write_netlist.tcl
 	@ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_init flow/common/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
@@ -119,8 +126,11 @@ $(BUILD)/%/eqcheck/report.json: $(BUILD)/%/$$(EQ_STAGE).v $(BUILD)/%/synth.v $$(
 	$(call run_logged,$(call stage_log,$*,eqcheck_ref),$(GATESYN) ref --top $* -I rtl \
 	  $(foreach lib,$(SLOW_LIBS) $(foreach macro,$(MACROS_$*),$(KIT_DIR)/lib/NLDM/$(macro).lib),--lib $(lib)) \
 	  $(foreach box,$(BLACKBOXES_$*),--blackbox $(box)) \
+	  $(foreach port,$(eq_removed_ports),--remove-port $(port)) \
 	  -o $(call eq_dir,$*)/in/ref.v --findings $(call eq_dir,$*)/in/findings.txt $(RTL_$*))
-	cp $(BUILD)/$*/$(EQ_STAGE).v $(call eq_dir,$*)/in/net.v
+	sed -E $(foreach port,$(eq_removed_ports),-e '/^module /,/;$$/{/^ +$(port),$$/d}' \
+	  -e 's/^ output (\[[0-9]+:[0-9]+\] )?$(port);$$/ wire \1$(port);/') \
+	  -e "s/\.SI\([^)]*\)/.SI(1'b0)/" $(BUILD)/$*/$(EQ_STAGE).v > $(call eq_dir,$*)/in/net.v
 	cp -r $(BUILD)/$*/synth/stages $(call eq_dir,$*)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
