@@ -68,14 +68,19 @@ module rrm_tb;
     .scan_out   (scan_out)
   );
 
-  // clocks
+  // clocks, and a hold that stops clk low for checks counted in core edges
   real period_ns;
+  bit  clock_hold;
 
   initial begin
     period_ns = 0.672;
+    clock_hold = 0;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 1'b0;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clock_hold) clk = ~clk;
+    end
   end
 
   initial begin
@@ -248,7 +253,8 @@ module rrm_tb;
     hold_pending = (vrd_valid === 1'b1 && vrd_ready === 1'b0 && rst_n && !scan_active);
     hold_data = vrd_data;
 
-    if (vrd_valid === 1'b1 && vrd_ready === 1'b1 && !(!rst_n && reset_edges > 12) && !scan_active) begin
+    // before the power-up reset has ended the outputs are not judged, since a netlist starts from any state
+    if (vrd_valid === 1'b1 && vrd_ready === 1'b1 && (rst_n || reset_seen) && !(!rst_n && reset_edges > 12) && !scan_active) begin
       take_verdict(vrd_data);
     end
 

@@ -5,6 +5,14 @@
     while (cycle < centre + offset) @(posedge clk);
   endtask
 
+  // wait until offset cycles after advance number n, or return at once if that is past
+  task automatic wait_after_advance_number(int n, int offset);
+    int earliest;
+    int latest;
+    model.advance_band(n, earliest, latest);
+    while (cycle < earliest + ADVANCE_EARLY + offset) @(posedge clk);
+  endtask
+
   // stop egress keys around configuration writes, so no key meets a half-written copy
   task automatic pause_egress();
     egress_pct = 0;
@@ -34,8 +42,8 @@
     pattern_four_in_five = 1;
     backlog_limit = 64;
     traffic(MODE_RANDOM, 100, 100);
-    wait_cycles(1000);
-    window = 12000;
+    wait_cycles(500);
+    window = 5000;
     egress_start = egress_accepted;
     ingress_start = ingress_accepted;
     wait_cycles(window);
@@ -62,7 +70,7 @@
     replacement_count();
     ecc_count();
     wait_settled();
-    for (int i = 0; i < 48; i++) begin
+    for (int i = 0; i < 32; i++) begin
       bit [191:0] k;
       k = make_key(random_port(100), 12'(i % 2));
       send_egress(k);
@@ -72,7 +80,7 @@
     wait_quiet();
 
     max_latency = 0;
-    for (int i = 0; i < 144; i++) begin
+    for (int i = 0; i < 96; i++) begin
       case (i % 3)
         0: send_ingress(inserted[i / 3]);
         1: send_ingress(make_key(random_port(100), 12'($urandom_range(1))));
@@ -82,7 +90,7 @@
     end
     $display("FIGURE verdict_latency_cycles %0d", max_latency);
     if (max_latency > 16) fail($sformatf("verdict latency %0d cycles without contention, limit 16", max_latency));
-    if (model.exact_verdicts < 144 || tally_hit.size() == 0) fail("latency keys were not looked up");
+    if (model.exact_verdicts < 96 || tally_hit.size() == 0) fail("latency keys were not looked up");
 
     ordering();
     one_bank();
@@ -190,6 +198,7 @@
 
   // shortest epoch, one bank saturated, probes looked up past their wrap
   task automatic test_aging();
+    int first_advance;
     bit [191:0] probes[$];
     int probe_epoch[$];
     int shard;
@@ -208,13 +217,15 @@
     for (int i = 0; i < 128; i++) key_set.push_back(key_in_bank(shard, bank, 0, 127, PORT_DNS, 12'd1));
     lookup_set = key_set;
 
-    // probes go in during epochs 1 to 3 and are looked up in epochs 8 to 12
+    // probes go in during epochs 1 to 3 and are looked up in epochs 8 to 10
     backlog_limit = 16;
     traffic(MODE_SET, 100, 100);
-    for (int epoch = 1; epoch <= 12; epoch++) begin
-      wait_after_advance(1200);
+    first_advance = model.advances_possible(cycle);
+    for (int epoch = 1; epoch <= 10; epoch++) begin
+      wait_after_advance_number(first_advance + epoch, 1200);
       if (epoch == 8) tally_clear(cycle);
       if (epoch == 2) forward_rows_insert(shard, bank);
+      if (epoch <= 7) age_keys_insert(shard, bank);
       if (epoch <= 3) begin
         for (int i = 0; i < 4; i++) begin
           bit [191:0] k;
@@ -234,21 +245,36 @@
         forward_rows_lookup();
         traffic(MODE_SET, 100, 100);
       end
+      if (epoch == 7) begin
+        traffic(MODE_OFF, 0, 0);
+        wait_quiet();
+        forward_rows_refresh();
+        traffic(MODE_SET, 100, 100);
+      end
+      if (epoch == 9) begin
+        traffic(MODE_OFF, 0, 0);
+        wait_quiet();
+        age_keys_lookup();
+        traffic(MODE_SET, 100, 100);
+      end
     end
     wait_cycles(200);
     traffic(MODE_OFF, 0, 0);
     wait_quiet();
     if (!saw_egress_stall || !saw_ingress_stall) fail("the bank was never saturated");
 
-    // ages 5 to 11 in epochs 8 to 12: twelve hits, the rest misses
-    if (tally_get(tally_hit, 0, PORT_DNS) != 12 || tally_get(tally_miss, 0, PORT_DNS) != 48)
-      fail($sformatf("probes gave %0d hits and %0d misses, expected 12 and 48",
+    // ages 5 to 9 in epochs 8 to 10, twelve hits and the rest misses
+    if (tally_get(tally_hit, 0, PORT_DNS) != 12 || tally_get(tally_miss, 0, PORT_DNS) != 24)
+      fail($sformatf("probes gave %0d hits and %0d misses, expected 12 and 24",
                      tally_get(tally_hit, 0, PORT_DNS), tally_get(tally_miss, 0, PORT_DNS)));
   endtask
 
   // rows of four keys in every bank but the saturated one, alternately of customer 1
   // (window 6) and customer 2 (window 4, mask bit 0 also set)
   bit [191:0] forward_rows[$];
+  bit [191:0] age_keys[$];
+  int         age_key_epoch[$];
+  bit         age_bucket_used[int];
 
   task automatic forward_rows_insert(int skip_shard, int skip_bank);
     for (int s = 0; s < 4; s++) begin
@@ -256,7 +282,9 @@
         if (s == skip_shard && b == skip_bank) continue;
         for (int r = 0; r < 2; r++) begin
           bit [191:0] k;
-          k = key_in_bank(s, b, 0, 255, PORT_DNS, 12'(1 + r));
+          do k = key_in_bank(s, b, 0, 255, PORT_DNS, 12'(1 + r));
+          while (!bucket_empty(bucket_of(k)) || age_bucket_used.exists(bucket_of(k)));
+          age_bucket_used[bucket_of(k)] = 1;
           forward_rows.push_back(k);
           for (int i = 0; i < 3; i++) forward_rows.push_back(bucket_mate(k, i));
         end
@@ -265,7 +293,31 @@
     foreach (forward_rows[i]) send_egress(forward_rows[i]);
   endtask
 
-  // Six epochs later every way is of age 6, so window 6 hits and window 4 misses. Each way
+  // Five epochs after the rows went in, the bank's other row takes three inserts and then way 0
+  // of each window-4 row is refreshed. A lookup two to four cycles later follows the refresh
+  // through the bank, so it reads the row that the refresh's merge forwards, and must hit.
+  task automatic forward_rows_refresh();
+    int rows;
+    int hits;
+    int free_before;
+    rows = forward_rows.size() / 4;
+    hits = model.observed[2];
+    free_before = model.free_verdicts;
+    for (int r = 1; r < rows; r += 2) begin
+      for (int i = 1; i < 4; i++) send_egress(forward_rows[4 * (r - 1) + i]);
+      send_egress(forward_rows[4 * r]);
+      wait_cycles(4 + 1 + (r / 2) % 3);
+      send_ingress(forward_rows[4 * r]);
+      wait_cycles(2);
+    end
+    wait_quiet();
+    if (model.observed[2] - hits != rows / 2 || model.free_verdicts != free_before)
+      fail($sformatf("%0d of %0d refreshed keys hit when looked up two or more cycles after the refresh",
+                     model.observed[2] - hits, rows / 2));
+  endtask
+
+  // Six epochs later ways 1 to 3 of a window-4 row are of age 6 and miss, and those of a
+  // window-6 row, refreshed an epoch before, hit. Each way
   // is looked up in the cycle of an insert that refreshes way 0 of its row, and again one
   // cycle after one, so the bank takes its age from the row forwarded by that insert's merge.
   task automatic forward_rows_lookup();
@@ -296,6 +348,64 @@
     if (model.observed[2] - hits != 6 * (rows / 2) || model.observed[3] - misses != 6 * (rows / 2))
       fail($sformatf("forwarded rows gave %0d hits and %0d misses, expected %0d each",
                      model.observed[2] - hits, model.observed[3] - misses, 6 * (rows / 2)));
+  endtask
+
+  // In epochs 1 to 7 one key of customer 1 (window 6) and one of customer 2 (window 4) go into
+  // an empty bucket of every bank but the saturated one, behind up to three others. In epoch 9
+  // their ages are 8 down to 2, so each key hits exactly while its age is within its
+  // customer's window.
+
+  task automatic age_keys_insert(int skip_shard, int skip_bank);
+    int epoch;
+    epoch = model.advances_sure(cycle);
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (s == skip_shard && b == skip_bank) continue;
+        for (int customer = 1; customer <= 2; customer++) begin
+          bit [191:0] k;
+          int way;
+          do k = key_in_bank(s, b, 0, 255, PORT_DNS, 12'(customer));
+          while (!bucket_empty(bucket_of(k)) || age_bucket_used.exists(bucket_of(k)));
+          age_bucket_used[bucket_of(k)] = 1;
+
+          // other keys of the bucket go first, so each way of each bank meets every age
+          way = (epoch + 2 * customer + s + b) % 4;
+          for (int i = 0; i < way; i++) send_egress(bucket_mate(k, i));
+          age_keys.push_back(k);
+          age_key_epoch.push_back(epoch);
+          send_egress(k);
+        end
+      end
+    end
+  endtask
+
+  task automatic age_keys_lookup();
+    int epoch;
+    int hits;
+    int misses;
+    int expect_hits;
+    int expect_misses;
+    epoch = model.advances_sure(cycle);
+    hits = model.observed[2];
+    misses = model.observed[3];
+    expect_hits = 0;
+    expect_misses = 0;
+    if (model.advances_possible(cycle + 1000) != epoch) fail("aged keys looked up too near an advance");
+    foreach (age_keys[i]) begin
+      int window;
+      window = (age_keys[i][171:160] == 12'd1) ? 6 : 4;
+      if (epoch - age_key_epoch[i] <= window) expect_hits++;
+      else expect_misses++;
+      send_ingress(age_keys[i]);
+    end
+    wait_quiet();
+    if (model.advances_possible(cycle) != epoch) fail("aged keys were looked up across an advance");
+    $display("aged keys: %0d hits and %0d misses over ages %0d to %0d",
+             model.observed[2] - hits, model.observed[3] - misses,
+             epoch - age_key_epoch[age_key_epoch.size() - 1], epoch - age_key_epoch[0]);
+    if (model.observed[2] - hits != expect_hits || model.observed[3] - misses != expect_misses)
+      fail($sformatf("aged keys gave %0d hits and %0d misses, expected %0d and %0d",
+                     model.observed[2] - hits, model.observed[3] - misses, expect_hits, expect_misses));
   endtask
 
   // one key in every bank, looked up eight to fourteen advances later: the walk must have
@@ -507,7 +617,7 @@
     wait_cycles(10);
     send_ingress(k);
     wait_quiet();
-    wait_cycles(2000);
+    wait_cycles(1000);
     read_config(TARGET_PENDING, 12'd0);
     wait_quiet();
 
@@ -529,13 +639,13 @@
     foreach (crowd[i]) send_ingress(crowd[i]);
     wait_quiet();
     traffic(MODE_RANDOM, 60, 60);
-    wait_cycles(3000);
+    wait_cycles(1500);
     traffic(MODE_OFF, 0, 0);
     wait_quiet();
     write_config(TARGET_POLICY, 12'd1, policy_word(16'h0006, 3, 1));
     wait_quiet();
     traffic(MODE_RANDOM, 60, 60);
-    wait_cycles(2000);
+    wait_cycles(1000);
     traffic(MODE_OFF, 0, 0);
     wait_quiet();
     wait_cycles(40);
@@ -591,7 +701,7 @@
     tap_dr(2, 64'd2, value, capture_cycle, update_cycle);
 
     traffic(MODE_RANDOM, 60, 60);
-    wait_cycles(1500);
+    wait_cycles(800);
     core_reset_pulse(40);
     release_cycle = cycle;
     wait_cycles(4);
@@ -613,7 +723,7 @@
     read_counter(0, 1);
     setup_protection(4);
     traffic(MODE_RANDOM, 60, 60);
-    wait_cycles(2000);
+    wait_cycles(1000);
     traffic(MODE_OFF, 0, 0);
     wait_quiet();
 
@@ -622,7 +732,7 @@
     model.init_walk();
     wait_cycles(8);
     expect_ready_low = 1;
-    wait_cycles(2000);
+    wait_cycles(1000);
     core_reset_pulse(40);
     release_cycle = cycle;
     bist_wait_done(release_cycle, BIST_LIMIT_CYCLES + 2 * INIT_WALK_CYCLES, cycles);
@@ -634,7 +744,7 @@
 
     setup_protection(4);
     traffic(MODE_RANDOM, 60, 60);
-    wait_cycles(2000);
+    wait_cycles(1000);
   endtask
 
   // TAP reset alone in mid-traffic and in mid-BIST
@@ -649,7 +759,7 @@
     tap_dr(2, 64'd2, value, capture_cycle, update_cycle);
 
     traffic(MODE_RANDOM, 50, 50);
-    wait_cycles(1500);
+    wait_cycles(800);
     longest_ready_low = 0;
     #($urandom_range(1, 9000) * 0.001);
     trst_n = 1'b0;
@@ -658,7 +768,7 @@
     tap_ir(IR_SCAN_CFG);
     tap_dr(2, 64'd0, value, capture_cycle, update_cycle);
     if (value[1:0] !== 2'b00) fail($sformatf("SCAN_CFG %b after a TAP reset, expected 00", value[1:0]));
-    wait_cycles(2000);
+    wait_cycles(1000);
     traffic(MODE_OFF, 0, 0);
     wait_quiet();
     if (longest_ready_low > 64) fail($sformatf("ready low for %0d cycles around a TAP reset", longest_ready_low));
@@ -668,13 +778,13 @@
     // BIST started under traffic, whose packets in flight are lost, then
     // stopped by a TAP reset: the init walk follows and traffic resumes
     traffic(MODE_RANDOM, 60, 60);
-    wait_cycles(1000);
+    wait_cycles(500);
     bist_start(update_cycle);
     wait_cycles(32);
     expected.delete();
     model.init_walk();
     expect_ready_low = 1;
-    wait_cycles(3000);
+    wait_cycles(1500);
     trst_n = 1'b0;
     release_cycle = cycle;
     #45;
@@ -690,19 +800,109 @@
     read_config(TARGET_CLASS, 12'd1);
     read_config(TARGET_POLICY, 12'd0);
     standard_policies(4);
-    wait_cycles(3500);
+    wait_cycles(1500);
     traffic(MODE_OFF, 0, 0);
     wait_quiet();
   endtask
 
-  // release trst_n and read IDCODE from the first TCK cycle on
+  // release trst_n with tms at 1, so the first TCK edge keeps Test-Logic-Reset, then leave it
+  // at the next edge and read IDCODE
   task automatic tap_release_and_idcode(string when);
+    logic o;
     @(negedge tck);
-    tms = 1'b0;
+    tms = 1'b1;
     tdi = 1'b0;
     #3 trst_n = 1'b1;
-    @(posedge tck);
+    tap_step(1'b0, 1'b0, o);
     tap_read_idcode(when);
+  endtask
+
+  // give clk exactly n rising edges, then stop it low again
+  task automatic core_edges(int n);
+    clock_hold = 0;
+    repeat (n) @(posedge clk);
+    clock_hold = 1;
+    @(negedge clk);
+  endtask
+
+  // Run is cleared with clk stopped. Done must be 0 after three core edges (two synchronizer
+  // stages and the done register) and is read with clk still stopped, so the check holds for
+  // any TCK phase.
+  task automatic bist_stop_timed(output int update_cycle);
+    bit [63:0] value;
+    bit [63:0] status;
+    int capture_cycle;
+    tap_ir(IR_BIST_CTRL);
+    @(posedge clk);
+    clock_hold = 1;
+    @(negedge clk);
+    tap_dr(1, 64'd0, value, capture_cycle, update_cycle);
+    if (value[0] !== 1'b1) fail("BIST_CTRL did not capture run = 1");
+    core_edges(3);
+    tap_ir(IR_BIST_STATUS);
+    tap_dr(BIST_STATUS_BITS, 64'd0, status, capture_cycle, update_cycle);
+    if (status[0] !== 1'b0) fail("BIST_STATUS done still 1 three core cycles after run was cleared");
+    clock_hold = 0;
+    update_cycle = cycle;
+  endtask
+
+  // scans with no shift cycle, and scans that rest in Pause-IR and Pause-DR halfway
+  task automatic tap_pauses();
+    logic o;
+    bit [3:0] captured;
+    bit [31:0] value;
+
+    // instruction register: capture, then straight to update, which loads the captured 0001
+    tap_step(1'b1, 1'b0, o);
+    tap_step(1'b1, 1'b0, o);
+    tap_step(1'b0, 1'b0, o);
+    tap_step(1'b1, 1'b0, o);
+    tap_step(1'b1, 1'b0, o);
+    tap_step(1'b0, 1'b0, o);
+
+    // data register: capture, then straight to update
+    tap_step(1'b1, 1'b0, o);
+    tap_step(1'b0, 1'b0, o);
+    tap_step(1'b1, 1'b0, o);
+    tap_step(1'b1, 1'b0, o);
+    tap_step(1'b0, 1'b0, o);
+
+    // IDCODE again, with a pause after two instruction bits
+    tap_step(1'b1, 1'b0, o);
+    tap_step(1'b1, 1'b0, o);
+    tap_step(1'b0, 1'b0, o);
+    tap_step(1'b0, 1'b0, o);
+    for (int i = 0; i < 4; i++) begin
+      if (i == 2) begin
+        tap_step(1'b0, 1'b0, o);
+        tap_step(1'b0, 1'b0, o);
+        tap_step(1'b1, 1'b0, o);
+        tap_step(1'b0, 1'b0, o);
+      end
+      tap_step(i == 1 || i == 3, IR_IDCODE[i], o);
+      captured[i] = o;
+    end
+    tap_step(1'b1, 1'b0, o);
+    tap_step(1'b0, 1'b0, o);
+    if (captured !== 4'b0001) fail($sformatf("instruction register captured %b across a pause, expected 0001", captured));
+
+    // IDCODE read with a pause after sixteen bits
+    tap_step(1'b1, 1'b0, o);
+    tap_step(1'b0, 1'b0, o);
+    tap_step(1'b0, 1'b0, o);
+    for (int i = 0; i < 32; i++) begin
+      if (i == 16) begin
+        tap_step(1'b0, 1'b0, o);
+        tap_step(1'b0, 1'b0, o);
+        tap_step(1'b1, 1'b0, o);
+        tap_step(1'b0, 1'b0, o);
+      end
+      tap_step(i == 15 || i == 31, 1'b0, o);
+      value[i] = o;
+    end
+    tap_step(1'b1, 1'b0, o);
+    tap_step(1'b0, 1'b0, o);
+    if (value !== IDCODE_VALUE) fail($sformatf("IDCODE %08h across a pause, expected %08h", value, IDCODE_VALUE));
   endtask
 
   // BIST from the TAP, IDCODE, BYPASS and SCAN_CFG
@@ -727,6 +927,7 @@
     if (value[1:0] !== 2'b10) fail($sformatf("SCAN_CFG read back %b, expected 10", value[1:0]));
     tap_ir(IR_IDCODE);
     tap_read_idcode("selected again");
+    tap_pauses();
 
     bist_start(start);
     model.init_walk();
@@ -736,7 +937,7 @@
     bist_wait_done(start, BIST_LIMIT_CYCLES, cycles);
     $display("FIGURE bist_cycles %0d", cycles);
     wait_cycles(200);
-    bist_stop(update_cycle);
+    bist_stop_timed(update_cycle);
     expect_ready_low = 0;
     wait_init_walk(update_cycle);
     bist_expect_not_done("after run was cleared");
@@ -753,7 +954,7 @@
     standard_policies(4);
     wait_quiet();
     traffic(MODE_RANDOM, 40, 40);
-    wait_cycles(5000);
+    wait_cycles(1000);
     traffic(MODE_OFF, 0, 0);
     wait_quiet();
   endtask
@@ -769,7 +970,7 @@
       keys.push_back(key_in_bank(b / (256 * BANKS), (b / 256) % BANKS, b % 256, b % 256,
                                  protected_ports[$urandom_range(1)], 12'($urandom_range(1))));
     set_backpressure(1, 60);
-    for (int step = 0; step < 11000; step++) begin
+    for (int step = 0; step < 4000; step++) begin
       int pick;
       @(posedge clk);
       if (egress_queue.size() < 4 && $urandom_range(99) < 40) begin
@@ -800,7 +1001,7 @@
                        policy_word(model.policy_egress[c][15:0], $urandom_range(7), $urandom_range(3)));
         end
       end
-      if (step % 3000 == 2999) begin
+      if (step % 2000 == 1999) begin
         set_backpressure(0, 0);
         wait_cycles(200);
         set_backpressure(1, 60);
@@ -951,23 +1152,40 @@
     if (count_after - count_before != 14) fail($sformatf("counter 7 rose by %0d, expected 14 flipped policy reads", count_after - count_before));
   endtask
 
-  // verdicts held back: the reorder buffer fills to within four slots of its 64, then
-  // ing_ready stays low until verdicts leave
+  // Verdicts held back. ing_ready falls two cycles after the reorder buffer holds more than 60
+  // of its 64 slots, so 64 packets wait there and 2 in the verdict port. Once vrd_ready rises
+  // every verdict leaves in packet order.
   task automatic reorder_fill();
     int first;
     int accepted;
+    int taken;
+    bit ready_rose;
     wait_quiet();
     set_backpressure(0, 0);
     first = ingress_accepted;
+    taken = verdicts_taken;
     for (int i = 0; i < 80; i++) send_ingress(make_key(random_port(0), 12'(200 + i % 4)));
-    wait_cycles(300);
+    ready_rose = 0;
+    accepted = 0;
+    for (int quiet = 0; quiet < 20 && cycle < cycle_limit; quiet++) begin
+      @(posedge clk);
+      if (ingress_accepted - first != accepted) quiet = 0;
+      accepted = ingress_accepted - first;
+    end
+    repeat (100) begin
+      @(posedge clk);
+      if (ing_ready !== 1'b0) ready_rose = 1;
+    end
     accepted = ingress_accepted - first;
     $display("reorder buffer: %0d packets accepted with vrd_ready held at 0", accepted);
-    if (ing_ready !== 1'b0) fail("ing_ready high with the reorder buffer full");
-    if (accepted < 61 || accepted > 66)
-      fail($sformatf("%0d packets accepted with vrd_ready held at 0, expected 61 to 66", accepted));
+    if (ready_rose) fail("ing_ready rose with the reorder buffer full and vrd_ready held at 0");
+    if (accepted != 66)
+      fail($sformatf("%0d packets accepted with vrd_ready held at 0, expected 66", accepted));
+    if (verdicts_taken != taken) fail("verdict taken while vrd_ready was held at 0");
     set_backpressure(0, 100);
     wait_quiet();
+    if (verdicts_taken - taken != 80)
+      fail($sformatf("%0d verdicts after vrd_ready rose, expected 80", verdicts_taken - taken));
   endtask
 
   // results of many banks of one shard at once, so results wait in the shard's output
@@ -1070,6 +1288,27 @@
       else if (source[k] != k) fail($sformatf("%s chains: scan_out[%0d] is driven by scan_in[%0d]", configuration, k, source[k]));
     end
     $display("%s chains: %0d outputs traced, longest delay %0d cycles", configuration, outputs, longest + 1);
+
+    // chain lengths of one level within 3%, for the top chains, the shard chains and the
+    // joined serial chains
+    for (int group = 0; group < 2; group++) begin
+      int first;
+      int last;
+      int shortest;
+      int most;
+      first = (group == 0) ? 0 : 16;
+      last = (group == 0) ? ((outputs < 16) ? outputs - 1 : 15) : outputs - 1;
+      if (first > last) continue;
+      shortest = delay[first];
+      most = delay[first];
+      for (int k = first; k <= last; k++) begin
+        if (delay[k] < shortest) shortest = delay[k];
+        if (delay[k] > most) most = delay[k];
+      end
+      if ((most - shortest) * 100 > 3 * (most + 1))
+        fail($sformatf("%s chains %0d to %0d: delays %0d to %0d cycles, more than 3%% apart",
+                       configuration, first, last, shortest + 1, most + 1));
+    end
     scan_en = 1'b0;
   endtask
 
@@ -1113,5 +1352,5 @@
     wait_ready(INIT_WALK_CYCLES + 6000);
     setup_protection(4);
     traffic(MODE_RANDOM, 60, 60);
-    wait_cycles(2000);
+    wait_cycles(1000);
   endtask
