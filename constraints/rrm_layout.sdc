@@ -10,11 +10,9 @@ unset_case_analysis [get_pins {u_bist.active*/QN}]
 set_false_path -setup -from [get_ports scan_en]
 set_false_path -setup -from [get_cells {u_scan_cfg.u_sync_test_mode.q*}]
 
-# Shift paths end on the scan inputs of flops, the chain lockups and the scan output registers,
-# or cross the shard pins of the chains; the shift mode's 5 ns period signs off their setup,
-# and the layout keeps their hold.
-set_false_path -setup -to [get_pins */SI]
-set_false_path -setup -from [get_ports scan_in*]
+# The chain crossings into and out of the shards, and the scan output registers, carry data only
+# in test mode, where the shift mode's 5 ns period signs off their setup; the functional mode holds
+# them constant. The layout keeps their hold.
 set_false_path -setup -to [get_cells {u_scan_cfg.g_shard*}]
 set_false_path -setup -to [get_cells {u_scan_cfg.scan_out*}]
 set_false_path -setup -from [get_pins {u_shard*/scan_out*}]

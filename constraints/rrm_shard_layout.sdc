@@ -9,9 +9,3 @@ unset_case_analysis [get_pins {u_bist.state[1]*/QN}]
 # scan_en and test_mode change only in the shift mode, whose 5 ns period signs off their setup;
 # at the functional period their paths into the clock gates are not real
 set_false_path -setup -from [get_ports {scan_en test_mode}]
-
-# Shift paths end on the scan inputs of flops and the chain lockups; the shift mode's 5 ns
-# period signs off their setup, and the layout keeps their hold. The scan outputs keep their
-# functional budget, which sign-off times in every mode.
-set_false_path -setup -to [get_pins */SI]
-set_false_path -setup -from [get_ports scan_in*]

@@ -30,9 +30,11 @@ synth = "build/rrm/synth.v"
 def = "build/rrm/final.def"
 gds = "build/rrm/final.gds"
 
-# scan chains are stitched after placement, so the chain ports are rewired in the layout
+# Scan chains are stitched after placement, so the chain ports and the shards' chain inputs are
+# rewired in the layout. Functional mode holds scan_en low, and test mode clear, which holds the
+# chain lockups into the shards at 0.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_scan_cfg.g_shard*.u_lockup.u_latch/D" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"

@@ -49,13 +49,21 @@ dict for {net_name fraction} $offsets {
         if { $sx2 <= $x1 || $sx1 >= $x2 || $sy2 <= $y1 || $sy1 >= $y2 } {
           continue
         }
+        set px1 [expr {max($sx1, $x1)}]
+        set py1 [expr {max($sy1, $y1)}]
+        set px2 [expr {min($sx2, $x2)}]
+        set py2 [expr {min($sy2, $y2)}]
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $m9 [expr {max($sx1, $x1)}] [expr {max($sy1, $y1)}] \
-          [expr {min($sx2, $x2)}] [expr {min($sy2, $y2)}]
+        odb::dbBox_create $bpin $m9 $px1 $py1 $px2 $py2
         $bpin setPlacementStatus FIRM
-        set centre [expr {double($sx1 + $sx2) / 2 / $dbu}]
+
+        # three feed points along the piece of strap under the pad, kept on its metal
+        set centre [expr {double($px1 + $px2) / 2 / $dbu}]
+        set low [expr {double($py1) / $dbu + 0.1}]
+        set high [expr {double($py2) / $dbu - 0.1}]
         foreach step {-6 0 6} {
-          lappend points [format {["M9", %.3f, %.3f]} $centre [expr {double($y) / $dbu + $step}]]
+          set along [expr {min($high, max($low, double($y) / $dbu + $step))}]
+          lappend points [format {["M9", %.3f, %.3f]} $centre $along]
         }
         incr pieces
       }

@@ -65,9 +65,14 @@ export PLACE_REPORT_TCL = $(PROJECT_DIR)/flow/common/place_report.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-# hold margin for the flat timing of the levels together, which reads a few ps worse
-export HOLD_SLACK_MARGIN = 6
+# hold margin: sign-off read the port registers' hold 6 ps worse than the flow at the fast corner
+export HOLD_SLACK_MARGIN = 15
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
+
+# routing: an ECO on the routed layout mends what the extracted wires show
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_eco.tcl
+export ECO_SETUP_MARGIN = 2
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # final reports: M8 and M9 get the extraction rules' resistance, which the platform leaves out
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/supply_rc.tcl
