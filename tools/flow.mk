@@ -72,7 +72,7 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/common/post_cts.tcl
 	$(call to_def,$@,$(@:.odb=.def))
 
 # global and detailed routing
-$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb
+$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb flow/common/route_eco.tcl
 	$(call run_logged,$(call stage_log,$*,route),$(ORFS) do-route)
 	cp $(call results,$*)/5_route.odb $@
 	$(call to_def,$@,$(@:.odb=.def))
@@ -117,6 +117,13 @@ eq_extra_rrm := 'control_rule: off'
 # the copy of the netlist takes 0 on every SI pin: with the chains in place eqcheck finds no
 # relation between the registers, and scan_en = 0 holds every SE low anyway.
 eq_removed_ports := scan_out
+# The RTL joins each top chain's head to its tail, while layout puts the top flops between them, so
+# the lockup latches that carry the chains into the shards take other data in the two designs.
+# eqcheck pairs these latches by name, and with their data apart it finds no relation between the
+# registers at all. Their data pins are tied to 0 in both copies: test mode gates them, so they
+# carry scan data only.
+eq_tied_latches_rrm := u_scan_cfg\.g_shard\[[0-9]+\]\.g_chain\[[0-9]+\]\.u_lockup\.u_latch
+eq_tie_expression = -e "/$(eq_tied_latches_$*) /$(comma)/;$$/s/\.D\([^)]*\)/.D(1'b0)/"
 
 $(BUILD)/%.v: $(BUILD)/%.odb flow/common/write_netlist.tcl
 	@ODB_FILE=$< NETLIST_FILE=$@ $(LAYPNR) -exit -no_init flow/common/write_netlist.tcl > $@.log 2>&1 || { tail $@.log; exit 1; }
@@ -128,9 +135,11 @@ $(BUILD)/%/eqcheck/report.json: $(BUILD)/%/$$(EQ_STAGE).v $(BUILD)/%/synth.v $$(
 	  $(foreach box,$(BLACKBOXES_$*),--blackbox $(box)) \
 	  $(foreach port,$(eq_removed_ports),--remove-port $(port)) \
 	  -o $(call eq_dir,$*)/in/ref.v --findings $(call eq_dir,$*)/in/findings.txt $(RTL_$*))
+	$(if $(eq_tied_latches_$*),sed -i -E $(eq_tie_expression) $(call eq_dir,$*)/in/ref.v)
 	sed -E $(foreach port,$(eq_removed_ports),-e '/^module /,/;$$/{/^ +$(port),$$/d}' \
 	  -e 's/^ output (\[[0-9]+:[0-9]+\] )?$(port);$$/ wire \1$(port);/') \
-	  -e "s/\.SI\([^)]*\)/.SI(1'b0)/" $(BUILD)/$*/$(EQ_STAGE).v > $(call eq_dir,$*)/in/net.v
+	  -e "s/\.SI\([^)]*\)/.SI(1'b0)/" $(if $(eq_tied_latches_$*),$(eq_tie_expression)) \
+	  $(BUILD)/$*/$(EQ_STAGE).v > $(call eq_dir,$*)/in/net.v
 	cp -r $(BUILD)/$*/synth/stages $(call eq_dir,$*)/in/stages
 	printf '%s\n' \
 	  "input_paths:" \
