@@ -382,7 +382,7 @@ once: ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)`` with
 whole-word backgrounds of all zeros and all ones. A 2048-word macro takes
 20,480 cycles, so BIST ends within 30,000 core cycles of the update. Done
 rises when every engine has finished, stays while run is set, and falls
-when run is cleared. Fail bit
+by the third rising edge of ``clk`` after the Update-DR that clears run. Fail bit
 ``i`` is set if macro ``i`` returned a wrong word, and is valid while done
 is 1. Fail bits 0 to 3 are the policy macros (ingress low and high
 customers, egress low and high), and bit ``4 + BANKS * s + b`` is bank
