@@ -20,7 +20,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export SHARD_UTILIZATION = 63
-export PLACE_GROWTH = 0.02
+# cell growth allowed from synthesis: about 2% by placement and 8% by the final layout,
+# so the core is sized for the mean and both stages land within a point of the target
+export PLACE_GROWTH = 0.05
 export SOUTH_STRIP = 16.5
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
