@@ -40,7 +40,9 @@ SYNTH_ENV = SYNTH_TOP=$* \
   SYNTH_EFFORT=$(SYNTH_EFFORT) \
   SYNTH_THREADS=$(SYNTH_THREADS)
 
-$(BUILD)/%/synth.v: $$(RTL_$$*) constraints/%_func.sdc tools/synth.tcl flow/common/settings.mk
+# a level is built again when the views of a block inside it change
+$(BUILD)/%/synth.v: $$(RTL_$$*) constraints/%_func.sdc tools/synth.tcl flow/common/settings.mk \
+  $$(foreach block,$$(BLACKBOXES_$$*),$(BUILD)/$$(block)/views/$$(block)_slow.lib)
 	@mkdir -p $(BUILD)/$*/synth
 	$(call run_logged,$(call stage_log,$*,synth),$(SYNTH_ENV) SYNTH_OUT=$(BUILD)/$*/synth SYNTH_NETLIST=$@ $(GATESYN) tools/synth.tcl)
 
