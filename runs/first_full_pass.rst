@@ -1,0 +1,122 @@
+First full pass
+===============
+
+Both levels were taken from synthesis to GDS at full size and judged by
+the whole sign-off, first on the layouts of the trial netlist and then on
+the layouts that the changes below produced. Timing is at SS with 5%
+derates, 10% on the macros that have a typical view only, and 20 ps setup
+and 8 ps hold uncertainty, at 672 ps. Every run used 8 threads.
+
+Routing the top
+---------------
+
+The first routed top (commit ``08d7332`` with the shard of shard placement
+run 7) missed in three places. The reset input's delay was counted from
+the tree's mean arrival, while its bound ignores clock latency, so the
+tree's 620 ps were charged twice::
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: u_reset.u_sync.stage1$_DFF_P_
+   -308.3   slack (VIOLATED)
+
+Its delay now counts from the clock's source edge. The router left 34
+spacing violations between the verdict pins on the notch edge and the
+notch blockage, which the router treats as wide metal; the pins now stand
+three minimum spacings (72 nm) clear of it. The GDS merge stopped on the
+shard, whose layout was not among the flow's GDS files. With these fixed
+the top reached GDS with a WNS of -3.3 ps on one scan output and no router
+violation.
+
+First sign-off of both levels
+-----------------------------
+
+The whole ``signoff run`` on that shard and top failed these checks:
+
+==========  ===============================================================
+check       cause
+==========  ===============================================================
+slack       BIST setup inside the shard (-424 ps from ``test_mode`` into
+            the clock gates, -343 ps between BIST registers in flat
+            timing), shift hold at the top's chain crossings (-47 ps),
+            BIST setup into the policy SRAMs (-189 ps), the shard's
+            minimum period (689 ps, read from placement estimates)
+electrical  ``scan_en`` and ``test_mode`` without a port buffer or tree
+            (18 pins over the slew limit)
+structure   lockup latches and the reserved key bits not listed
+crossings   the TAP crossings not listed
+equiv, rtl  scan that the RTL lacks, not listed as inserted
+ir          two of the bumps' feed points off their strap
+gatesim     the bench judged ``vrd_valid`` in the first cycle of a run
+            that starts from all ones
+mutants     25 of 30 at each level
+record      no record yet
+==========  ===============================================================
+
+Placement, size, design, grid, macros, parasitics, corners, routing, DRC,
+LVS, power, exceptions, clocks, constrained, sdc, bench and coverage
+passed at both levels.
+
+Every mode in layout
+--------------------
+
+The flow had timed the functional constraints only, so shift and BIST
+paths were neither repaired for hold nor for setup. The layout now reads
+``constraints/L_layout.sdc``: the functional constraints with the mode
+selects free. Setup from ``scan_en`` and test mode into the clock gates,
+and into the chain crossings between the top and the shards, is left to
+the shift mode's 5 ns period, where sign-off times it. BIST is timed with
+test mode clear, as the interface now states. Hold is repaired with a
+6 ps margin in the shard and 15 ps at the top, where sign-off read the
+port registers' hold 6 ps worse than the flow. The shard's views are
+written from the routed SPEF (minimum period 689 ps before, 658 ps after).
+
+Scan stitching
+--------------
+
+After the first global placement the flops are walked clock-gate branch
+by branch in a serpentine and cut into 16 chains at each level, with a
+DLLx1 lockup latch at every branch change. The TAP, the test-mode and
+serial synchronizers and the scan output registers stay out of the
+chains with SE tied low.
+
+==============================  ==============  ==============
+figure                          shard           top
+==============================  ==============  ==============
+scan flops on chains            11,430          7,953
+chain length                    714 to 715      497 to 498
+lockups added at branch changes 180             173
+serial chain (top and shards)   n/a             3,353 to 3,357
+==============================  ==============  ==============
+
+``make check-scan`` traces every chain in both configurations and fails
+on six bad netlists. Equivalence of the stitched top needed the data pins
+of the 64 lockup latches between the top chains and the shards left out
+of the comparison (the RTL joins each top chain's head to its tail), which
+sign-off does by holding them at 0, as test mode clear does.
+
+Routed ECO
+----------
+
+With every mode repaired the routed top missed by -13.5 ps of setup in
+the egress credit counters and -4.9 ps of hold at its input ports. The
+route stage now ends with an ECO on extracted wires (setup and hold
+repair, routed and extracted again). After it both levels meet setup and
+hold in the flow's final report and have no router violation.
+
+Runs
+----
+
+===  =====  =========================================  ========  ========  ======  ============
+run  level  change                                     WNS (ps)  TNS (ps)  hold    router DRC
+===  =====  =========================================  ========  ========  ======  ============
+1    top    first route (08d7332 RTL)                  -308.3    n/a       n/a     34
+2    top    reset delay, pin setback, both corners     -3.3      -3.3      n/a     0
+3    shard  every mode in layout, views from SPEF      0.0       0         +6.7    0
+4    both   scan stitched                              -0.7      -0.9      -2.7    0
+5    both   scan inputs timed, top hold margin 15      -13.5     -223.3    -4.9    0
+6    both   routed ECO                                 0.0       0         +16.2   0
+===  =====  =========================================  ========  ========  ======  ============
+
+WNS, TNS and hold are the flow's final report of the level named (the top
+for "both"). Runs 3 to 6 were judged by the sign-off command's slack check
+as well: after run 6 every mode passes at every corner at both levels.
