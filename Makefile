@@ -20,6 +20,9 @@ BLACKBOXES_rrm := rrm_shard
 MACROS_rrm_shard := fakeram_256x128
 MACROS_rrm := fakeram7_2048x39
 
+# stage databases and their DEF are kept, also where a later rule reads them as intermediates
+.SECONDARY:
+
 .PHONY: all
 all: $(foreach level,$(LEVELS),final-$(level)) check-floorplan early equiv
 

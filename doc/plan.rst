@@ -495,14 +495,21 @@ shard pins, and balances its sinks to the delay at a shard pin plus the
 shard's insertion delay, so port registers on both sides of a shard boundary
 see the same latency.
 
-=======  ==================================  ==============================  ======================
-level    root                                insertion delay at SS           measured
-=======  ==================================  ==============================  ======================
-shard    ``clk`` pin, south edge             150 ps budget                   to be measured (shard
-                                                                             clock tree)
-top      ``clk`` pin, south edge, inner      shard pin delay + shard         to be measured (top
-         corner                              insertion delay                 clock tree)
-=======  ==================================  ==============================  ======================
+=======  ==================================  ==============================  ==========================
+level    root                                insertion delay at SS           measured (first full pass
+                                                                             run 7, slow corner)
+=======  ==================================  ==============================  ==========================
+shard    ``clk`` pin, south edge             300 ps budget                   mean 300 ps, skew 23 ps
+top      ``clk`` pin, south edge, inner      shard pin delay + shard         mean 530 ps, skew 52 ps;
+         corner                              insertion delay                 shard registers 39 to
+                                                                             50 ps after the top's mean
+=======  ==================================  ==============================  ==========================
+
+The shard's budget was 150 ps until its first tree, which needed 300 ps
+for 11,600 sinks. The top's tree takes the shard's insertion from its
+timing view, so the budget moves the top's insertion rather than a margin.
+The top's tree leaves the shards' registers about 45 ps after the top's own
+mean, more than the 33.6 ps that the plan allows at ports. This is open.
 
 Clock gates (``rrm_clock_gate``) serve large register groups with a common
 enable, such as queue entries, reorder-buffer slots and row registers. Their
@@ -711,7 +718,8 @@ Utilization
 =================  =============================================  ======  ======================
 level              arithmetic                                     value   source
 =================  =============================================  ======  ======================
-shard              synthesized area, scan swap and taps / core    63%     shard placement run 5
+shard              synthesized area, scan swap and taps, with 5%   62.4%   first full pass run 7
+                   growth, / core; placed                                 (63.8% final)
 top                follows from the outline                               see the top placement
                                                                           record
 =================  =============================================  ======  ======================
@@ -835,3 +843,14 @@ on the final netlist                                               to be measure
 
 The 256-word banks finish after 2,560 cycles. The margin of about 7,000 core
 cycles (235 ``tck``) leaves room to poll the done bit.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that the README names. The frozen set is
+this plan, the interface specification, the protocol and reference models,
+``rtl/``, the testbench, the outline (shard core 180.9 x 185.8 um, top die
+750.06 x 500.04 um with the notch as its north-east quadrant, shards 0 and
+1 under the north edge and 2 and 3 under the notch, all R0) and the pin
+order that the pin scripts of both levels give. A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit.

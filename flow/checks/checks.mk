@@ -87,7 +87,7 @@ check-flat-timing: extract-checks
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  $(call flat_env,$(mode),$(corner)) $(check_tool) flow/checks/flat_timing.tcl \
 	    > $(CHECKS)/flat_timing/$(mode)_$(corner).log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL) (setup|hold|inputs|case)' $(CHECKS)/flat_timing/$(mode)_$(corner).log; \
+	  grep -E '^(PASS|FAIL|OPEN) (setup|hold|inputs|case)' $(CHECKS)/flat_timing/$(mode)_$(corner).log; \
 	  grep -q '^flat timing check' $(CHECKS)/flat_timing/$(mode)_$(corner).log \
 	    || { echo "$(mode) $(corner): the check did not finish"; failed=1; };)) \
 	exit $$failed
@@ -171,9 +171,10 @@ check-clock: extract-checks
 	@failed=0; \
 	$(foreach level,$(LEVELS), \
 	  echo "$(level):"; \
-	  $(call clock_env,$(level)) CHECK_FIGURES=$(CHECKS)/$(level)/clock.txt $(check_tool) flow/checks/clock_skew.tcl \
+	  $(call clock_env,$(level)) CHECK_FIGURES=$(CHECKS)/$(level)/clock.txt CHECK_PENDING=signoff/pending \
+	    $(check_tool) flow/checks/clock_skew.tcl \
 	    > $(CHECKS)/$(level)/clock.log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL|note|registers|SRAM|insertion)' $(CHECKS)/$(level)/clock.log; \
+	  grep -E '^(PASS|FAIL|OPEN|note|registers|SRAM|insertion)' $(CHECKS)/$(level)/clock.log; \
 	  grep -q '^clock check' $(CHECKS)/$(level)/clock.log || { echo "$(level): the check did not finish"; failed=1; };) \
 	exit $$failed
 

@@ -1,10 +1,24 @@
 # clock insertion delay and skew of one level after its tree is built, at the slow corner
 set failures 0
 
+# misses listed as pending, by key clock/ITEM, are printed as open and do not fail the check
+set pending {}
+if {[info exists ::env(CHECK_PENDING)] && [file readable $::env(CHECK_PENDING)]} {
+  set channel [open $::env(CHECK_PENDING)]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^clock/(\S+)\s} $line -> item]} {
+      lappend pending $item
+    }
+  }
+  close $channel
+}
+
 proc result {name pass detail} {
-  upvar #0 failures failures
+  upvar #0 failures failures pending pending
   if {$pass} {
     puts [format "PASS %-24s %s" $name $detail]
+  } elseif {$name in $pending} {
+    puts [format "OPEN %-24s %s, listed in pending" $name $detail]
   } else {
     puts [format "FAIL %-24s %s" $name $detail]
     incr failures

@@ -152,7 +152,7 @@ foreach {check side} {setup max hold min} {
   set detail [format "between registers WNS %.1f ps; all paths WNS %.1f ps, TNS %.1f ps" \
     [expr {$inner == 0 ? 0.0 : $inner}] [expr {$worst == 0 ? 0.0 : $worst}] $total]
   if {$inner < 0 && $item in $pending} {
-    result $item 1 "$detail, listed in pending"
+    puts [format "OPEN %-24s %s, listed in pending" $item $detail]
   } else {
     result $item [expr {$inner >= 0}] $detail
   }
