@@ -20,6 +20,14 @@ shard      7          placed    +22.0      0         -0.1      n/a       n/a    
 top        1          placed    -268.3     -45,720   n/a       n/a       n/a          top placement
 top        2          placed    -56.1      -12,340   +20.7     n/a       n/a          top placement
 top        3          placed    +41.1      0         +16.0     n/a       n/a          top placement
+top        FP 1       routed    -308.3     n/a       n/a       0         34           first full pass
+top        FP 2       final     -3.3       -3.3      n/a       0         0            first full pass
+shard      FP 3       final     0.0        0         +6.7      0         0            first full pass
+top        FP 4       final     -0.7       -0.9      -2.7      0         0            first full pass
+top        FP 5       final     -13.5      -223.3    -4.9      0         0            first full pass
+top        FP 6       final     +3.7       0         +16.2     0         0            first full pass
+shard      FP 7       final     +7.1       0         +9.3      0         0            first full pass
+top        FP 7       final     +10.6      0         +0.6      0         0            first full pass
 =========  =========  ========  =========  ========  ========  ========  ===========  ===================
 
 Area: shard runs 1 to 4 at BANKS = 8 had 29,897 placed cells at 62.75%;
@@ -27,5 +35,11 @@ runs 5 to 7 at BANKS = 10 have 41,487 at 62.8 to 63.0%. Top run 3 has
 45,443 standard cells, 5,641 um2. Shard runs 5 to 7 reached the final
 report for the views, which was not read for these rows.
 
+FP n is run n of the first full pass, after scan stitching from run 4 on;
+its figures are the flow's final report, and sign-off's slack check judged
+runs 3 to 7 as well. The whole sign-off of FP 7 is in the record.
+
 Records: First synthesis, Shard floorplan and placement, Top floorplan
-and placement, and Floorplan check on a bad input.
+and placement, Floorplan check on a bad input, and First full pass;
+``runs/signoff/`` holds excerpts of the whole sign-off of each level and
+``runs/signoff.csv`` its recorded figures.

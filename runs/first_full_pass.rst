@@ -114,9 +114,43 @@ run  level  change                                     WNS (ps)  TNS (ps)  hold 
 3    shard  every mode in layout, views from SPEF      0.0       0         +6.7    0
 4    both   scan stitched                              -0.7      -0.9      -2.7    0
 5    both   scan inputs timed, top hold margin 15      -13.5     -223.3    -4.9    0
-6    both   routed ECO                                 0.0       0         +16.2   0
+6    both   routed ECO                                 +3.7      0         +16.2   0
+7    both   shard core sized for growth to the final   +10.6     0         +0.6    0
+            layout; top rebuilt on the larger shard
 ===  =====  =========================================  ========  ========  ======  ============
 
 WNS, TNS and hold are the flow's final report of the level named (the top
-for "both"). Runs 3 to 6 were judged by the sign-off command's slack check
-as well: after run 6 every mode passes at every corner at both levels.
+for "both"); in run 7 the shard has +7.1 ps setup and +9.3 ps hold. Runs 3
+to 7 were judged by the sign-off command's slack check as well: after run 6
+every mode passes at every corner at both levels.
+
+Shard utilization
+-----------------
+
+The shard's core was sized for 2% growth of the cells from synthesis. The
+final layout of run 6 stood at 64.1%, over the target of 63% within a
+point, because repair, the tree and hold buffers add about 8%. The core now
+allows 5%: run 7 is at 62.4% placed and 63.8% final. The top's outline
+follows the shard's abstract (die 750.06 x 500.04 um). The top had kept its
+old outline at first, because its synthesis did not depend on the shard's
+view, and shard 1 overlapped the notch by 0.4 um; the top floorplan check
+failed on it, and the top now rebuilds when the shard's views change.
+
+Whole sign-off of run 7
+-----------------------
+
+The shard passes every check (``SIGNOFF PASS``, 26 checks; lock, frozen,
+antenna, rebuilt, levels, goals and faults have nothing to judge), with
+setup slack +9.7 ps and hold slack +9.1 ps over all modes and corners, and
+the figures were recorded in ``runs/signoff.csv``. The excerpt is in
+``runs/signoff/rrm_shard.txt``. TOP_SIGNOFF
+
+The own checks on run 7 (own extraction): IR drop in shift 0.066% in the
+shard and 0.456% at the top; SLVT 7.0% and 8.4% of cells; hold buffers
+3.9% and 5.7% of cell area; register skew 23.4 ps and 51.6 ps. Two misses
+stay open in ``signoff/pending``: the shards' registers stand 39 to 50 ps
+after the top's mean clock arrival (limit 33.6 ps), and flat timing finds
+-29.4 ps between the top's BIST march registers at the slow corner in
+functional mode (-4.9 ps in BIST), which the top's own sign-off does not
+show. The bench took 45 s in the full shard run, which ran beside other
+jobs, and under 40 s in CI.

@@ -1,0 +1,17 @@
+name,figure,value
+rrm_shard,bench_bist_cycles,21577
+rrm_shard,bench_egress_keys_per_kcycle,800
+rrm_shard,bench_ingress_keys_per_kcycle,800
+rrm_shard,bench_verdict_latency_cycles,15
+rrm_shard,cell_area_um2,7275.57
+rrm_shard,core_area_um2,33604
+rrm_shard,die_area_um2,34400.6
+rrm_shard,excepted_endpoints,0
+rrm_shard,exceptions,8
+rrm_shard,hold_slack_ns,0.009104
+rrm_shard,period_ns,0.672
+rrm_shard,power_mw,81.1149
+rrm_shard,setup_slack_ns,0.009737
+rrm_shard,synth_cells,34352
+rrm_shard,timed_endpoints,85420
+rrm_shard,wire_length_um,373525
