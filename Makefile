@@ -135,7 +135,13 @@ own-checks:
 CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-bench ci-flow
-ci: ci-bench ci-flow
+# the bench side runs beside the flow, and its log is printed when both have ended
+ci:
+	@mkdir -p $(BUILD)
+	$(MAKE) ci-bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
+	  $(MAKE) ci-flow; flow=$$?; \
+	  wait $$bench; checks=$$?; cat $(BUILD)/ci-bench.log; \
+	  echo "ci: flow exit $$flow, bench exit $$checks"; test $$flow -eq 0 -a $$checks -eq 0
 
 ci-bench:
 	signoff run signoff/rrm.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/rrm.ci
