@@ -92,10 +92,11 @@ check-flat-timing: extract-checks
 	    || { echo "$(mode) $(corner): the check did not finish"; failed=1; };)) \
 	exit $$failed
 
+# a bad case is judged without the pending list, which would excuse the item that it breaks
 check-flat-timing-cases: extract-checks
 	@mkdir -p $(CHECKS)/flat_timing
 	$(call expect_failures,$(wildcard $(CHECK_CASES)/flat_timing/*.tcl),\
-	  $(call flat_env,func,slow) $(check_tool) flow/checks/flat_timing.tcl,$(CHECKS)/flat_timing/case.log)
+	  $(call flat_env,func,slow) FLAT_PENDING=/dev/null $(check_tool) flow/checks/flat_timing.tcl,$(CHECKS)/flat_timing/case.log)
 
 # static IR drop in shift, each level against its share of the limit; the top takes each
 # shard copy at the shard's own shift power
