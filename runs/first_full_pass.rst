@@ -143,10 +143,30 @@ The shard passes every check (``SIGNOFF PASS``, 26 checks; lock, frozen,
 antenna, rebuilt, levels, goals and faults have nothing to judge), with
 setup slack +9.7 ps and hold slack +9.1 ps over all modes and corners, and
 the figures were recorded in ``runs/signoff.csv``. The excerpt is in
-``runs/signoff/rrm_shard.txt``. TOP_SIGNOFF
+``runs/signoff/rrm_shard.txt``. The top's whole sign-off passes 25 checks
+and ends in ``SIGNOFF FAIL`` on two, with slack open for the hold row that
+was listed then::
+
+   FAIL  ir     drop/VDD: 2.2057 % (at most 1.8), 15.4 mV at u_shard1
+                drop/VSS: 2.2254 % (at most 1.8), 15.6 mV at u_shard3
+   FAIL  drc    rule/M4.S.2: 54 of 'Min. horizontal spacing between M4 : 40nm'
+                at (608.24, 93.86) in rrm and 53 more
+   OPEN  slack  hold/func/FF: -7.6e-05 ns, egr_key[152] to u_egress_port.port_key[152]
+
+The IR drop is taken at the workload's power (375 mW) with sign-off's M9
+resistance; the drop is worst at the shards' supply pins, so the bumps'
+feed needs more points or wider straps. The DRC markers lie inside shard
+3's outline, in windows that the shard's own sampled DRC (73 of 361) did
+not draw, so the shard's layout is suspect there. Both are now listed in
+``signoff/pending``, and the levels, goals, LVS, routing, crossings,
+equivalence, gate-level and power checks pass. The excerpt is in
+``runs/signoff/rrm.txt``, and both levels' figures are in
+``runs/signoff.csv``.
 
 The own checks on run 7 (own extraction): IR drop in shift 0.066% in the
-shard and 0.456% at the top; SLVT 7.0% and 8.4% of cells; hold buffers
+shard and 0.456% at the top, with the extraction rules' M8 and M9
+resistance, which reads far lower than sign-off's, so the shift figure at
+the top is not trusted yet; SLVT 7.0% and 8.4% of cells; hold buffers
 3.9% and 5.7% of cell area; register skew 23.4 ps and 51.6 ps. Two misses
 stay open in ``signoff/pending``: the shards' registers stand 39 to 50 ps
 after the top's mean clock arrival (limit 33.6 ps), and flat timing finds
