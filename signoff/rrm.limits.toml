@@ -87,3 +87,13 @@ min = 800
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 16
+
+# BIST of every macro from the TAP
+[[goal]]
+figure = "bench_bist_cycles"
+max = 30000
+
+# outline at RTL freeze: the L's 3:2 bounding box around four shards at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 375100

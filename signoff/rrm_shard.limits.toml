@@ -24,3 +24,8 @@ name = ["clk"]
 modes = ["func", "bist"]
 period_ns = 0.672
 uncertainty_ns = [0.008, 0.020]
+
+# outline at RTL freeze: the shard's core at 63% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 34410
