@@ -114,13 +114,18 @@ layout-check-$(1): $(BUILD)/$(1)/final.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_check,$(level))))
 
-# every level from the committed files to GDS, the whole sign-off on each, then the own checks
+# every level from the committed files to GDS, the whole sign-off on each, then the own checks;
+# the shard's sign-off runs beside the top's layout
+SIGNOFF_THREADS := 12
+
 .PHONY: signoff
 signoff:
 	$(MAKE) final-rrm_shard views-rrm_shard
-	signoff run signoff/rrm_shard.toml
-	$(MAKE) final-rrm check-power-sources
-	signoff run signoff/rrm.toml
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/rrm_shard.toml -j 4 > $(BUILD)/signoff/rrm_shard.log 2>&1 & shard=$$!; \
+	  $(MAKE) final-rrm check-power-sources; top=$$?; \
+	  wait $$shard; tail -4 $(BUILD)/signoff/rrm_shard.log; test $$top -eq 0
+	signoff run signoff/rrm.toml -j $(SIGNOFF_THREADS)
 	$(MAKE) own-checks
 
 # the own checks of the layouts and the gate-level runs, each also on its bad inputs
@@ -129,30 +134,39 @@ own-checks:
 	$(MAKE) checks check-cases
 	$(MAKE) gate gate-bad
 
-# continuous integration: the bench, its coverage and mutants, the flow at full size
-# through routing at each level, the layout checks of the sign-off command, equivalence,
-# and the own checks
+# continuous integration: the bench with coverage and mutants, both levels at full size through
+# routing to GDS, equivalence of the last netlists, the floorplan and scan checks and early
+# sign-off; the layout's decks, power, IR drop and the gate-level runs belong to make signoff
 CI_CHECKS := lock,design,bench,coverage,mutants
+CI_BENCH_THREADS := 3
 
-.PHONY: ci ci-bench ci-flow
-# the bench side runs beside the flow, and its log is printed when both have ended
+.PHONY: ci ci-bench-rrm ci-bench-rrm_shard ci-flow ci-shard-after ci-top
+# each bench side runs beside the flow, and its log is printed when all have ended
 ci:
 	@mkdir -p $(BUILD)
-	$(MAKE) ci-bench > $(BUILD)/ci-bench.log 2>&1 & bench=$$!; \
+	$(MAKE) ci-bench-rrm > $(BUILD)/ci-bench-rrm.log 2>&1 & top=$$!; \
+	  $(MAKE) ci-bench-rrm_shard > $(BUILD)/ci-bench-rrm_shard.log 2>&1 & shard=$$!; \
 	  $(MAKE) ci-flow; flow=$$?; \
-	  wait $$bench; checks=$$?; cat $(BUILD)/ci-bench.log; \
-	  echo "ci: flow exit $$flow, bench exit $$checks"; test $$flow -eq 0 -a $$checks -eq 0
+	  wait $$top; bench_top=$$?; wait $$shard; bench_shard=$$?; \
+	  cat $(BUILD)/ci-bench-rrm.log $(BUILD)/ci-bench-rrm_shard.log; \
+	  echo "ci: flow exit $$flow, bench exit $$bench_top (rrm) and $$bench_shard (rrm_shard)"; \
+	  test $$flow -eq 0 -a $$bench_top -eq 0 -a $$bench_shard -eq 0
 
-ci-bench:
-	signoff run signoff/rrm.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/rrm.ci
-	signoff run signoff/rrm_shard.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/rrm_shard.ci
+ci-bench-%:
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_BENCH_THREADS) --out $(BUILD)/signoff/$*.ci
 
+# the shard's equivalence, scan check and early sign-off run beside the top's layout
 ci-flow:
-	$(MAKE) final-rrm_shard views-rrm_shard check-floorplan check-scan-rrm_shard
+	$(MAKE) final-rrm_shard views-rrm_shard check-floorplan
+	$(MAKE) ci-shard-after > $(BUILD)/ci-shard-after.log 2>&1 & shard=$$!; \
+	  $(MAKE) ci-top; top=$$?; \
+	  wait $$shard; after=$$?; cat $(BUILD)/ci-shard-after.log; \
+	  test $$top -eq 0 -a $$after -eq 0
+
+ci-shard-after:
+	$(MAKE) check-scan-rrm_shard early-rrm_shard
 	$(MAKE) equiv-rrm_shard EQ_STAGE=final
-	$(MAKE) layout-check-rrm_shard
+
+ci-top:
 	$(MAKE) final-rrm check-top-floorplan check-scan-rrm check-power-sources
-	$(MAKE) equiv-rrm EQ_STAGE=final
-	$(MAKE) layout-check-rrm
-	$(MAKE) early
-	$(MAKE) own-checks CHECK_SOURCE=own
+	$(MAKE) equiv-rrm EQ_STAGE=final early-rrm

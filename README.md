@@ -104,8 +104,8 @@ described in `tools/README.rst`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, both levels through routing to GDS, the sign-off command's layout checks on each level, equivalence, the floorplan, scan and feed-point checks, early sign-off, the own layout checks and the gate-level runs, each also on its bad inputs |
-| `make signoff` | every level from the committed files to GDS, the whole `signoff run` on each, then the own checks |
+| `make ci` | the test command: bench, coverage and mutants of each level through `signoff`, both levels at full size through routing to GDS, equivalence of both final netlists, the floorplan, scan and feed-point checks with their bad inputs, and early sign-off of each level |
+| `make signoff` | every level from the committed files to GDS, the whole `signoff run` on each, then the own layout checks and the gate-level runs with their bad inputs |
 | `make` | every result from the committed files |
 | `make sim` | the bench runs on the simulator |
 | `make model` | the Murphi models (outside CI) |
