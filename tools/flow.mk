@@ -87,23 +87,44 @@ $(BUILD)/%/final.odb: $(BUILD)/%/routed.odb
 	cp $(call results,$*)/6_final.v $(BUILD)/$*/final.v
 	$(call to_def,$@,$(@:.odb=.def))
 
-# abstract and timing views of a hardened level, one session for each corner (slow, typical, fast)
+# abstract and timing views of a level, one session for each corner (slow, typical, fast); the
+# top reads its shards' view of the same corner
 VIEW_STAGE := final
-view_env = VIEW_ODB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SDC=$(BUILD)/$(1)/views/view.sdc \
+VIEW_MODES := func shift bist
+view_session = $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init flow/common/views.tcl
+view_libs_slow = $(SLOW_LIBS)
+view_libs_typical = $(TYPICAL_LIBS)
+view_libs_fast = $(FAST_LIBS)
+view_env = VIEW_ODB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SDC=$(BUILD)/$(1)/view.sdc \
   VIEW_SPEF=$(if $(filter final,$(VIEW_STAGE)),$(call results,$(1))/6_final.spef) \
   PLATFORM_DIR=$(KIT_DIR) VIEW_CLOCKED=$(if $(filter placed floorplan,$(VIEW_STAGE)),0,1) \
-  VIEW_LIBS="$(2) $(foreach macro,$(MACROS_$(1)),$(KIT_DIR)/lib/NLDM/$(macro).lib)"
+  VIEW_LIBS="$(view_libs_$(2)) $(foreach macro,$(MACROS_$(1)),$(KIT_DIR)/lib/NLDM/$(macro).lib) \
+  $(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$(block)/views/$(block)_$(2).lib)"
 
 define view_rule
-$(BUILD)/$(1)/views/$(1)_slow.lib: $(BUILD)/$(1)/$(VIEW_STAGE).odb constraints/$(1)_func.sdc flow/common/views.tcl
+$(BUILD)/$(1)/views/$(1)_slow.lib: $(BUILD)/$(1)/$(VIEW_STAGE).odb constraints/$(1)_func.sdc flow/common/views.tcl \
+  $(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$(block)/views/$(block)_slow.lib)
 	@mkdir -p $(BUILD)/$(1)/views
-	grep -v '^set_driving_cell' constraints/$(1)_func.sdc > $(BUILD)/$(1)/views/view.sdc
-	$$(call run_logged,$(BUILD)/$(1)/views_slow.log,$(call view_env,$(1),$(SLOW_LIBS)) \
-	  VIEW_LIB=$$@ VIEW_LEF=$(BUILD)/$(1)/views/$(1).lef $(LAYPNR) -exit -no_init flow/common/views.tcl)
-	$$(call run_logged,$(BUILD)/$(1)/views_typical.log,$(call view_env,$(1),$(TYPICAL_LIBS)) \
-	  VIEW_LIB=$(BUILD)/$(1)/views/$(1)_typical.lib VIEW_LEF= $(LAYPNR) -exit -no_init flow/common/views.tcl)
-	$$(call run_logged,$(BUILD)/$(1)/views_fast.log,$(call view_env,$(1),$(FAST_LIBS)) \
-	  VIEW_LIB=$(BUILD)/$(1)/views/$(1)_fast.lib VIEW_LEF= $(LAYPNR) -exit -no_init flow/common/views.tcl)
+	grep -v '^set_driving_cell' constraints/$(1)_func.sdc > $(BUILD)/$(1)/view.sdc
+	$$(call run_logged,$(BUILD)/$(1)/views_slow.log,$(call view_env,$(1),slow) \
+	  VIEW_LIB=$$@ VIEW_LEF=$(BUILD)/$(1)/views/$(1).lef $(view_session))
+	$$(call run_logged,$(BUILD)/$(1)/views_typical.log,$(call view_env,$(1),typical) \
+	  VIEW_LIB=$(BUILD)/$(1)/views/$(1)_typical.lib VIEW_LEF= $(view_session))
+	$$(call run_logged,$(BUILD)/$(1)/views_fast.log,$(call view_env,$(1),fast) \
+	  VIEW_LIB=$(BUILD)/$(1)/views/$(1)_fast.lib VIEW_LEF= $(view_session))
+endef
+
+# the constraints of one mode as sign-off reads them on the final layout: clocks propagated, and
+# port delays counted from the register nearest the mean clock arrival at the slow corner
+define mode_sdc_rule
+$(BUILD)/$(1)/views/$(1)_$(2).sdc: $(BUILD)/$(1)/final.odb constraints/$(1)_$(2).sdc flow/common/mode_sdc.tcl \
+  $(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$(block)/views/$(block)_slow.lib)
+	@mkdir -p $(BUILD)/$(1)/views
+	$$(call run_logged,$(BUILD)/$(1)/views_$(2)_sdc.log,MODE_ODB=$(BUILD)/$(1)/final.odb MODE_SDC=constraints/$(1)_$(2).sdc \
+	  MODE_SPEF=$(call results,$(1))/6_final.spef MODE_OUT=$$@ \
+	  MODE_LIBS="$(view_libs_slow) $(foreach macro,$(MACROS_$(1)),$(KIT_DIR)/lib/NLDM/$(macro).lib) \
+	  $(foreach block,$(BLACKBOXES_$(1)),$(BUILD)/$(block)/views/$(block)_slow.lib)" \
+	  $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init flow/common/mode_sdc.tcl)
 endef
 
 # equivalence of a stage's netlist and the RTL, proved by eqcheck in the real build folder
@@ -180,7 +201,8 @@ views-$(1): $(BUILD)/$(1)/views/$(1)_slow.lib
 equiv-$(1): $(BUILD)/$(1)/$(EQ_STAGE).v $(BUILD)/$(1)/eqcheck/report.json
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
-$(eval $(call view_rule,rrm_shard))
+$(foreach level,$(LEVELS),$(eval $(call view_rule,$(level))))
+$(foreach level,$(LEVELS),$(foreach mode,$(VIEW_MODES),$(eval $(call mode_sdc_rule,$(level),$(mode)))))
 
 # floorplan check, in OpenROAD on the DEF
 check_floorplan = CHECK_DEF=$(1) CHECK_CONFIG=$(2) \
