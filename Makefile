@@ -80,6 +80,39 @@ check-top-floorplan: $(BUILD)/rrm/placed.def
 	grep -q "^FAIL layers:settings " $(BUILD)/rrm/check_case.log
 	@echo "top floorplan check: passed, and failed on every bad case"
 
+# hand-off views of each level from its final layout: GDS, abstract, Liberty, netlist and
+# parasitics at each corner, and the constraints of each mode
+# The kit's extraction rules hold one model, so the three corners' parasitics are one extraction.
+handoff_files = $(foreach level,$(LEVELS),$(addprefix $(BUILD)/$(level)/views/$(level), \
+  .gds .v _slow.lib $(foreach corner,slow typical fast,_$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc)))
+
+define handoff_rule
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.gds $$@
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/final.v $$@
+$(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(call results,$(1))/6_final.spef $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
+.PHONY: views
+views: $(handoff_files)
+ifneq ($(filter views,$(MAKECMDGOALS)),)
+ifneq ($(VIEW_STAGE),final)
+$(error the hand-off views come from the final layout, not VIEW_STAGE=$(VIEW_STAGE))
+endif
+endif
+
+# pin order of both levels for the integration notes, from their final DEF
+.PHONY: pin-table
+pin-table: $(BUILD)/rrm/final.odb $(BUILD)/rrm_shard/final.odb
+	$(PYTHON) flow/common/pin_table.py $(BUILD)/rrm/final.def $(BUILD)/rrm_shard/final.def > $(BUILD)/integration_pins.inc
+	cp $(BUILD)/integration_pins.inc doc/integration_pins.inc
+
 # layout pictures, drawn by OpenROAD from a stage's DEF: make picture-rrm PICTURE_STAGE=placed
 PICTURE_STAGE := placed
 PICTURE_LEFS_rrm_shard := $(KIT_DIR)/lef/fakeram_256x128.lef
