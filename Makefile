@@ -113,6 +113,12 @@ pin-table: $(BUILD)/rrm/final.odb $(BUILD)/rrm_shard/final.odb
 	$(PYTHON) flow/common/pin_table.py $(BUILD)/rrm/final.def $(BUILD)/rrm_shard/final.def > $(BUILD)/integration_pins.inc
 	cp $(BUILD)/integration_pins.inc doc/integration_pins.inc
 
+# the committed pin table must be that of the layouts just built
+.PHONY: check-pin-table
+check-pin-table: $(BUILD)/rrm/final.odb $(BUILD)/rrm_shard/final.odb
+	$(PYTHON) flow/common/pin_table.py $(BUILD)/rrm/final.def $(BUILD)/rrm_shard/final.def | cmp - doc/integration_pins.inc \
+	  || { echo "doc/integration_pins.inc differs from the pins of these layouts: make pin-table"; exit 1; }
+
 # layout pictures, drawn by OpenROAD from a stage's DEF: make picture-rrm PICTURE_STAGE=placed
 PICTURE_STAGE := placed
 PICTURE_LEFS_rrm_shard := $(KIT_DIR)/lef/fakeram_256x128.lef
@@ -201,5 +207,5 @@ ci-shard-after:
 	$(MAKE) equiv-rrm_shard EQ_STAGE=final
 
 ci-top:
-	$(MAKE) final-rrm check-top-floorplan check-scan-rrm check-power-sources
+	$(MAKE) final-rrm check-top-floorplan check-scan-rrm check-power-sources check-pin-table
 	$(MAKE) equiv-rrm EQ_STAGE=final early-rrm
