@@ -4,6 +4,8 @@ LAYPNR := /usr/local/bin/laypnr
 OPENROAD := openroad
 # the place-and-route tool as the project's own scripts name it
 PNR_TOOL = $(LAYPNR)
+# the flat timing check's settings for this tool
+CHECK_TIMER_TCL := tools/flat_timer.tcl
 SYNTH_EFFORT := medium
 
 .SECONDEXPANSION:
@@ -74,7 +76,7 @@ $(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/common/post_cts.tcl
 	$(call to_def,$@,$(@:.odb=.def))
 
 # global and detailed routing
-$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb flow/common/route_eco.tcl
+$(BUILD)/%/routed.odb: $(BUILD)/%/cts.odb tools/route_eco.tcl
 	$(call run_logged,$(call stage_log,$*,route),$(ORFS) do-route)
 	cp $(call results,$*)/5_route.odb $@
 	$(call to_def,$@,$(@:.odb=.def))
