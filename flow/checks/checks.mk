@@ -47,6 +47,9 @@ CHECK_VIEWS_rrm = $(SHARD_VIEWS_DIR)/rrm_shard_$(1).lib
 CHECK_RC_rrm_shard = $(KIT_DIR)/setRC.tcl
 CHECK_RC_rrm = $(KIT_DIR)/setRC.tcl flow/rrm/supply_rc.tcl
 CHECK_THREADS := 4
+# the check tool's own settings that make it time gates as sign-off does; the tool's make
+# include names them
+CHECK_TIMER_TCL ?=
 check_tool = $(CHECK_TOOL) -threads $(CHECK_THREADS) -exit -no_init
 
 # runs a check on each bad case, which must fail on the item named in its first line
@@ -77,7 +80,8 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(CHECK_LIBS_$(2))" \
   FLAT_NETLISTS="$(call check_netlist,rrm) $(call check_netlist,rrm_shard)" FLAT_TOP=rrm \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_SPEF="rrm_shard $(call check_spef,rrm_shard,$(2))" \
   FLAT_CLOCKED=$(FLAT_CLOCKED) FLAT_SDC=constraints/rrm_$(1).sdc FLAT_BLOCK_SDC=constraints/rrm_shard_$(1).sdc \
-  FLAT_TYPICAL_MACROS="$(MACROS_rrm_shard) $(MACROS_rrm)" FLAT_PENDING=signoff/pending
+  FLAT_TYPICAL_MACROS="$(MACROS_rrm_shard) $(MACROS_rrm)" FLAT_PENDING=signoff/pending \
+  FLAT_TIMER_TCL=$(CHECK_TIMER_TCL)
 FLAT_TOP_SPEF = $(call check_spef,rrm,$(2))
 
 .PHONY: check-flat-timing check-flat-timing-cases

@@ -37,6 +37,20 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_TOP)
 
+# Sign-off times each input of a gate on its own. Where the tool by default takes inputs that
+# carry one signal as switching together, reconvergent logic reads slower than at sign-off, so
+# the tool's settings to time as sign-off does are sourced first.
+if {[info exists ::env(FLAT_TIMER_TCL)] && $::env(FLAT_TIMER_TCL) ne ""} {
+  if {![file readable $::env(FLAT_TIMER_TCL)]} {
+    result inputs 0 "timer settings $::env(FLAT_TIMER_TCL) are missing"
+    finish
+  }
+  source $::env(FLAT_TIMER_TCL)
+  puts "timer settings from $::env(FLAT_TIMER_TCL)"
+} else {
+  puts "timer settings: the tool's own defaults"
+}
+
 # parasitics: the top's own, then one copy of the partition's for each of its instances
 proc read_parasitics {} {
   set annotated {}

@@ -70,7 +70,7 @@ export HOLD_SLACK_MARGIN = 15
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 
 # routing: an ECO on the routed layout mends what the extracted wires show
-export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/common/route_eco.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_eco.tcl
 export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
