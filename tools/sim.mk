@@ -109,3 +109,97 @@ $(GATE_DIR)/bad/scan_chains.txt: $(GATE_DIR)/scan_chains.txt
 
 gate-scan-bad: $(GATE_INPUTS) $(GATE_TOP_NETLIST) $(GATE_DIR)/bad/scan_chains.txt tb/gate/rrm_gate_scan.sv
 	@$(call gate_bad,rrm_gate_scan,$(GATE_DIR)/bad/scan.log,+chains=$(GATE_DIR)/bad/scan_chains.txt,,$(GATE_BAD_REPORT))
+
+# timed runs: BIST and scan shift with the layout's delays at the slow and fast corners, from one
+# flat SDF file a corner, with the kit's specify blocks and timing checks in force
+GATE_SDF_CORNERS := slow fast
+GATE_SDF_DIR = $(GATE_DIR)/sdf
+GATE_SDF_LIBS_slow = $(SLOW_LIBS) $(MACRO_LIBS)
+GATE_SDF_LIBS_fast = $(FAST_LIBS) $(MACRO_LIBS)
+# The slow file is read for its late delays and the fast one for its early delays.
+GATE_SDF_VALUE_slow := max
+GATE_SDF_VALUE_fast := min
+GATE_SHIFT_PERIOD := 5.0
+SDF_TOOL = $(PNR_TOOL)
+
+$(GATE_SDF_DIR)/%.sdf: $(GATE_TOP_NETLIST) $(GATE_SHARD_NETLIST) $$(call check_spef,rrm,$$*) $$(call check_spef,rrm_shard,$$*) \
+  constraints/rrm_layout.sdc constraints/rrm_func.sdc flow/common/write_sdf.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,$(@:.sdf=.log),SDF_LIBS="$(GATE_SDF_LIBS_$*)" \
+	  SDF_NETLISTS="$(GATE_TOP_NETLIST) $(GATE_SHARD_NETLIST)" SDF_TOP=rrm \
+	  SDF_SDC=constraints/rrm_layout.sdc FUNC_SDC=constraints/rrm_func.sdc \
+	  SDF_TOP_SPEF=$(call check_spef,rrm,$*) SDF_BLOCK_SPEF="rrm_shard $(call check_spef,rrm_shard,$*)" \
+	  SDF_FILE=$@ $(SDF_TOOL) -threads $(SIM_THREADS) -exit -no_init flow/common/write_sdf.tcl)
+
+# Notifiers rest, so that a violation is reported without turning a register unknown, and the
+# log is judged instead: every violation after the resets fails the run, except at the first
+# stage of a synchronizer, whose input is asynchronous.
+gate_timed_run = poppy sim --top $(1) --threads $(SIM_THREADS) --seed $(GATE_SEED) --timescale 1ns/1ps \
+  -sdf_mtm $(GATE_SDF_VALUE_$(2)) +neg_tchk +no_notifier \
+  $(GATE_CELLS) $(GATE_SHARD_NETLIST) $(GATE_TOP_NETLIST) -F tb/gate/gate.f tb/gate/$(1).sv \
+  +sdf=$(or $(5),$(GATE_SDF_DIR)/$(2).sdf) $(4) > $(3) 2>&1
+
+# the judge reads the log twice: first the bench's lines, then the simulator's reports
+define gate_timing_program
+FNR == NR {
+  if (match($$0, /^resets released at [0-9]+ ps/)) { split($$0, words, " "); start = words[4] + 0 }
+  if (match($$0, /^tdo changed [0-9]+ ps after/)) { split($$0, words, " "); tdo = words[3] + 0 }
+  if ($$0 ~ /^PASS /) passed = 1
+  next
+}
+/timing check .* failed in / {
+  tick = $$0; sub(/.* at tick /, "", tick); sub(/ .*/, "", tick); tick += 0
+  if (start == "" || tick < start) { early++; next }
+  if ($$0 ~ /u_sync[A-Za-z_]*\.stage1/) { sync++; if (sync <= 5) print "synchronizer: " $$0; next }
+  late++
+  if (late <= 20) print "VIOLATION: " $$0
+  next
+}
+/(warning|error): .*(\.sdf|SDF file|entries were not applied)/ { sdf++; print "SDF: " $$0 }
+END {
+  printf "timing: %d violations after the resets, %d at synchronizer first stages, %d before the resets end\n", late, sync, early
+  if (tdo != "") printf "timing: tdo changes %d ps after the falling test clock edge\n", tdo
+  if (!passed) print "timing: the bench did not pass"
+  if (start == "") print "timing: the bench did not report the end of the resets"
+  if (tdo == "" || tdo <= 0) print "timing: no delay seen at tdo, so the layout's delays were not applied"
+  if (sdf) print "timing: the SDF file was not applied in full"
+  exit (!passed || start == "" || tdo == "" || tdo <= 0 || sdf || late) ? 1 : 0
+}
+endef
+
+# $(1) log: the program is written next to it
+gate_timing_judge = $(file >$(1).awk,$(gate_timing_program))awk -f $(1).awk $(1) $(1)
+
+.PHONY: gate-sdf gate-sdf-bad
+
+# the files are named here, so that make keeps them
+gate-sdf: $(foreach corner,$(GATE_SDF_CORNERS),$(GATE_SDF_DIR)/$(corner).sdf gate-sdf-bist-$(corner) gate-sdf-scan-$(corner))
+
+gate-sdf-bist-%: $(GATE_INPUTS) $(GATE_TOP_NETLIST) $(GATE_SDF_DIR)/%.sdf tb/gate/rrm_gate_bist.sv
+	@$(call gate_timed_run,rrm_gate_bist,$*,$(GATE_SDF_DIR)/bist_$*.log); status=$$?; \
+	  grep -E '^(BIST done|BIST_STATUS|PASS|FAIL)' $(GATE_SDF_DIR)/bist_$*.log | head -n 12; \
+	  $(call gate_timing_judge,$(GATE_SDF_DIR)/bist_$*.log) && test $$status -eq 0
+
+gate-sdf-scan-%: $(GATE_INPUTS) $(GATE_TOP_NETLIST) $(GATE_SDF_DIR)/%.sdf $(GATE_DIR)/scan_chains.txt tb/gate/rrm_gate_scan.sv
+	@$(call gate_timed_run,rrm_gate_scan,$*,$(GATE_SDF_DIR)/scan_$*.log,+chains=$(GATE_DIR)/scan_chains.txt +clk_period_ns=$(GATE_SHIFT_PERIOD)); \
+	  status=$$?; echo "chains measured: $$(grep -c ': length' $(GATE_SDF_DIR)/scan_$*.log)"; \
+	  grep -E '^(PASS|FAIL)' $(GATE_SDF_DIR)/scan_$*.log | head -n 12; \
+	  $(call gate_timing_judge,$(GATE_SDF_DIR)/scan_$*.log) && test $$status -eq 0
+
+# bad input: one register of the top's BIST march with its setup limits raised to 600 ps of the
+# slow corner's 672 ps cycle, which every change of its inputs then violates
+GATE_SDF_BAD_CELL := u_bist\\\.u_march\\\.addr\\\[0\\\]
+GATE_SDF_BAD_REPORT := VIOLATION:
+
+$(GATE_SDF_DIR)/bad/slow.sdf: $(GATE_SDF_DIR)/slow.sdf
+	@mkdir -p $(@D)
+	sed '/(INSTANCE $(GATE_SDF_BAD_CELL)/,/(CELL/ s/(SETUP \(.*\) ([-0-9.]*::[-0-9.]*))$$/(SETUP \1 (600.0::600.0))/' $< > $@
+	grep -q '(600.0::600.0)' $@
+
+gate-sdf-bad: $(GATE_INPUTS) $(GATE_TOP_NETLIST) $(GATE_SDF_DIR)/bad/slow.sdf tb/gate/rrm_gate_bist.sv
+	@$(call gate_timed_run,rrm_gate_bist,slow,$(GATE_SDF_DIR)/bad/bist.log,,$(GATE_SDF_DIR)/bad/slow.sdf); \
+	  if $(call gate_timing_judge,$(GATE_SDF_DIR)/bad/bist.log) > $(GATE_SDF_DIR)/bad/judge.log; then \
+	    cat $(GATE_SDF_DIR)/bad/judge.log; echo "bad/bist.log: the timing judge passed a bad input"; exit 1; fi; \
+	  grep -F '$(GATE_SDF_BAD_REPORT)' $(GATE_SDF_DIR)/bad/judge.log | grep -q -F 'u_march.addr[0]' \
+	    || { cat $(GATE_SDF_DIR)/bad/judge.log; echo "bad/bist.log: no violation reported at the register"; exit 1; }; \
+	  echo "bad/bist.log: failed as expected, $$(grep '^timing: [0-9]* violations' $(GATE_SDF_DIR)/bad/judge.log)"
