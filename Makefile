@@ -171,7 +171,7 @@ signoff:
 .PHONY: own-checks
 own-checks:
 	$(MAKE) checks check-cases
-	$(MAKE) gate gate-bad
+	$(MAKE) gate gate-bad gate-sdf gate-sdf-bad
 
 # continuous integration: the bench with coverage and mutants, both levels at full size through
 # routing to GDS, equivalence of the last netlists, the floorplan and scan checks and early

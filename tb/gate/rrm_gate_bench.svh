@@ -51,9 +51,17 @@
     .scan_out   (scan_out)
   );
 
-  // clocks, with the test clock started off the core clock's grid
-  always #(CLK_PERIOD / 2) clk = ~clk;
+  // layout delays and the core clock period, when given: +sdf=FILE +clk_period_ns=P
+  realtime clk_period = CLK_PERIOD;
 
+  initial begin
+    string sdf_file;
+    if ($value$plusargs("sdf=%s", sdf_file)) $sdf_annotate(sdf_file, dut);
+    if ($value$plusargs("clk_period_ns=%f", clk_period)) $display("core clock period %0.3f ns", clk_period);
+    forever #(clk_period / 2) clk = ~clk;
+  end
+
+  // test clock, started off the core clock's grid
   initial begin
     #(3.1);
     forever #(TCK_PERIOD / 2) tck = ~tck;
@@ -85,7 +93,22 @@
     return $sformatf("shard %0d bank %0d", (index - 4) / BANKS, (index - 4) % BANKS);
   endfunction
 
+  // delay from a falling test clock edge to a tdo change, which is 0 without the layout's delays
+  realtime tck_fall = 0.0;
+  realtime tdo_delay = -1.0;
+  logic tdo_last = 1'bx;
+
+  always @(negedge tck) tck_fall = $realtime;
+
+  always @(tdo) begin
+    if (tdo_delay < 0.0 && trst_n === 1'b1 && !$isunknown({tdo, tdo_last}) && tdo !== tdo_last) begin
+      tdo_delay = $realtime - tck_fall;
+    end
+    tdo_last = tdo;
+  end
+
   task automatic finish_test(string name);
+    if (tdo_delay > 0.0) $display("tdo changed %0d ps after the falling test clock edge", longint'(tdo_delay * 1000.0));
     if (errors == 0) begin
       $display("PASS %s", name);
       $finish;
@@ -113,6 +136,7 @@
     wait_cycles(8);
     @(negedge clk);
     rst_n = 1'b1;
+    $display("resets released at %0d ps", longint'($realtime * 1000.0));
   endtask
 
   task automatic wait_ready(int limit, output int waited);

@@ -103,6 +103,10 @@ module rrm_gate_scan;
       tap_dr(2, {62'd0, serial, 1'b1}, data_out, capture_cycle, update_cycle);
     end
     wait_cycles(8);
+
+    // Like scan_in, scan_en changes on the falling edge: the port budgets count from the clock's
+    // arrival at the registers, which a change at the rising edge of the pin would precede.
+    @(negedge clk);
     scan_en = 1'b1;
 
     samples.delete();
