@@ -12,8 +12,9 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_stripe -grid top -layer M6 -width $::env(M6_STRAP_WIDTH) -spacing $::env(M6_STRAP_SPACING) \
   -pitch $::env(M6_STRAP_PITCH) -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+# M8 and M9 carry no signals, so their straps are packed to the 1 um spacing of wide metal
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -27,6 +28,14 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 define_pdn_grid -name policy -macro -cells fakeram7_2048x39 -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_connect -grid policy -layers {M4 M5}
 
-# shards: supply pins on M6, joined from the M7 straps
+# shards: supply pins on M6, joined from M7 straps of their own. A shard draws about 116 mA a rail,
+# seven times the density of the top's logic, and the IR analysis feeds that current in at the
+# middle of each pin stripe. So the straps over a shard are four times as dense as the core's, and
+# a VSS and a VDD strap lie 0.675 um either side of its vertical centre line.
+set shard_master [[ord::get_db] findMaster rrm_shard]
+set shard_centre [expr {double([$shard_master getWidth]) / [[ord::get_db_tech] getDbUnitsPerMicron] / 2}]
+set shard_offset [format %.3f [expr {fmod($shard_centre + 0.675, 2.7)}]]
 define_pdn_grid -name shard -macro -cells rrm_shard -halo {1 1 1 1} -voltage_domains CORE
+add_pdn_stripe -grid shard -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset $shard_offset -starts_with GROUND
 add_pdn_connect -grid shard -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid shard -layers {M7 M8} -cut_pitch {0.078 0.078}
