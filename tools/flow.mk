@@ -70,7 +70,7 @@ $(BUILD)/%/placed.odb: $(BUILD)/%/floorplan.odb flow/common/scan_stitch.tcl flow
 	$(call to_def,$@,$(@:.odb=.def))
 
 # clock tree
-$(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/common/post_cts.tcl
+$(BUILD)/%/cts.odb: $(BUILD)/%/placed.odb flow/common/post_cts.tcl tools/pre_cts.tcl tools/clock_rebalance.tcl
 	$(call run_logged,$(call stage_log,$*,cts),$(ORFS) do-cts)
 	cp $(call results,$*)/4_cts.odb $@
 	$(call to_def,$@,$(@:.odb=.def))

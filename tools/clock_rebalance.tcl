@@ -1,0 +1,2 @@
+# rebalance the built tree once branches are taken off it
+repair_clock_tree -no_timing
