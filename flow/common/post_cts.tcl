@@ -1,3 +1,8 @@
+# a level's own clock structure on the built tree
+if {[info exists ::env(CLOCK_TRUNK_TCL)] && $::env(CLOCK_TRUNK_TCL) ne ""} {
+  source $::env(CLOCK_TRUNK_TCL)
+}
+
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)

@@ -63,7 +63,14 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_legal.tcl
 export PLACE_REPORT_TCL = $(PROJECT_DIR)/flow/common/place_report.tcl
 
-# clock tree
+# clock tree: the builder's tree for the top's own sinks, then a trunk to each shard pin
+export PRE_CTS_TCL = $(PROJECT_DIR)/tools/pre_cts.tcl
+export CLOCK_TRUNK_TCL = $(DESIGN_DIR)/clock_trunk.tcl
+export CLOCK_REBALANCE_TCL = $(PROJECT_DIR)/tools/clock_rebalance.tcl
+export CLOCK_TRUNK_CELL = INVx11_ASAP7_75t_R
+export CLOCK_TRUNK_STEP = 150
+export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+export CLOCK_TRIM_CELLS = INVx5_ASAP7_75t_R INVx6_ASAP7_75t_R INVx8_ASAP7_75t_R INVx11_ASAP7_75t_R INVx13_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 # hold margin: sign-off read the port registers' hold 6 ps worse than the flow at the fast corner
 export HOLD_SLACK_MARGIN = 15
