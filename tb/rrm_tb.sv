@@ -8,6 +8,7 @@ module rrm_tb;
   localparam bit [31:0] IDCODE_VALUE = 32'h1A5A_1001;
   localparam int INIT_WALK_CYCLES = 2048;
   localparam int BIST_LIMIT_CYCLES = 30000;
+  localparam int SHIFT_POWER_CYCLES = 1000;
   localparam int BIST_STATUS_BITS = 4 * BANKS + 5;
 
   // instructions
@@ -809,6 +810,7 @@ module rrm_tb;
       "core_reset": test_core_reset();
       "tap_reset": test_tap_reset();
       "scan": test_scan();
+      "shift": test_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     traffic(MODE_OFF, 0, 0);

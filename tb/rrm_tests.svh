@@ -1322,6 +1322,65 @@
     if (value[1:0] !== configuration) fail($sformatf("SCAN_CFG read back %b, expected %b", value[1:0], configuration));
   endtask
 
+  // Scan shift for the power of shift mode: every chain takes a pattern that changes in every
+  // cycle, so every scan cell and lockup latch switches in every cycle once the chains are full.
+  // The activity window lies between the two figures.
+  task automatic test_shift();
+    bit [63:0] value;
+    int capture_cycle;
+    int update_cycle;
+    int steady;
+    int start;
+    logic [79:0] previous;
+    cycle_limit = 40000;
+
+    set_backpressure(0, 0);
+    scan_active = 1;
+    select_scan(2'b01);
+    @(negedge clk);
+    scan_en = 1'b1;
+
+    // fill until every output has alternated for 32 cycles
+    steady = 0;
+    start = cycle;
+    previous = scan_out;
+    while (steady < 32) begin
+      scan_in = ~scan_in;
+      @(negedge clk);
+      if (!$isunknown(scan_out) && scan_out === ~previous) steady++;
+      else steady = 0;
+      previous = scan_out;
+      if (cycle - start > 8000) begin
+        fail("shift chains: scan_out did not alternate on every output within 8000 cycles");
+        finish_run();
+      end
+    end
+    $display("shift chains: every output alternates after %0d cycles", cycle - start);
+
+    $display("FIGURE shift_from_ns %0.3f", $realtime);
+    repeat (SHIFT_POWER_CYCLES) begin
+      scan_in = ~scan_in;
+      @(negedge clk);
+      if (scan_out !== ~previous) fail("shift chains: an output missed a toggle in the window");
+      previous = scan_out;
+    end
+    $display("FIGURE shift_to_ns %0.3f", $realtime);
+    scan_en = 1'b0;
+
+    // leave test mode by a TAP reset, then reset the core
+    trst_n = 1'b0;
+    #55;
+    tap_release_and_idcode("after shift");
+    tap_ir(IR_SCAN_CFG);
+    tap_dr(2, 64'd0, value, capture_cycle, update_cycle);
+    if (value[1:0] !== 2'b00) fail($sformatf("SCAN_CFG %b after a TAP reset, expected 00", value[1:0]));
+    core_reset_pulse(40);
+    wait_cycles(4);
+    scan_active = 0;
+    set_backpressure(0, 100);
+    wait_ready(INIT_WALK_CYCLES + 6000);
+  endtask
+
   // scan chains in both configurations, then a TAP reset, a core reset and traffic
   task automatic test_scan();
     bit [63:0] value;

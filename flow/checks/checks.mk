@@ -1,5 +1,5 @@
-# layout checks beyond sign-off: flat timing across the hierarchy, static IR drop in scan
-# shift, cell mix and the clock tree of each level
+# layout checks beyond sign-off: flat timing across the hierarchy, cell mix and the clock tree
+# of each level
 CHECKS := $(BUILD)/checks
 CHECK_CASES := tests/cases
 
@@ -102,40 +102,6 @@ check-flat-timing-cases: extract-checks
 	$(call expect_failures,$(wildcard $(CHECK_CASES)/flat_timing/*.tcl),\
 	  $(call flat_env,func,slow) FLAT_PENDING=/dev/null $(check_tool) flow/checks/flat_timing.tcl,$(CHECKS)/flat_timing/case.log)
 
-# static IR drop in shift, each level against its share of the limit; the top takes each
-# shard copy at the shard's own shift power
-ir_limit = $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(1).limits.toml)
-IR_MACRO_POWER_rrm_shard = fakeram_256x128 0.003
-IR_MACRO_POWER_rrm = fakeram7_2048x39 0.004 rrm_shard $$(cat $(CHECKS)/rrm_shard/ir/power.txt)
-# the shard is fed where the top's M7 straps cross its M6 pins, the top at its bumps
-IR_SOURCES_rrm_shard = IR_SOURCE_LAYER=M6 IR_SOURCE_PITCH=$(M7_STRAP_PITCH) IR_SOURCE_SIZE=$(M7_STRAP_WIDTH)
-IR_SOURCES_rrm = IR_SOURCE_LAYER=M9 IR_SOURCE_PITCH=0 IR_SOURCE_SIZE=0
-M7_STRAP_PITCH := 10.8
-M7_STRAP_WIDTH := 0.544
-IR_VDD := 0.7
-ir_env = $(call check_layout,$(1)) IR_LIBS="$(CHECK_LIBS_typical) $(call CHECK_VIEWS_$(1),typical)" \
-  IR_CLOCKED=$(call check_clocked,$(1)) IR_SDC=constraints/$(1)_shift.sdc IR_SCAN_ENABLE=scan_en IR_SCAN_INPUTS="scan_in*" \
-  IR_SCAN_CELLS="SDFH* SDFL* DLLx*" IR_SPEF=$(call check_spef,$(1),typical) IR_RC="$(CHECK_RC_$(1))" \
-  IR_MACRO_POWER="$(IR_MACRO_POWER_$(1))" IR_LIMIT_PCT=$(call ir_limit,$(1)) IR_POWER_NET=VDD IR_GROUND_NET=VSS \
-  IR_VDD=$(IR_VDD) $(IR_SOURCES_$(1)) IR_OUT=$(CHECKS)/$(1)/ir
-
-.PHONY: check-ir-drop check-ir-drop-cases
-check-ir-drop: extract-checks
-	@mkdir -p $(CHECKS)/rrm_shard/ir $(CHECKS)/rrm/ir
-	@failed=0; \
-	$(foreach level,$(LEVELS), \
-	  echo "$(level):"; \
-	  $(call ir_env,$(level)) IR_POWER_FILE=$(CHECKS)/$(level)/ir/power.txt $(check_tool) flow/checks/ir_drop.tcl \
-	    > $(CHECKS)/$(level)/ir_drop.log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL|note)' $(CHECKS)/$(level)/ir_drop.log; \
-	  grep -q '^IR drop check' $(CHECKS)/$(level)/ir_drop.log || { echo "$(level): the check did not finish"; failed=1; };) \
-	exit $$failed
-
-check-ir-drop-cases: extract-checks
-	@mkdir -p $(CHECKS)/rrm_shard/ir
-	$(call expect_failures,$(wildcard $(CHECK_CASES)/ir_drop/*.tcl),\
-	  $(call ir_env,rrm_shard) IR_POWER_FILE= $(check_tool) flow/checks/ir_drop.tcl,$(CHECKS)/rrm_shard/ir_case.log)
-
 # threshold-voltage mix, hold buffers and utilization
 CELL_MIX_UTILIZATION_rrm_shard = $(shell sed -n 's/^export SHARD_UTILIZATION *= *//p' flow/rrm_shard/config.mk)
 CELL_MIX_UTILIZATION_rrm =
@@ -189,5 +155,5 @@ check-clock-cases: extract-checks
 	  $(call clock_env,rrm_shard) CHECK_FIGURES= $(check_tool) flow/checks/clock_skew.tcl,$(CHECKS)/rrm_shard/clock_case.log)
 
 .PHONY: checks check-cases
-checks: check-flat-timing check-ir-drop check-cell-mix check-clock
-check-cases: check-flat-timing-cases check-ir-drop-cases check-cell-mix-cases check-clock-cases
+checks: check-flat-timing check-cell-mix check-clock
+check-cases: check-flat-timing-cases check-cell-mix-cases check-clock-cases
