@@ -153,20 +153,31 @@ layout-check-$(1): $(BUILD)/$(1)/final.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call layout_check,$(level))))
 
-# every level from the committed files to GDS, the whole sign-off on each, then the own checks;
-# the shard's sign-off runs beside the top's layout
-SIGNOFF_THREADS := 12
+# every level from the committed files to GDS, the whole sign-off on each, the shift
+# configurations, the own checks and the hand-off views. The shard's runs go beside the top's
+# layout, and the top's shift run beside its whole sign-off; every step runs, and the target
+# fails at the end if any of them failed. SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS :=
+SIGNOFF_THREADS := 10
+SHIFT_THREADS := 2
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final-rrm_shard views-rrm_shard
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/rrm_shard.toml -j 4 > $(BUILD)/signoff/rrm_shard.log 2>&1 & shard=$$!; \
-	  $(MAKE) final-rrm check-power-sources; top=$$?; \
-	  wait $$shard; tail -4 $(BUILD)/signoff/rrm_shard.log; test $$top -eq 0
-	signoff run signoff/rrm.toml -j $(SIGNOFF_THREADS)
-	$(MAKE) signoff-shift
-	$(MAKE) own-checks
+	signoff run signoff/rrm_shard.toml $(SIGNOFF_ARGS) -j 4 > $(BUILD)/signoff/rrm_shard.log 2>&1 & shard=$$!; \
+	  $(MAKE) signoff-shift-rrm_shard > $(BUILD)/signoff/rrm_shard_shift.log 2>&1 & shift=$$!; \
+	  $(MAKE) final-rrm check-power-sources check-pin-table; layout=$$?; \
+	  wait $$shard; shard=$$?; wait $$shift; shift=$$?; \
+	  tail -3 $(BUILD)/signoff/rrm_shard.log $(BUILD)/signoff/rrm_shard_shift.log; \
+	  test $$layout -eq 0 || exit 1; \
+	  $(MAKE) signoff-shift-rrm > $(BUILD)/signoff/rrm_shift.log 2>&1 & top_shift=$$!; \
+	  signoff run signoff/rrm.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS); top=$$?; \
+	  wait $$top_shift; top_shift=$$?; tail -3 $(BUILD)/signoff/rrm_shift.log; \
+	  $(MAKE) own-checks; own=$$?; \
+	  $(MAKE) views; views=$$?; \
+	  echo "signoff: rrm_shard $$shard, rrm $$top, shift $$shift and $$top_shift, own checks $$own, views $$views"; \
+	  test $$shard -eq 0 -a $$top -eq 0 -a $$shift -eq 0 -a $$top_shift -eq 0 -a $$own -eq 0 -a $$views -eq 0
 
 # power and static IR drop in scan shift, from each level's shift configuration; the top counts
 # each shard copy at the power of the shard's shift run
@@ -179,7 +190,7 @@ signoff-shift:
 
 signoff-shift-rrm_shard:
 	@mkdir -p $(BUILD)/signoff
-	signoff run signoff/rrm_shard_shift.toml --only $(SHIFT_CHECKS) -j $(SIGNOFF_THREADS) \
+	signoff run signoff/rrm_shard_shift.toml --only $(SHIFT_CHECKS) -j $(SHIFT_THREADS) \
 	  --out $(BUILD)/signoff/rrm_shard_shift; status=$$?; \
 	  power=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 	    $(BUILD)/signoff/rrm_shard_shift/report.json) || exit 1; \
@@ -188,7 +199,7 @@ signoff-shift-rrm_shard:
 	  exit $$status
 
 signoff-shift-rrm: $(BUILD)/signoff/rrm_shard_shift.power.toml
-	signoff run signoff/rrm_shift.toml --only $(SHIFT_CHECKS) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rrm_shift
+	signoff run signoff/rrm_shift.toml --only $(SHIFT_CHECKS) -j $(SHIFT_THREADS) --out $(BUILD)/signoff/rrm_shift
 
 # the own checks of the layouts and the gate-level runs, each also on its bad inputs
 .PHONY: own-checks
