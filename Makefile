@@ -213,7 +213,7 @@ own-checks:
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_BENCH_THREADS := 3
 
-.PHONY: ci ci-bench-rrm ci-bench-rrm_shard ci-flow ci-shard-after ci-top
+.PHONY: ci ci-flow ci-shard-after ci-top
 # each bench side runs beside the flow, and its log is printed when all have ended
 ci:
 	@mkdir -p $(BUILD)
@@ -225,8 +225,12 @@ ci:
 	  echo "ci: flow exit $$flow, bench exit $$bench_top (rrm) and $$bench_shard (rrm_shard)"; \
 	  test $$flow -eq 0 -a $$bench_top -eq 0 -a $$bench_shard -eq 0
 
-ci-bench-%:
-	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_BENCH_THREADS) --out $(BUILD)/signoff/$*.ci
+define ci_bench
+.PHONY: ci-bench-$(1)
+ci-bench-$(1):
+	signoff run signoff/$(1).toml --only $(CI_CHECKS) -j $(CI_BENCH_THREADS) --out $(BUILD)/signoff/$(1).ci
+endef
+$(foreach level,$(LEVELS),$(eval $(call ci_bench,$(level))))
 
 # the shard's equivalence, scan check and early sign-off run beside the top's layout
 ci-flow:
