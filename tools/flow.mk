@@ -93,11 +93,14 @@ $(BUILD)/%/final.odb: $(BUILD)/%/routed.odb
 # top reads its shards' view of the same corner
 VIEW_STAGE := final
 VIEW_MODES := func shift bist
+# The top's views are hand-off views only, timed per arc as sign-off does. The shard's keep the
+# tool's default of joint inputs, which is more cautious, since the top is built and signed off on them.
+VIEW_TIMER_TCL_rrm = $(CHECK_TIMER_TCL)
 view_session = $(LAYPNR) -threads $(PNR_THREADS) -exit -no_init flow/common/views.tcl
 view_libs_slow = $(SLOW_LIBS)
 view_libs_typical = $(TYPICAL_LIBS)
 view_libs_fast = $(FAST_LIBS)
-view_env = VIEW_ODB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SDC=$(BUILD)/$(1)/view.sdc \
+view_env = VIEW_ODB=$(BUILD)/$(1)/$(VIEW_STAGE).odb VIEW_SDC=$(BUILD)/$(1)/view.sdc VIEW_TIMER_TCL=$(VIEW_TIMER_TCL_$(1)) \
   VIEW_SPEF=$(if $(filter final,$(VIEW_STAGE)),$(call results,$(1))/6_final.spef) \
   PLATFORM_DIR=$(KIT_DIR) VIEW_CLOCKED=$(if $(filter placed floorplan,$(VIEW_STAGE)),0,1) \
   VIEW_LIBS="$(view_libs_$(2)) $(foreach macro,$(MACROS_$(1)),$(KIT_DIR)/lib/NLDM/$(macro).lib) \
