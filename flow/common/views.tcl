@@ -15,6 +15,12 @@ if {$::env(VIEW_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# The tool's settings to time each arc of a gate on its own, as sign-off does, where the level
+# asks for them; the shard's views keep the tool's default, which is the more cautious.
+if {[info exists ::env(VIEW_TIMER_TCL)] && $::env(VIEW_TIMER_TCL) ne ""} {
+  source $::env(VIEW_TIMER_TCL)
+}
+
 # the model carries no source latency, which the top adds itself
 set_clock_latency -source 0 [all_clocks]
 write_timing_model $::env(VIEW_LIB)
