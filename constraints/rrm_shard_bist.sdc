@@ -6,13 +6,13 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# BIST mode: the March C- sequencer owns the banks
-# scan_en is held low because shift is timed in its own mode.
+# BIST mode
+# scan_en low outside shift mode
 set_case_analysis 0 [get_ports scan_en]
-# BIST runs with the top's test-mode bit clear.
+# test mode clear during BIST
 set_case_analysis 0 [get_ports test_mode]
-# The BIST sequencer's state bit 1 is set from the march to done, which gives the banks' test port to BIST.
-# Its flop stores the bit and drives QN.
+# State bit 1 of the BIST sequencer is set from the march to done, which gives the test port of
+# the banks to BIST. Its flop stores the bit and drives QN.
 set_case_analysis 0 [get_pins {u_bist.state[1]*/QN}]
 
 # drive and load
@@ -28,7 +28,7 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# partition ports, 60% of the period outside the shard
+# partition ports
 set outside [at_mean_arrival clk]
 set partition [expr {0.6 * $period}]
 
@@ -57,6 +57,7 @@ set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail*}]
 set scan [expr {0.4 * $period}]
 set_input_delay {*}$outside -max $scan [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in*}]
-# scan_out leaves lockup latches that open at the falling edge, so the top gets a quarter period.
+# The top gets a quarter period of scan_out, because it leaves lockup latches that open at the
+# falling edge.
 set_output_delay {*}$outside -max [expr {0.25 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

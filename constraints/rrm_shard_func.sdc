@@ -7,12 +7,12 @@ set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # functional mode
-# scan_en is held low because shift is timed in its own mode.
+# scan_en low outside shift mode
 set_case_analysis 0 [get_ports scan_en]
-# test_mode comes from the top's scan-configuration register, which is clear in functional mode.
+# test mode clear
 set_case_analysis 0 [get_ports test_mode]
-# The BIST sequencer rests in its idle state (state 1) outside BIST, so the banks take the queue's accesses.
-# Its flops store the state and drive QN.
+# The BIST sequencer rests in its idle state (state 1) outside BIST, and the banks take the
+# accesses of the queue. Its flops store the state and drive QN.
 set_case_analysis 0 [get_pins {u_bist.state[0]*/QN}]
 set_case_analysis 1 [get_pins {u_bist.state[1]*/QN}]
 
@@ -29,7 +29,7 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# partition ports, 60% of the period outside the shard
+# partition ports
 set outside [at_mean_arrival clk]
 set partition [expr {0.6 * $period}]
 
@@ -58,6 +58,7 @@ set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail*}]
 set scan [expr {0.4 * $period}]
 set_input_delay {*}$outside -max $scan [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in*}]
-# scan_out leaves lockup latches that open at the falling edge, so the top gets a quarter period.
+# The top gets a quarter period of scan_out, because it leaves lockup latches that open at the
+# falling edge.
 set_output_delay {*}$outside -max [expr {0.25 * $period}] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

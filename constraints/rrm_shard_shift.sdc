@@ -7,7 +7,8 @@ set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # scan shift and capture on the core clock at 5 ns
-# test_mode is set by the top's scan-configuration register for the whole test; scan_en is left free.
+# test mode set
+# scan_en left free
 set_case_analysis 1 [get_ports test_mode]
 
 # drive and load
@@ -23,7 +24,7 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# partition ports, 60% of the period outside the shard
+# partition ports
 set outside [at_mean_arrival clk]
 set partition [expr {0.6 * $period}]
 
@@ -52,6 +53,6 @@ set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail*}]
 set scan [expr {0.4 * $period}]
 set_input_delay {*}$outside -max $scan [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in*}]
-# scan_out leaves lockup latches that open at the falling edge, which the 5 ns period leaves room for
+# scan_out leaves lockup latches that open at the falling edge, which the 5 ns period allows
 set_output_delay {*}$outside -max $scan [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -6,15 +6,15 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# test clock, asynchronous to the core clock
+# asynchronous test clock
 set tck_period 20000
 create_clock -name tck -period $tck_period [get_ports tck]
 set_clock_uncertainty -setup 20 [get_clocks tck]
 set_clock_uncertainty -hold 8 [get_clocks tck]
 
 # scan shift and capture on the core clock at 5 ns
-# The synchronized test-mode bit of SCAN_CFG is set for the whole test; its flop stores the bit and drives QN.
-# scan_en is left free.
+# test mode set, through QN
+# scan_en left free
 set_case_analysis 0 [get_pins {u_scan_cfg.u_sync_test_mode.q*/QN}]
 
 # drive and load
@@ -50,8 +50,9 @@ set_output_delay {*}$outside -max 300 [get_ports {vrd_valid vrd_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {vrd_valid vrd_data*}]
 
 # core reset, 40% of the period
-# rst_n is asynchronous and enters a two-flop synchronizer, so it keeps a bound of one period and no hold check.
-# Its delay counts from the clock's source edge, because the bound ignores clock latency and the tree's would be charged twice.
+# rst_n keeps a bound of one period and no hold check, because it is asynchronous and enters a
+# two-flop synchronizer. Its delay counts from the source edge of the clock, because the bound
+# ignores clock latency and the tree's would be charged twice.
 set_input_delay -clock clk -max [expr {0.4 * $period}] [get_ports rst_n]
 set_input_delay -clock clk -min 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
@@ -64,21 +65,23 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max $scan [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
-# test access port, 40% of the test clock's period
+# test access port
 set tap_outside [at_mean_arrival tck]
 set tap [expr {0.4 * $tck_period}]
 set_input_delay {*}$tap_outside -max $tap [get_ports {tms tdi trst_n}]
 set_input_delay {*}$tap_outside -min 0 [get_ports {tms tdi trst_n}]
 set_output_delay {*}$tap_outside -max $tap [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
-# trst_n is asynchronous to tck and resets the TAP alone, so it keeps a bound of half a test-clock period and no removal check.
+# trst_n keeps a bound of half a test-clock period and no removal check, because it is
+# asynchronous to tck and resets the TAP alone.
 set_max_delay -ignore_clock_latency [expr {0.5 * $tck_period}] -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # crossings between tck and clk
-# Test mode, serial chains and BIST run enter the core through two-flop synchronizers, and BIST done
-# returns through one; the fail bits are read only once the synchronized done is set. Each crossing
-# keeps a bound of one core period, which holds the bits of a word within one sampling cycle.
+# Each crossing keeps a bound of one core period, which holds the bits of a word within one
+# sampling cycle. Test mode, serial chains and BIST run enter the core through two-flop
+# synchronizers, and BIST done returns through one. The fail bits are read only once the
+# synchronized done is set.
 set_max_delay -ignore_clock_latency $period -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to [get_clocks tck]

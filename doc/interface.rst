@@ -9,8 +9,9 @@ that matches no live request, gets the customer's miss action. Everything
 in this document is seen at the ports of the top level ``rrm``, or at the
 ports of the hardened partition ``rrm_shard`` where stated. All ports are
 synchronous to ``clk`` except the TAP ports (``tck``) and the two resets.
-``BANKS`` is the number of bucket banks in each shard (10 in this
-implementation, so the design holds 44 macros) and is a constant of the package ``rrm_pkg``.
+``BANKS`` is the number of bucket banks in each shard and is a constant
+of the package ``rrm_pkg``. It is 10 in this implementation, which gives
+44 macros.
 
 Ports of ``rrm``
 ----------------
@@ -90,7 +91,7 @@ Port classes
 Each pipe holds a copy of a 16-entry class table. An entry holds a server
 port (16 bits) and a class (4 bits). The class of a key is the class of the
 lowest-numbered entry whose class is not 0 and whose port equals the key's
-server port, else 0. Class 0 is never protected.
+server port, else 0. Class 0 is not protected.
 
 Policy words
 ~~~~~~~~~~~~
@@ -101,10 +102,10 @@ words), stored with 7 SECDED check bits.
 =========  ==================================================
 bits       field
 =========  ==================================================
-[15:0]     class mask: bit c set protects class c (bit 0 has no effect)
+[15:0]     class mask (bit c set protects class c, bit 0 has no effect)
 [18:16]    aging window in epochs, 0 to 6 (7 acts as 6)
 [20:19]    miss action: 0 pass, 1 drop, 2 count, 3 pass-and-mark
-[31:21]    reserved, stored; a read returns bits [29:0] only
+[31:21]    reserved and stored (a read returns bits [29:0] only)
 =========  ==================================================
 
 A key is protected in a pipe when its class ``c`` is not 0 and bit ``c`` of
@@ -151,7 +152,7 @@ bits       field
 [17:16]    action: 0 pass, 1 drop, 2 count, 3 pass-and-mark
 [21:18]    class of the key (ingress copy)
 [22]       hit
-[23]       checked: 1 if the bucket was looked up, 0 for a bypass
+[23]       checked (1 if the bucket was looked up, 0 for a bypass)
 [29:24]    0
 [31:30]    0
 =========  ======================================================
@@ -174,10 +175,10 @@ bank serves it.
 At every advance each bank starts a walk over its 256 rows, and clears
 every way of age 7. The walk uses cycles in which the bank has no queued
 request, one row at a time. It takes at least one step in every 8 cycles,
-ahead of the queue when the bank is busy, so a walk ends within 2,048
+ahead of the queue when the bank is busy, and a walk ends within 2,048
 cycles of its start however busy the bank. The sweep interval register sets
-the least spacing of walk steps in idle cycles. A way therefore never reaches age 8 and never
-looks young again.
+the least spacing of walk steps in idle cycles. A way therefore never
+reaches age 8, and it cannot look young again.
 
 Configuration packets
 ---------------------
@@ -205,10 +206,10 @@ the packet order.
 [31:30]     answer
 ==========  =======================================================
 1           done; [29:0] holds read data, 0 after a write
-2           busy: a write found the pending-change queue full and
-            changed nothing
-3           error: unknown kind, target or index, a write to a
-            read-only target, or a read of a word with two flipped bits
+2           busy (a write found the pending-change queue full and
+            changed nothing)
+3           error (an unknown kind, target or index, a write to a
+            read-only target, or a read of a word with two flipped bits)
 ==========  =======================================================
 
 Registers
@@ -217,15 +218,15 @@ Registers
 =============  ======  ======  ===========  ==================================
 target         index   access  reset        content
 =============  ======  ======  ===========  ==================================
-0 policy       0-4095  RW      0            policy word; read gives the
-                                            ingress copy, [29:0]
-1 class entry  0-15    RW      0            [15:0] server port, [19:16] class;
-                                            read gives the ingress copy
-2 epoch        0       RW      0x0100000    [27:0] epoch length in cycles;
-                                            below 4,096 acts as 4,096
-3 sweep        0       RW      0            [2:0] sweep interval: walk steps
+0 policy       0-4095  RW      0            policy word, read from the
+                                            ingress copy as [29:0]
+1 class entry  0-15    RW      0            [15:0] server port, [19:16] class,
+                                            read from the ingress copy
+2 epoch        0       RW      0x0100000    [27:0] epoch length in cycles
+                                            (below 4,096 acts as 4,096)
+3 sweep        0       RW      0            [2:0] sweep interval (walk steps
                                             in idle cycles at most every
-                                            value + 1 cycles
+                                            value + 1 cycles)
 4 pending      0       RO      0            [2:0] entries in the
                                             pending-change queue
 =============  ======  ======  ===========  ==================================
@@ -238,12 +239,12 @@ interval and counters. The init walk clears the policy words.
 Counters
 ~~~~~~~~
 
-Eight 32-bit counters wrap and are cleared only by the core reset. A
-counter read packet answers one half in [15:0]. Its sample is taken when
-the packet retires at the head of the reorder buffer, so it counts every
-verdict of an earlier packet and none of a later one. A low-half read also
-saves the high half of the same sample, and the next high-half read of the
-same counter answers the saved half. Software reads the low half first.
+Eight 32-bit counters wrap and are cleared only by the core reset. A counter
+read packet answers one half in [15:0]. Its sample is taken when the packet
+retires at the head of the reorder buffer. It therefore counts every verdict
+of an earlier packet and none of a later one. A low-half read also saves the
+high half of the same sample, and the next high-half read of the same
+counter answers the saved half. Software reads the low half first.
 
 =======  ==================================================================
 counter  counts
@@ -294,15 +295,14 @@ key accepted in cycle ``ti``:
 case                outcome
 ==================  =====================================================
 ``ti >= te + 2``    ``I`` sees ``E``'s insert
-``|ti - te| <= 1``  free: ``I`` may or may not see it
+``|ti - te| <= 1``  free (``I`` may or may not see it)
 ``ti <= te - 2``    ``I`` does not see it
 ==================  =====================================================
 
-Inserts to one bucket are applied in acceptance order, so the replacement
-order is that order. Other requests of one bank are served in the order in
+Inserts to one bucket are applied in acceptance order, which is also the
+replacement order. Other requests of one bank are served in the order in
 which they reach its queue, which has no visible effect beyond the table
-above. Verdicts and answers leave in ingress acceptance
-order.
+above. Verdicts and answers leave in ingress acceptance order.
 
 A configuration write accepted in cycle ``tw`` drops ``ing_ready`` from the
 next cycle until both copies are written (at most 16 cycles), so every
@@ -325,8 +325,8 @@ accepted after the level passes 60, so with ``vrd_ready`` held at 0
 exactly 66 packets are accepted: 64 fill the reorder buffer and two wait
 in the verdict port. ``egr_ready`` is also 0 in a cycle that a configuration
 write steals, and while some bank has fewer than four of the egress pipe's
-credits free. No accepted key waits at the port: its latency to the bank
-queue is fixed.
+credits free. No accepted key waits at the port, and its latency to the
+bank queue is fixed.
 
 With ``vrd_ready`` held at 1, both pipes sustain four keys in every five
 cycles with uniform keys and the sweep running. An ingress key accepted in
@@ -335,19 +335,19 @@ cycle ``t`` on an uncontended bank gives its verdict by cycle ``t + 16``.
 Resets
 ------
 
-``rst_n`` resets the core domain alone. It must stay low for at least
-four ``clk`` cycles with the clock running. It passes through a two-flop
-synchronizer, whose second stage clears the ready registers, and reaches
-the rest of the core through further registers, so ``egr_ready`` and
-``ing_ready`` fall before any logic enters reset. Every packet accepted
-before the reset is dropped, with no verdict, and ``vrd_valid`` is 0
-from the cycle the reset reaches the logic until the next verdict. The TAP keeps its state,
-including SCAN_CFG and BIST_CTRL. When the reset ends, the init walk
-clears every bank row (256 cycles) and every policy word (2,048 cycles),
-empties the pending-change queue, and then both ready outputs rise. If
-BIST_CTRL still requests BIST, BIST restarts first.
+``rst_n`` resets the core domain alone. It must stay low for at least four
+``clk`` cycles with the clock running. It passes through a two-flop
+synchronizer, whose second stage clears the ready registers, and reaches the
+rest of the core through further registers. ``egr_ready`` and ``ing_ready``
+therefore fall before any logic enters reset. Every packet accepted before
+the reset is dropped, with no verdict, and ``vrd_valid`` is 0 from the cycle
+the reset reaches the logic until the next verdict. The TAP keeps its state,
+including SCAN_CFG and BIST_CTRL. When the reset ends, the init walk clears
+every bank row (256 cycles) and every policy word (2,048 cycles), empties
+the pending-change queue, and then both ready outputs rise. If BIST_CTRL
+still requests BIST, BIST restarts first.
 
-``trst_n`` resets the TAP alone: the controller goes to Test-Logic-Reset,
+``trst_n`` resets the TAP alone. The controller goes to Test-Logic-Reset,
 the instruction becomes IDCODE, and SCAN_CFG and BIST_CTRL clear. The core
 then leaves test mode, and a BIST run stops. Leaving BIST starts the init
 walk. Traffic that is running with BIST off is not disturbed. ``trst_n``
@@ -380,12 +380,12 @@ BIST
 Setting BIST_CTRL run starts March C- on all ``4 * BANKS + 4`` macros at
 once: ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)`` with
 whole-word backgrounds of all zeros and all ones. A 2048-word macro takes
-20,480 cycles, so BIST ends within 30,000 core cycles of the update. Done
+20,480 cycles, and BIST ends within 30,000 core cycles of the update. Done
 rises when every engine has finished, stays while run is set, and falls
-by the third rising edge of ``clk`` after the Update-DR that clears run. Fail bit
-``i`` is set if macro ``i`` returned a wrong word, and is valid while done
-is 1. Fail bits 0 to 3 are the policy macros (ingress low and high
-customers, egress low and high), and bit ``4 + BANKS * s + b`` is bank
+by the third rising edge of ``clk`` after the Update-DR that clears run.
+Fail bit ``i`` is set if macro ``i`` returned a wrong word, and is valid
+while done is 1. Fail bits 0 to 3 are the policy macros (ingress low and
+high customers, egress low and high), and bit ``4 + BANKS * s + b`` is bank
 ``b`` of shard ``s``. BIST is started with both key ports idle, every
 verdict taken and SCAN_CFG test mode clear, and test mode stays clear
 while run is set. Packets in flight are otherwise lost, and the queues,
@@ -397,13 +397,13 @@ Scan
 
 SCAN_CFG test mode enables every clock gate and selects scan chains.
 ``scan_en`` shifts them. With serial chains clear, the 80 chains are
-separate: top chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``
+separate. Top chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``
 (``i`` 0 to 15), and chain ``j`` of shard ``s`` from ``scan_in[16 + 16 s +
 j]`` to ``scan_out[16 + 16 s + j]``. With serial chains set, chain ``i``
 runs from ``scan_in[i]`` through top chain ``i`` and chain ``i`` of shards
 0 to 3 to ``scan_out[i]``. Every chain that reaches a ``scan_out`` pin
-ends in a rising-edge flop of the top. SDFH cells have only an inverted
-output, so a chain may invert data. The TAP's own flops are not scanned.
+ends in a rising-edge flop of the top. A chain may invert data, because
+SDFH cells have only an inverted output. The TAP flops are not scanned.
 
 Ports of ``rrm_shard``
 ----------------------
@@ -445,7 +445,7 @@ port                 dir    width       function
 ``scan_out``         out    16          shard chain outputs, from lockup latches
 ===================  =====  ==========  ==========================================
 
-A shard accepts one insert and one lookup per cycle. The top never sends a
-bank more requests of one pipe than that pipe's eight credits allow. A
+A shard accepts one insert and one lookup per cycle. The top does not send
+a bank more requests of one pipe than the eight credits of that pipe allow. A
 credit pulse returns one entry. The shard returns at most one result and
 one replacement per cycle, and holds the rest.

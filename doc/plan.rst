@@ -6,10 +6,8 @@ scrubbing line card. The egress pipe records every outgoing UDP request in a
 hashed table of four-way buckets, and the ingress pipe looks up every inbound
 UDP response in the same table. A response whose port class is protected for
 its customer and that matches no live request gets the customer's miss
-action. What is seen at the ports and registers is specified in the interface
-specification (Valdivia-RRM interface), and this plan does not repeat it. The
-plan gives the structure that implements it, the floorplan and clocking, and
-the sizes and margins that follow from them.
+action. The behaviour at the ports and registers is specified in the
+interface specification (Valdivia-RRM interface) and is not repeated here.
 
 The design is built in ASAP7 at 1.488 GHz (672 ps) as a top level ``rrm``
 holding four copies of one hardened partition ``rrm_shard``. It has 44 SRAM
@@ -21,7 +19,7 @@ Levels
 =============  ===============  ==================  =====================================  =================
 level          module           cells               macros                                 signal layers
 =============  ===============  ==================  =====================================  =================
-top            ``rrm``          21,440 own          4 x fakeram7_2048x39, 4 x shard        M1-M7
+top            ``rrm``          21,440 top logic    4 x fakeram7_2048x39, 4 x shard        M1-M7
 partition      ``rrm_shard``    34,392 each         ``BANKS`` x fakeram_256x128            M1-M6
 =============  ===============  ==================  =====================================  =================
 
@@ -61,10 +59,10 @@ Pipeline
 Top
 ~~~
 
-The top's stages are listed below in the order an ingress key passes them.
-The top's pipeline is being reworked for timing closure, so the table gives
-only the order of the stages, and the cycle of each stage is the one in the
-RTL.
+The stages of the top are listed below in the order in which an ingress key
+passes them. Because the top pipeline is being reworked for timing closure,
+the table gives only the order of the stages, and the cycle of each stage is
+the one in the RTL.
 
 =====================  =====================================  =============================================
 stage                  unit                                   work ending in the stage register
@@ -92,7 +90,7 @@ same cycle, which the ordering rule allows.
 
 A credit is charged when the bank is known, at the hash stage, because the
 ready decision must see every key that is on its way to a bank.
-Configuration packets and keys of other kinds are never charged, and a key
+Configuration packets and keys of other kinds are not charged, and a key
 that the decode stage finds unprotected returns its credit in the same
 cycle.
 
@@ -104,7 +102,7 @@ Shard
 ~~~~~
 
 Edge ``E0`` is the edge that captures a request at the shard pins. The
-shard's stages are fixed and were measured in the shard unit bench.
+stages of the shard are fixed and were measured in the shard unit bench.
 
 ==========  =====================  ==============================================
 edge        unit                   register loaded
@@ -119,9 +117,9 @@ E0 + 5      ``rrm_bank``           ``res_valid``, write-back of an insert or
 E0 + 6      ``rrm_shard_out``      ``evict``
 ==========  =====================  ==============================================
 
-The row is written back three cycles after its read. The merge fills one
-stage, and the macro's write pins need about 50 ps of setup, so the write
-data come from a register.
+The row is written back three cycles after its read. The write data come
+from a register, because the merge fills one stage and the write pins of the
+macro need about 50 ps of setup.
 
 A read at edge ``R`` sees every write made at ``R - 1`` or earlier. The
 merged rows of the accesses read at ``R - 1`` and ``R - 2`` are forwarded
@@ -153,8 +151,8 @@ bank queues), ``BANKS`` copies of ``rrm_bank``, ``rrm_shard_out`` and
 each pipe may fill eight, an issue stage, the read-modify-write insert, the
 lookup compare and the aging sweep. ``rrm_shard_out`` sends one result a
 cycle to the top. It holds four result slots for each bank, and a bank
-issues a lookup only while one of its slots is free. The top takes a result
-in every cycle, so a slot is always freed. The same unit returns credit
+issues a lookup only while one of its slots is free. A slot is always freed,
+because the top takes a result in every cycle. The same unit returns credit
 pulses and counts pending replacements, which leave as one ``evict`` pulse a
 cycle.
 
@@ -172,8 +170,8 @@ A bucket row holds four 32-bit ways. A policy word is 32 data bits and 7
 SECDED check bits, and each pipe keeps its copy of the 4,096 customers in a
 low and a high macro. Every macro sits behind a wrapper (``rrm_bank_ram``,
 ``rrm_policy_ram``) that holds the BIST multiplexer. The read data leave the
-macro 218 ps after the clock in the typical view, 240 ps with the derate, so
-they are registered before any decode or compare. Every signal pin of both
+macro 218 ps after the clock in the typical view (240 ps with the derate),
+and they are registered before any decode or compare. Every signal pin of both
 macros is on one long side, on M4, which faces west in R0. Clock gates and
 synchronizers have wrappers too (``rrm_clock_gate`` on ICGx1, ``rrm_sync``
 with two plain flops, ``rrm_lockup`` on DLLx1).
@@ -204,8 +202,8 @@ The insert is therefore ahead in the queue, is read first, and the lookup
 finds either the written row or, through rule 3, the merged one. For ``ti <=
 te - 2`` the lookup is read before the insert and does not see it. A
 lookup takes the merged row only from a read-modify-write whose read came
-before its own. Forwarding from a later insert would let it see an insert
-accepted after it.
+before the read of the lookup. Forwarding from a later insert would let it
+see an insert accepted after it.
 
 The architecture first stated rule 3 as an interlock, in which another
 insert or sweep step of an open row waits for the write-back. The RTL
@@ -230,8 +228,8 @@ forced slot would write back in that slot, so such an insert is held for one
 slot and the forced step keeps its place. A walk therefore ends within 256 x
 8 = 2,048 cycles. The longest walk measured in the shard unit bench is 2,048
 cycles, and no gap between steps exceeded 8 cycles. The forced rank must be
-above the queue head, because a bank whose queue never empties would
-otherwise never be swept, and a way of age 7 would wrap to age 0 after the
+above the queue head, because a bank whose queue does not empty would
+otherwise not be swept, and a way of age 7 would wrap to age 0 after the
 epoch wraps and look live.
 
 In idle slots, steps come no more often than the sweep interval allows, and
@@ -242,7 +240,7 @@ several idle-slot steps could be open at once, a hit could wait behind three
 of their write-backs and took 17 cycles (latency run), one over the limit.
 
 An insert also treats an age-7 way as free, and because no window reaches
-7, a way of age 7 never hits.
+7, a way of age 7 cannot hit.
 
 Configuration changes
 ---------------------
@@ -275,11 +273,11 @@ The reset behaviour at the ports is in the interface specification, section
 top. Its second stage clears the ready registers and feeds a pipeline of
 reset registers. The first stage drives only the second, because its output
 may be metastable. The pipeline reaches each shard through as many registers
-as the dispatch path, and the top's own logic takes a copy delayed to match,
+as the dispatch path, and the top logic takes a copy delayed to match,
 so every level enters and leaves reset on the same edge, one or more cycles
 after the ready outputs have fallen. Every core flop resets synchronously
-(ASAP7 scan flops have no reset pin). The synchronizer has no reset of its
-own, so ``rst_n`` acts only while ``clk`` runs, and a pulse shorter than two
+(ASAP7 scan flops have no reset pin). Because the synchronizer has no
+reset, ``rst_n`` acts only while ``clk`` runs, and a pulse shorter than two
 clock cycles may be missed.
 
 When the reset ends, every bank clears its 256 rows and the policy walk
@@ -354,8 +352,8 @@ It therefore leaves out windows other than the largest, the full wrap of an
 lookup waiting at once, three and four ways, other banks, the shard's epoch
 delay, the result, credit and ``evict`` outputs, the init walk and BIST. The
 model and its reference share the merge function, so a wrong merge cannot be
-caught there, and the refresh rule has its own bench test (the protection
-run's remap with the same client keys).
+caught there. The refresh rule has a separate bench test (the remap with
+the same client keys in the protection run).
 
 The bank model checks the architecture's interlock with a write-back two
 cycles after the read. The RTL forwards merged rows to inserts and sweep
@@ -430,7 +428,7 @@ sizes the box at run time from the shard abstract and the track count of the
 south-east channel (see Area and outline). From the ``BANKS`` = 8 shard of
 145.8 x 187.92 um it derived the first outline, 620.46 x 413.64 um, with the
 notch from (310.23, 206.82) to (620.46, 413.64). The ``BANKS`` = 10 shard is
-about 182 um wide, so the same method gives a wider box (see the top
+about 182 um wide, and the same method gives a wider box (see the top
 placement record).
 
 ==============  ======================  ===================================================
@@ -453,12 +451,12 @@ to the hub, and the corner register halves it.
 The corner holds the ingress pipe along the west edge. The four policy SRAMs
 form one row west of the corner's centre, 102.9 x 166.6 um. The ingress pair
 is R0 with its pins facing west toward the ingress pipe, and the egress pair
-is MY with its pins facing east. Every pin is on one side, so each inner
-macro, whose pins face its outer neighbour, needs a 10.8 um pin channel,
-and the two inner macros stand back to back. The egress pipe lies between
-the row and the hub, with its pins on the south edge east of the row. The
-hub (dispatch and reorder buffer) is at the inner corner, next to the
-verdict pins.
+is MY with its pins facing east. Because every pin is on one side, each
+inner macro, whose pins face its outer neighbour, needs a 10.8 um pin
+channel, and the two inner macros stand back to back. The egress pipe lies
+between the row and the hub, with its pins on the south edge east of the
+row. The hub (dispatch and reorder buffer) is at the inner corner, next to
+the verdict pins.
 
 =========================  ===========================================================
 edge                       pins
@@ -489,10 +487,10 @@ Clocking
 BIST modes it runs at 672 ps, and scan shift runs on the same port at 5.0 ns.
 ``tck`` runs at 20 ns, asynchronous to ``clk``, and clocks only the TAP.
 
-Each shard builds its own tree from its ``clk`` pin, and its insertion
-delay is budgeted. The top builds one tree for its own sinks and the four
-shard pins, and balances its sinks to the delay at a shard pin plus the
-shard's insertion delay, so port registers on both sides of a shard boundary
+Each shard builds a clock tree from its ``clk`` pin, and its insertion
+delay is budgeted. The top builds one tree for its sinks and the four shard
+pins, and balances its sinks to the delay at a shard pin plus the insertion
+delay of the shard. Port registers on both sides of a shard boundary then
 see the same latency.
 
 =======  ==================================  ==============================  ==========================
@@ -500,16 +498,17 @@ level    root                                insertion delay at SS           mea
                                                                              run 7, slow corner)
 =======  ==================================  ==============================  ==========================
 shard    ``clk`` pin, south edge             300 ps budget                   mean 300 ps, skew 23 ps
-top      ``clk`` pin, south edge, inner      shard pin delay + shard         mean 530 ps, skew 52 ps;
+top      ``clk`` pin, south edge, inner      shard pin delay + shard         mean 530 ps, skew 52 ps,
          corner                              insertion delay                 shard registers 39 to
                                                                              50 ps after the top's mean
 =======  ==================================  ==============================  ==========================
 
-The shard's budget was 150 ps until its first tree, which needed 300 ps
-for 11,600 sinks. The top's tree takes the shard's insertion from its
-timing view, so the budget moves the top's insertion rather than a margin.
-The top's tree leaves the shards' registers about 45 ps after the top's own
-mean, more than the 33.6 ps that the plan allows at ports. This is open.
+The shard budget was 150 ps until the first shard tree, which needed
+300 ps for 11,600 sinks. The top tree takes the shard insertion delay from
+the shard timing view, so the budget moves the insertion delay of the top
+rather than a margin. The top tree leaves the shard registers about 45 ps
+after the mean of the top registers, more than the 33.6 ps that the plan
+allows at ports. This is open.
 
 Clock gates (``rrm_clock_gate``) serve large register groups with a common
 enable, such as queue entries, reorder-buffer slots and row registers. Their
@@ -539,8 +538,8 @@ Test
 The design has full scan with clock gating. Chains are stitched by placement
 after a first global placement, 16 in each shard and 16 at the top, with
 lengths within 3% at each level. A chain may invert, because SDFHx1 has
-only an inverted output. A lockup latch (``rrm_lockup``, transparent while ``clk``
-is low) is placed wherever consecutive scan cells are clocked through
+only an inverted output. A lockup latch (``rrm_lockup``, transparent while
+``clk`` is low) is placed wherever consecutive scan cells are clocked through
 different clock gates, at every shard ``scan_out``, and at every top-to-shard
 crossing. Shift hold across partitions rests on these latches. Every path to
 a top ``scan_out`` pin ends in a rising-edge flop of the top after the last
@@ -548,9 +547,9 @@ lockup latch, in both configurations, so the pin has the whole shift cycle
 less its output delay. The chain configurations are in the interface
 specification, section "Scan". TAP flops are not scanned.
 
-Test mode gates every chain crossing, so outside test mode the half-cycle
-paths through the lockup latches carry a constant. Functional and BIST modes
-then need no timing exception on them. Without the gating these paths
+Because test mode gates every chain crossing, the half-cycle paths through
+the lockup latches carry a constant outside test mode. Functional and BIST
+modes then need no timing exception on them. Without the gating these paths
 failed functional timing after placement by up to 268 ps (top placement
 record).
 
@@ -581,9 +580,9 @@ first strap pitches are set in the grid scripts and adjusted to the IR shares
 below.
 
 The static drop limit is 3% per rail at 1.25 times full-rate power, with
-both pipes and the sweep running, and in shift. Static drop is proportional
-to current, so the limit at full-rate power is 3% / 1.25 = 2.4%. It is split
-between the levels, because their drops add.
+both pipes and the sweep running, and in shift. Because static drop is
+proportional to current, the limit at full-rate power is 3% / 1.25 = 2.4%.
+It is split between the levels, because their drops add.
 
 Sizes and margins
 -----------------
@@ -647,10 +646,10 @@ shard pin, and the shard side only reaches its edge register.
 ==================================  ===============================  ===============================
 path                                outside the shard                inside the shard
 ==================================  ===============================  ===============================
-shard input                         0.6 x 672 = 403 ps: clock to     672 - 403 - 20 = 249 ps to the
+shard input                         0.6 x 672 = 403 ps for clock to  672 - 403 - 20 = 249 ps to the
                                     Q, wire and buffers on the top   input register
-shard output                        403 ps: wire, buffers and setup  249 ps from the output register
-                                    on the top                       clock to the pin
+shard output                        403 ps for wire, buffers and     249 ps from the output register
+                                    setup on the top                 clock to the pin
 longest top wire per stage          half the route from the hub to   to be measured (top
                                     shard 3's farthest pin           placement)
 ==================================  ===============================  ===============================
@@ -663,14 +662,15 @@ item         statement of work   first synthesis               note
 ===========  ==================  ============================  =============================
 shard        60,000              27,509 at ``BANKS`` = 8,      about 3,050 cells a bank
                                  34,392 at ``BANKS`` = 10
-top          35,000              21,440                        own logic
+top          35,000              21,440                        top logic only
 design       275,000             about 159,000                 4 x 34,400 + 21,400
 macros       36                  44                            4 x ``BANKS`` + 4
 ===========  ==================  ============================  =============================
 
 The estimates in the statement of work, 60,000 cells a shard, 35,000 at the
-top and 275,000 in all, were high. Each bank adds about 3,050 cells, so no value of
-``BANKS`` in the accepted range of 4 to 10 brings a shard to 60,000.
+top and 275,000 in all, were high. Each bank adds about 3,050 cells, and no
+value of ``BANKS`` in the accepted range of 4 to 10 brings a shard to
+60,000.
 ``BANKS`` moves capacity, not throughput, and was set to 10, the value
 nearest 60,000. The macro count is then 44, and the BIST status has 45
 bits (done and one fail bit per macro). The shard floorplan and the outline
@@ -715,14 +715,14 @@ channel in the first derived outline                                            
 Utilization
 ~~~~~~~~~~~
 
-=================  =============================================  ======  ======================
-level              arithmetic                                     value   source
-=================  =============================================  ======  ======================
+=================  ==============================================  ======  ======================
+level              arithmetic                                      value   source
+=================  ==============================================  ======  ======================
 shard              synthesized area, scan swap and taps, with 5%   62.4%   first full pass run 7
-                   growth, / core; placed                                 (63.8% final)
-top                follows from the outline                               see the top placement
-                                                                          record
-=================  =============================================  ======  ======================
+                   growth, divided by the core, as placed                  (63.8% final)
+top                follows from the outline                                see the top placement
+                                                                           record
+=================  ==============================================  ======  ======================
 
 Pins
 ~~~~
@@ -809,7 +809,7 @@ longest walk with the interlock            256 x 10                    2,560 cyc
 idle walk, one step open at a time         256 x 4                     about 1,024 cycles
 shortest epoch                                                         4,096 cycles
 margin                                     4,096 - 2,048               2,048 cycles
-way stamped in epoch e                     age 7 at advance e + 7,     never age 8
+way stamped in epoch e                     age 7 at advance e + 7,     does not reach age 8
                                            cleared before e + 8
 pending-change delay                       7 x 4,096 at least          28,672 cycles
 largest window                                                         6 epochs

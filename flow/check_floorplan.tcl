@@ -1,4 +1,3 @@
-# holds a placed layout and its flow settings to the floorplan and scan targets
 set failures 0
 proc verdict {name ok text} {
   upvar #0 failures failures
@@ -10,7 +9,7 @@ proc verdict {name ok text} {
   }
 }
 
-# flow settings, from the level's config.mk
+# flow settings from config.mk
 set settings {}
 set channel [open $::env(CHECK_CONFIG)]
 foreach line [split [read $channel] \n] {
@@ -41,7 +40,7 @@ proc level {name} {
   [[ord::get_db_tech] findLayer $name] getRoutingLevel
 }
 
-# routing layers M1 to M6, supply pins on M6
+# routing layers and supply pins
 set top_level [level M6]
 verdict layers [expr {[dict get $settings MAX_ROUTING_LAYER] eq "M6"}] \
   "MAX_ROUTING_LAYER is [dict get $settings MAX_ROUTING_LAYER], the plan gives M6"
@@ -147,7 +146,7 @@ verdict utilization [expr {abs($utilization - $target) <= 1.0}] \
     [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}] $target]
 verdict taps [expr {$taps > 0}] "$taps tap cells"
 
-# every flop is a scan flop with its enable on scan_en, through buffers or pairs of inverters
+# scan flops and enables
 proc source_port {net} {
   set inverted 0
   for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
@@ -182,7 +181,7 @@ foreach inst $scan_flops {
 verdict scan [expr {[llength $scan_flops] > 0 && [llength $flops] == 0 && $loose == 0}] \
   "[llength $scan_flops] scan flops, [llength $flops] plain flops, $loose scan flops with SE off scan_en"
 
-# bank macros: facing pairs in two rows against the north edge, interface strip to the south
+# bank macro pairs and rows
 set macros [lsort -dictionary $macros]
 set banks [llength $macros]
 set pairs_per_row [expr {($banks / 2 + 1) / 2}]
@@ -217,7 +216,7 @@ foreach inst [lmap name $macros {$block findInst $name}] {
 }
 verdict macros [expr {[llength $problems] == 0}] "$banks bank macros, [dict size $rows] rows [join $problems {; }]"
 
-# keep-outs: a halo on each macro and no cell inside it
+# macro halos, no cell inside
 set halo [expr {round([dict get $settings MACRO_HALO] * $dbu)}]
 set short_halos 0
 set intruders {}

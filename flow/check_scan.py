@@ -12,7 +12,7 @@ CHAINS = 16
 LENGTH_SPREAD = 0.03
 SHARDS = 4
 
-# held bits of each configuration: (instance pattern, output pin, value)
+# held bits of each configuration, as (instance pattern, output pin, value)
 TEST_MODE = [("u_scan_cfg.u_sync_test_mode.q*", "QN", 0)]
 CONFIGURATIONS = {
     "rrm_shard": {"parallel": []},
@@ -25,7 +25,7 @@ HELD_PORTS = {"rrm_shard": {"test_mode": 1}, "rrm": {}}
 SYNC_FIRST_STAGE = re.compile(r"^(.*sync[^.]*\.)stage1")
 
 
-# liberty: pin directions, functions, buses, and the kind of each cell
+# Liberty cells and pins
 def read_liberty(paths):
     cells = {}
     token = re.compile(
@@ -100,7 +100,7 @@ def read_liberty(paths):
     return cells
 
 
-# a liberty function as a python function of a dict of input values
+# Liberty function as a Python function of a dict of input values
 def compile_function(text):
     tokens = re.findall(r"[A-Za-z_][\w\[\]]*|[01]|[!'()*&+|^]", text)
     position = 0
@@ -156,7 +156,7 @@ def compile_function(text):
     return eval(f"lambda v: {body}"), inputs
 
 
-# the gate-level netlist, as written by the flow
+# gate-level netlist
 class Design:
     def __init__(self, path, cells):
         text = Path(path).read_text()
@@ -336,7 +336,7 @@ class Checker:
     def excluded(self, name):
         return any(fnmatch.fnmatchcase(name, pattern) for pattern, _ in self.exclusions)
 
-    # constant values that follow from the held nets, through logic cells
+    # constants from the held nets
     def propagate(self, held):
         design = self.design
         values = {"const:0": 0, "const:1": 1, **held}
@@ -378,8 +378,8 @@ class Checker:
                     queue.append(output)
         return values
 
-    # a logic cell's output in both cases, where some inputs follow the traced bit; None unless
-    # the output follows it whatever the unheld inputs are
+    # output of a logic cell in both cases, where some inputs follow the traced bit
+    # The result is None unless the output follows that bit whatever the unheld inputs are.
     def follow(self, name, values, moving):
         design = self.design
         cell_name = design.insts[name]["cell"]
@@ -409,7 +409,7 @@ class Checker:
             results.append(seen.pop())
         return (output, tuple(results)) if results[0] != results[1] else None
 
-    # the clock branch of a flop or latch: its clock gate, or the clock port
+    # clock branch of a flop or latch, its clock gate or the clock port
     def branch(self, name):
         design = self.design
         net = design.pin_net(name, "CLK")
@@ -484,7 +484,7 @@ class Checker:
                 net = design.pin_net(inst, next(p for p, d in cell["pins"].items() if d["direction"] == "input"))
         return ends
 
-    # one chain from a scan_in port; elements are (kind, name)
+    # one chain from a scan_in port, as (kind, name) elements
     def trace(self, start, end_port, values, ends):
         design = self.design
         elements = []
@@ -494,7 +494,7 @@ class Checker:
         while True:
             stops = self.next_stops(net, values, ends)
 
-            # a shard's chain output also feeds its own scan_out register in the serial configuration
+            # In the serial configuration a shard chain output also feeds the scan_out register of that shard.
             if len(stops) > 1 and elements and elements[-1][0] == "block":
                 observers = [stop for stop in stops if stop[1] == "D" and ends.get(stop[0], end_port) != end_port]
                 if len(stops) - len(observers) == 1:
@@ -536,7 +536,8 @@ class Checker:
         flops = [name for name in design.insts if design.kind(name) == "ff"]
         ends = self.end_registers()
 
-        # scan enable tree: every SE of a chain flop follows scan_en, held flops keep SE low
+        # scan enable tree
+        # SE of every chain flop must follow scan_en, and held flops keep SE low.
         shift = self.propagate({design.net("scan_en"): 1, **{design.net(p): v for p, v in HELD_PORTS[level].items()}})
         capture = self.propagate({design.net("scan_en"): 0})
         off_tree = [name for name in scan_flops if not self.excluded(name) and not (
@@ -630,7 +631,7 @@ class Checker:
                         problems["lockups"].append(f"{previous} enters {name} without a lockup")
                     previous, between = None, True
 
-            # chain ends: a rising-edge flop of the top, or the shard's lockup latch
+            # chain ends, at a rising-edge flop of the top or a shard lockup latch
             last_kind, last = elements[-2] if len(elements) > 1 else ("port", "")
             if level == "rrm":
                 cell = design.cells[design.insts[last]["cell"]] if last_kind == "end" else None
@@ -639,7 +640,7 @@ class Checker:
             elif last_kind != "latch":
                 problems["ends"].append(f"{end_port} leaves {last_kind} {last}, not a lockup latch")
 
-            # a synchronizer's first stage feeds its own second stage alone
+            # first synchronizer stage feeds only its second
             for position, (kind, name) in enumerate(elements):
                 match = SYNC_FIRST_STAGE.match(name) if kind in ("flop", "end") else None
                 if not match:
@@ -669,7 +670,7 @@ class Checker:
         self.verdict(f"{configuration}:ends", not problems["ends"], f"{problems['ends'][:3]}")
         self.verdict(f"{configuration}:synchronizer", not problems["synchronizer"], f"{problems['synchronizer'][:3]}")
 
-    # buffers and inverters between scan_en and the scan enables
+    # scan enable buffers and inverters
     def enable_tree(self):
         design = self.design
         depths = defaultdict(int)

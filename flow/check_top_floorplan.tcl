@@ -3,7 +3,7 @@ foreach lef [concat $::env(KIT_LEFS) $::env(SHARD_LEF)] {
 }
 read_def $::env(CHECK_DEF)
 
-# a case file breaks the layout on purpose, to show that the checks catch it
+# bad case, broken on purpose
 if { [info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne "" } {
   source $::env(CHECK_CASE)
 }
@@ -139,7 +139,7 @@ foreach net [$block getNets] {
 }
 result notch:wires [expr {$wires_inside == 0}] "$wires_inside wire and via shapes in the notch"
 
-# shards: four, R0, two under the north edge and two under the notch
+# shard placement
 set shards {}
 foreach inst [instances_of rrm_shard] {
   if { [regexp {(\d+)\D*$} [$inst getName] -> index] } {
@@ -177,7 +177,7 @@ if { [llength $shards] == 4 } {
     result channel:$name [expr {$gap >= 0 && $gap <= $channel_limit}] "[um $gap] um, at most 12 um"
   }
 
-  # south-east channel: about 340 nets at no more than 65% of the free M4 and M6 tracks
+  # south-east channel capacity
   set channel_nets 340
   set channel_use 0.65
   set channel_x1 [$box2 xMin]
@@ -227,7 +227,7 @@ if { [llength $shards] == 4 } {
     "[um [expr {$channel_y2 - $channel_y1}]] um high, free tracks [join $track_report {, }], 65% is $capacity for $channel_nets nets"
 }
 
-# policy row: one row west of the corner's centre, ingress pair R0, egress pair MY
+# policy row
 set srams [instances_of fakeram7_2048x39]
 set ingress [lsort [lmap inst $srams {expr {[regexp {ingress} [$inst getName]] ? $inst : [continue]}}]]
 set egress [lsort [lmap inst $srams {expr {[regexp {egress} [$inst getName]] ? $inst : [continue]}}]]
@@ -344,7 +344,7 @@ if { [llength $shards] == 4 } {
     "scan ports of shards 2 and 3 below their shard; outside: [lrange $misplaced 0 4]"
 }
 
-# routing layers: signals on M7 and below, M8 and M9 for the supply only
+# routing layers
 set min_layer [dict get $settings MIN_ROUTING_LAYER]
 set max_layer [dict get $settings MAX_ROUTING_LAYER]
 result layers:settings [expr {$max_layer eq "M7" && [regexp {^M[12]$} $min_layer]}] \

@@ -1,4 +1,5 @@
-# scan chains of each level, traced in a stage's netlist; each bad case must fail on the item that it breaks
+# scan chains traced in the netlist
+# Each bad case must fail on the item that it breaks.
 PYTHON ?= python3
 SCAN_STAGE := final
 SCAN_CASES := tests/cases/check_scan

@@ -1,11 +1,11 @@
 Runs
 ====
 
-One row a run that decided something. Timing is at SS (0.63 V, 100 C) with
-5% derates and 20 ps setup and 8 ps hold uncertainty, at 672 ps; before the
-clock tree the clocks are ideal. Every figure rests on the typical-only
-SRAM views and is an estimate. The record named in the last column gives
-the paths and the diagnosis.
+The table has one row for each run that decided something. Timing is at SS
+(0.63 V, 100 C) with 5% derates and 20 ps setup and 8 ps hold uncertainty,
+at 672 ps. Before the clock tree the clocks are ideal. Every figure rests on
+the typical-only SRAM views and is an estimate. The record named in the last
+column gives the paths and the diagnosis.
 
 =========  =========  ========  =========  ========  ========  ========  ===========  ===================
 level      run        stage     WNS (ps)   TNS (ps)  hold      overflow  router DRC   record
@@ -30,16 +30,17 @@ shard      FP 7       final     +7.1       0         +9.3      0         0      
 top        FP 7       final     +10.6      0         +0.6      0         0            first full pass
 =========  =========  ========  =========  ========  ========  ========  ===========  ===================
 
-Area: shard runs 1 to 4 at BANKS = 8 had 29,897 placed cells at 62.75%;
-runs 5 to 7 at BANKS = 10 have 41,487 at 62.8 to 63.0%. Top run 3 has
-45,443 standard cells, 5,641 um2. Shard runs 5 to 7 reached the final
-report for the views, which was not read for these rows.
+Shard runs 1 to 4 at BANKS = 8 had 29,897 placed cells at 62.75%
+utilization, and runs 5 to 7 at BANKS = 10 have 41,487 at 62.8 to 63.0%. Top
+run 3 has 45,443 standard cells, 5,641 um2. Shard runs 5 to 7 reached the
+final report for the views, which was not read for these rows.
 
-FP n is run n of the first full pass, after scan stitching from run 4 on;
-its figures are the flow's final report, and sign-off's slack check judged
-runs 3 to 7 as well. The whole sign-off of FP 7 is in the record.
+FP n is run n of the first full pass, with scan stitched from run 4 on. Its
+figures are taken from the final report of the flow, and the slack check of
+sign-off judged runs 3 to 7 as well. The whole sign-off of FP 7 is in the
+record.
 
-Records: First synthesis, Shard floorplan and placement, Top floorplan
-and placement, Floorplan check on a bad input, and First full pass;
-``runs/signoff/`` holds excerpts of the whole sign-off of each level and
-``runs/signoff.csv`` its recorded figures.
+The records are First synthesis, Shard floorplan and placement, Top
+floorplan and placement, Floorplan check on a bad layout, and First full
+pass. ``runs/signoff/`` holds excerpts of the whole sign-off of each level,
+and ``runs/signoff.csv`` holds its recorded figures.

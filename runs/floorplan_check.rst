@@ -25,6 +25,6 @@ It reported nine failures and exited with 1::
    FAIL keepouts: 2 um halo: 1 macros without it, 1 cells inside inside_halo
    floorplan check: 9 failed
 
-The tap item only counts tap cells; their spacing is left to sign-off's
-placement check. A DEF that cannot be read also ends the check with 1. On the
+The tap item only counts tap cells. Their spacing is left to the placement
+check of sign-off. A DEF that cannot be read also ends the check with 1. On the
 placed shard of the placement record (run 4) every item passes.

@@ -51,9 +51,9 @@ corners (hold +2.3 ps after the tree). The final report of run 4 has no
 negative slack and no slew, capacitance or fanout violation. The cell mix of
 run 4 at placement is RVT 74.4%, LVT 19.2% and SLVT 6.3%.
 
-Run 2 left four router violations, one at each lower-row macro: its
-topmost pin lies at the macro's top edge, against the upper macro's
-obstruction. A 1 um gap between the rows gives those pins room, and run 3
+Run 2 left four router violations, one at each lower-row macro, where the
+topmost pin lies at the top edge of the macro against the obstruction of the
+macro above. A 1 um gap between the rows gives those pins room, and run 3
 routed clean.
 
 In run 3 the worst path was the result arbiter of ``rrm_shard_out``, from a
@@ -79,11 +79,11 @@ Checks
 
 The floorplan check passes on run 4. The placed and the routed netlists of
 run 4 were each proved equal to the RTL with ``scan_en`` held at 0
-(``make equiv-rrm_shard``, and again with ``EQ_STAGE=routed``; 1 minute
+(``make equiv-rrm_shard``, and again with ``EQ_STAGE=routed``, in 1 minute
 and 14 s). ``signoff run --early`` on the placed DEF of run 4 passed lock,
 placement (taps of all 29,897 cells), exceptions, constrained and sdc in
-every mode, with port entries for the shard's budgets that the shard's
-sign-off configuration must carry.
+every mode, with port entries for the shard budgets that the sign-off
+configuration of the shard must carry.
 
 Not checked: shift-mode hold (the flow times functional mode only), IR drop
 of the M5 and M6 mesh at 2.7 um pitch, the scan chains (not yet stitched),
@@ -109,7 +109,7 @@ core is 179.44 x 185.76 um. Run 7 has 41,487 standard cells with its taps
 (6,874 um2) and synthesized to 34,362 cells. Before run 7 the placed
 constraints had lost the case analysis on the BIST sequencer's state flops
 (the scan swap replaces them), so placement also timed BIST paths in
-functional mode; run 7 times functional mode alone. Hold is read with ideal
+functional mode. Run 7 times functional mode alone. Hold is read with ideal
 clocks before the tree. The floorplan check passes on run 7.
 
 .. image:: pictures/rrm_shard_placed.png

@@ -6,7 +6,7 @@ RVT, LVT and SLVT cells, every register of the RTL kept, and flops limited to
 those with a scan twin (``make synth-rrm_shard synth-rrm``). The count by
 unit comes from a second build that keeps the modules
 (``make units-rrm_shard units-rrm``). The top reads the shard as a black box,
-so its count is its own cells alone. Clock gates, synchronizers and lockup
+so its count covers the top cells alone. Clock gates, synchronizers and lockup
 latches are counted with the unit that holds them, and the shard's
 ``rrm_bank`` includes its ``rrm_bank_ram`` wrapper.
 
@@ -78,6 +78,6 @@ The shard's estimate misses 672 ps by 81 ps on a path from the bank's
 reorder head through the queue select to the macro's address. Placement and
 repair close it (see the shard placement record). The top's estimate misses
 by 769 ps on the egress pipe, from the policy decode register through the
-credit check to the dispatch's free-credit registers: about 1.5 ns of logic
-in one stage, which needs a pipeline register in ``rrm_dispatch`` or
-``rrm_policy`` before the top can be placed.
+credit check to the free-credit registers of the dispatch. That is about
+1.5 ns of logic in one stage, which needs a pipeline register in
+``rrm_dispatch`` or ``rrm_policy`` before the top can be placed.

@@ -33,7 +33,7 @@ run  change                                        WNS (ps)   TNS (ps)    hold (
 Run 1 failed on the half-cycle paths through the lockup latches between the
 top and the shards (worst ``u_shard1/scan_in`` at -268 ps, the lockup
 latches of ``u_scan_cfg`` at -251 ps and its ``scan_out`` flops at
--225 ps). Functional paths followed: the class match of the hash at
+-225 ps). Functional paths followed, with the class match of the hash at
 -114 ps and the credit counters of both dispatch units at about -110 ps.
 The repair gave up early because it judged the scan paths out of reach.
 
@@ -49,7 +49,7 @@ functional paths alone::
    worst slack max -56.12
    tns max -12340.17
 
-The RTL was then pipelined: the hash registers a one-hot shard and bank,
+The RTL was then pipelined. The hash registers a one-hot shard and bank,
 each credit counter takes one registered increment and decrement, the
 policy check corrects only the key's class bit after a syndrome register,
 the ingress ready takes its hub conditions a cycle early (which raises the
@@ -59,7 +59,7 @@ the reorder buffer's counters, the ingress ready register and the egress
 hash's class register.
 
 Run 3 has 45,443 standard cells (5,641 um2, taps included) and 8 macros,
-and the top floorplan check passes all 35 items; each of its seven bad
+and the top floorplan check passes all 35 items. Each of its seven bad
 cases fails on the item that it breaks. The top's synthesis gave 25,038
 cells.
 

@@ -1,4 +1,3 @@
-# threshold-voltage mix, hold buffers and utilization of one level's layout
 set failures 0
 
 proc result {name pass detail} {
@@ -20,7 +19,7 @@ if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
   read_def $::env(CHECK_DEF)
 }
 
-# a bad case breaks the layout on purpose, to show that the check catches it
+# bad case, broken on purpose
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
@@ -28,8 +27,8 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Standard cells are the placed logic. Taps, fill and decap carry no function and would only
-# dilute the shares, so they count toward utilization alone.
+# Taps, fill and decap count toward utilization alone, because they carry no function and would
+# only dilute the shares of the placed logic.
 set cells 0
 set cell_area 0.0
 set physical_area 0.0
@@ -58,7 +57,7 @@ foreach inst [$block getInsts] {
   regexp {_ASAP7_75t_([A-Z]+)$} $name -> flavor
   dict incr flavors $flavor
 
-  # hold buffers by the name that hold repair gives them
+  # hold buffers, by repair name
   if {[string match $::env(CHECK_HOLD_PATTERN) [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
@@ -92,7 +91,7 @@ if {[llength $hold_other]} {
   puts "note: [llength $hold_other] cells named as hold buffers are neither buffers nor delay cells: [lrange [lsort -unique $hold_other] 0 4]"
 }
 
-# utilization of the core, where the level has a target
+# core utilization
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * ($cell_area + $physical_area + $macro_area) / $core_area}]

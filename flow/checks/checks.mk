@@ -1,24 +1,24 @@
-# layout checks beyond sign-off: flat timing across the hierarchy, cell mix and the clock tree
-# of each level
 CHECKS := $(BUILD)/checks
 CHECK_CASES := tests/cases
 
-# stage of each level's layout; a level that is not routed yet has no parasitics and no tree
+# layout stage of each level
+# A level that is not routed yet has no parasitics and no tree.
 CHECK_STAGE := final
 CHECK_STAGE_rrm_shard = $(CHECK_STAGE)
 CHECK_STAGE_rrm = $(CHECK_STAGE)
 check_routed = $(if $(filter floorplan placed,$(CHECK_STAGE_$(1))),,1)
 check_clocked = $(if $(filter floorplan placed,$(CHECK_STAGE_$(1))),0,1)
 
-# The checks read the layout's database; with CHECK_TOOL=$(OPENROAD) they need CHECK_LAYOUT=def.
+# The checks read the layout database, and with CHECK_TOOL=$(OPENROAD) they need CHECK_LAYOUT=def.
 CHECK_TOOL = $(PNR_TOOL)
 CHECK_LAYOUT := odb
 check_layout_odb = CHECK_ODB=$(BUILD)/$(1)/$(CHECK_STAGE_$(1)).odb
 check_layout_def = CHECK_DEF=$(BUILD)/$(1)/$(CHECK_STAGE_$(1)).def CHECK_LEFS="$(CHECK_LEFS_$(1))"
 check_layout = $(call check_layout_$(CHECK_LAYOUT),$(1))
 
-# Each level's netlist and parasitics come from its sign-off run. For a level that sign-off
-# has not run on yet, CHECK_SOURCE=own takes the stage's netlist and the checks' own extraction.
+# netlist and parasitics from sign-off
+# For a level that sign-off has not run on yet, CHECK_SOURCE=own takes the netlist of the stage
+# and the extraction of the checks.
 CHECK_SOURCE := signoff
 CHECK_SOURCE_rrm_shard = $(CHECK_SOURCE)
 CHECK_SOURCE_rrm = $(CHECK_SOURCE)
@@ -47,12 +47,11 @@ CHECK_VIEWS_rrm = $(SHARD_VIEWS_DIR)/rrm_shard_$(1).lib
 CHECK_RC_rrm_shard = $(KIT_DIR)/setRC.tcl
 CHECK_RC_rrm = $(KIT_DIR)/setRC.tcl flow/rrm/supply_rc.tcl
 CHECK_THREADS := 4
-# the check tool's own settings that make it time gates as sign-off does; the tool's make
-# include names them
+# timer settings that time gates as sign-off does, named by the tool's make include
 CHECK_TIMER_TCL ?=
 check_tool = $(CHECK_TOOL) -threads $(CHECK_THREADS) -exit -no_init
 
-# runs a check on each bad case, which must fail on the item named in its first line
+# bad cases, each failing on the item in its first line
 define expect_failures
 	@for case in $(1); do \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
@@ -62,7 +61,7 @@ define expect_failures
 	done
 endef
 
-# parasitics of a level's routed layout; the kit has one set of rules for every corner
+# routed parasitics
 $(CHECKS)/%.spef: $(BUILD)/%.def flow/checks/extract.tcl
 	@mkdir -p $(dir $@)
 	$(call run_logged,$(basename $@)_extract.log,CHECK_LEFS="$(CHECK_LEFS_$(patsubst %/,%,$(dir $*)))" CHECK_DEF=$< \
@@ -72,7 +71,7 @@ $(CHECKS)/%.spef: $(BUILD)/%.def flow/checks/extract.tcl
 .PHONY: extract-checks
 extract-checks: $(foreach level,$(LEVELS),$(if $(call check_routed,$(level)),$(if $(filter own,$(CHECK_SOURCE_$(level))),$(call check_spef_own,$(level)))))
 
-# flat timing: the top netlist with every shard copy, one session for each mode and corner
+# flat timing
 FLAT_MODES := func shift bist
 FLAT_CORNERS := slow fast
 FLAT_CLOCKED = $(call check_clocked,rrm)
@@ -96,7 +95,7 @@ check-flat-timing: extract-checks
 	    || { echo "$(mode) $(corner): the check did not finish"; failed=1; };)) \
 	exit $$failed
 
-# a bad case is judged without the pending list, which would excuse the item that it breaks
+# A bad case is judged without the pending list, which would excuse the item that it breaks.
 check-flat-timing-cases: extract-checks
 	@mkdir -p $(CHECKS)/flat_timing
 	$(call expect_failures,$(wildcard $(CHECK_CASES)/flat_timing/*.tcl),\
@@ -124,8 +123,9 @@ check-cell-mix-cases:
 	$(call expect_failures,$(wildcard $(CHECK_CASES)/cell_mix/*.tcl),\
 	  $(call cell_mix_env,rrm_shard) $(check_tool) flow/checks/cell_mix.tcl,$(CHECKS)/rrm_shard/cell_mix_case.log)
 
-# clock insertion and skew at the slow corner; the top is balanced against the shard's own
-# insertion, which the shard's run leaves in clock.txt
+# clock insertion and skew at the slow corner
+# The top is balanced against the insertion inside the shard, which the shard run leaves in
+# clock.txt.
 CLOCK_INSERTION_rrm_shard := 150
 CLOCK_INSERTION_rrm :=
 CLOCK_BLOCKS_rrm_shard :=

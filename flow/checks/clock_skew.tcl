@@ -1,7 +1,6 @@
-# clock insertion delay and skew of one level after its tree is built, at the slow corner
 set failures 0
 
-# misses listed as pending, by key clock/ITEM, are printed as open and do not fail the check
+# pending misses (key clock/ITEM) are printed as open and do not fail the check
 set pending {}
 if {[info exists ::env(CHECK_PENDING)] && [file readable $::env(CHECK_PENDING)]} {
   set channel [open $::env(CHECK_PENDING)]
@@ -60,12 +59,12 @@ foreach lib $::env(CHECK_LIBS) {
 }
 set block [ord::get_db_block]
 
-# a bad case breaks the layout on purpose, to show that the check catches it
+# bad case, broken on purpose
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
 
-# a built tree: the clock port drives buffers, not the registers themselves
+# built tree check
 set clock_port $::env(CHECK_CLOCK)
 set root [[$block findBTerm $clock_port] getNet]
 set direct 0
@@ -101,13 +100,14 @@ if {$::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Insertion delay of a pin is the mean of its early and late rising arrival, so the
+# Insertion delay of a pin is taken as the mean of its early and late rising arrival, so that the
 # derates widen neither skew nor insertion.
 proc insertion {pin} {
   expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
 }
 
-# rising-edge registers of the core clock; clock gates and macros are no sinks of the tree
+# rising-edge registers of the core clock
+# Clock gates and macros are not counted as sinks of the tree.
 set registers {}
 set sram_pins {}
 set block_pins {}
@@ -136,8 +136,8 @@ if {[llength $sram_pins]} {
   puts "SRAM clock pins: [figures $sram_pins]"
 }
 
-# Sign-off holds every register on a port path within 5% of the period of the mean arrival,
-# so the registers of a level may spread over twice that.
+# The registers of a level may spread over twice 5% of the period, because sign-off holds every
+# register on a port path within 5% of the period of the mean arrival.
 set period [get_property [get_clocks $clock_port] period]
 set limit [expr {2 * max(0.05 * $period, 30.0)}]
 result skew/registers [expr {$high - $low <= $limit}] [format "%.1f ps, limit %.1f ps" [expr {$high - $low}] $limit]
@@ -148,13 +148,14 @@ if {[llength $sram_pins]} {
     [format "SRAM clock pins within %.1f ps of the registers' mean, limit %.1f ps" $offset [expr {$limit / 2}]]
 }
 
-# the planned insertion delay is a budget for the level above, not a limit
+# The planned insertion delay is only reported, because it is a budget for the level above and
+# not a limit.
 if {$::env(CHECK_INSERTION_PS) ne ""} {
   puts [format "insertion: mean %.1f ps against a planned %s ps" $mean $::env(CHECK_INSERTION_PS)]
 }
 
-# partitions: the arrival at each copy's clock pin plus the partition's own insertion must
-# meet the top's registers, since both sides of a boundary share port paths
+# The arrival at the clock pin of each partition copy plus the insertion inside the partition must
+# meet the top registers, because both sides of a boundary share port paths.
 if {[dict size $block_pins]} {
   lassign $::env(CHECK_BLOCK_INSERTION) inner_low inner_high inner_mean
   dict for {name arrival} $block_pins {

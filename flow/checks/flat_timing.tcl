@@ -1,5 +1,3 @@
-# setup and hold of one mode at one corner, on the top netlist with every partition copy
-# linked in from its own netlist and parasitics
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set failures 0
@@ -24,7 +22,8 @@ proc finish {} {
   exit 0
 }
 
-# one corner's libraries; the partitions come from their netlists, never from their timing views
+# libraries of the corner
+# The partitions are linked from their netlists and not from their timing views.
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
@@ -37,9 +36,9 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_TOP)
 
-# Sign-off times each input of a gate on its own. Where the tool by default takes inputs that
-# carry one signal as switching together, reconvergent logic reads slower than at sign-off, so
-# the tool's settings to time as sign-off does are sourced first.
+# The timer settings that time as sign-off does are sourced first. Sign-off times each input of a
+# gate separately, and where the tool by default takes inputs that carry one signal as switching
+# together, reconvergent logic reads slower than at sign-off.
 if {[info exists ::env(FLAT_TIMER_TCL)] && $::env(FLAT_TIMER_TCL) ne ""} {
   if {![file readable $::env(FLAT_TIMER_TCL)]} {
     result inputs 0 "timer settings $::env(FLAT_TIMER_TCL) are missing"
@@ -51,7 +50,7 @@ if {[info exists ::env(FLAT_TIMER_TCL)] && $::env(FLAT_TIMER_TCL) ne ""} {
   puts "timer settings: the tool's own defaults"
 }
 
-# parasitics: the top's own, then one copy of the partition's for each of its instances
+# parasitics of top and partition copies
 proc read_parasitics {} {
   set annotated {}
   if {$::env(FLAT_TOP_SPEF) ne ""} {
@@ -75,20 +74,20 @@ foreach {block spef} $::env(FLAT_BLOCK_SPEF) {
 }
 result inputs [expr {$copies > 0}] "$copies partition copies linked, parasitics on: [join $annotated {, }]"
 
-# the mode's constraints, read once the clocks can be propagated, so that port budgets
-# count from the built tree
+# The mode constraints are read once the clocks can be propagated, so that port budgets count
+# from the built tree.
 set ::clock_tree_built $::env(FLAT_CLOCKED)
 read_sdc $::env(FLAT_SDC)
 if {$::env(FLAT_CLOCKED)} {
   set_propagated_clock [all_clocks]
 }
 
-# The constraints set port loads after the parasitics were read, and those loads are timed
-# only once the parasitics are read again.
+# The parasitics are read again, because the constraints set port loads after the first read and
+# those loads are timed only after a second one.
 read_parasitics
 
-# The partition's own mode settings on registers inside it hold in every copy, so its case
-# analysis on inner pins is applied under each instance path.
+# The case analysis of the partition on its inner pins is applied under each instance path,
+# because the mode settings on registers inside a partition hold in every copy.
 if {$::env(FLAT_BLOCK_SDC) ne ""} {
   set channel [open $::env(FLAT_BLOCK_SDC)]
   set text [read $channel]
@@ -115,12 +114,12 @@ foreach macro $::env(FLAT_TYPICAL_MACROS) {
   }
 }
 
-# a bad case breaks the design on purpose, to show that the check catches it
+# bad case, broken on purpose
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
 
-# misses listed as pending, by key flat_timing/ITEM
+# pending misses, key flat_timing/ITEM
 set pending {}
 if {[file readable $::env(FLAT_PENDING)]} {
   set channel [open $::env(FLAT_PENDING)]
@@ -132,10 +131,10 @@ if {[file readable $::env(FLAT_PENDING)]} {
   close $channel
 }
 
-# Port budgets count from the mean clock arrival over every register of the linked design,
-# which here takes in the shards' registers as well, so port paths read differently from the
-# top's own sign-off run, which judges them. The verdict rests on paths between registers,
-# latches and macros; port paths are reported.
+# The verdict rests on paths between registers, latches and macros, and port paths are only
+# reported. Port budgets count from the mean clock arrival over every register of the linked
+# design, which here takes in the shard registers as well, so port paths read differently from
+# the sign-off run of the top, which judges them.
 proc register_slack {side} {
   with_output_to_variable text {
     report_checks -path_delay $side -from [all_registers -clock_pins] -to [all_registers -data_pins] \

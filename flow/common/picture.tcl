@@ -3,7 +3,7 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells are drawn only where a row spans a few pixels, so the default is 0.15 um a pixel
+# The default is 0.15 um a pixel, because cells are drawn only where a row spans a few pixels.
 set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.15}]
 set show_power [expr {[info exists ::env(PICTURE_POWER)] && $::env(PICTURE_POWER)}]
 save_image -resolution $resolution \

@@ -1,5 +1,5 @@
-# test ports under case analysis get no port buffer or tree from the stock repair, so
-# each gets a buffer at the port and the repair below builds its tree
+# Each test port under case analysis gets a buffer at the port, and the repair below builds its
+# tree, because the stock repair gives these ports no port buffer or tree.
 set block [ord::get_db_block]
 foreach port_name {scan_en test_mode} {
   if { [$block findBTerm $port_name] ne "NULL" } {
@@ -10,7 +10,7 @@ foreach port_name {scan_en test_mode} {
 estimate_parasitics -placement
 repair_design -case_ports
 
-# setup repair on the global placement, legalized by the detailed placement that follows
+# setup repair before legalization
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(PLACE_SETUP_MARGIN) -verbose
 report_worst_slack -max

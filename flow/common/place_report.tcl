@@ -1,4 +1,4 @@
-# placed timing at the slow corner, with the constraints' derates and uncertainty
+# placed timing at the slow corner
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/3_place_timing.rpt
 report_worst_slack -max > $report
@@ -12,7 +12,7 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-# threshold-voltage mix, with no fill, tap or macro
+# threshold-voltage mix
 set counts {R 0 L 0 SL 0}
 set total 0
 foreach inst [[ord::get_db_block] getInsts] {

@@ -1,16 +1,16 @@
-# a level's own clock structure on the built tree
+# clock structure of the level
 if {[info exists ::env(CLOCK_TRUNK_TCL)] && $::env(CLOCK_TRUNK_TCL) ne ""} {
   source $::env(CLOCK_TRUNK_TCL)
 }
 
-# port budgets follow the built tree, so the constraints are read again before repair
+# The constraints are read again before repair, because port budgets follow the built tree.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 estimate_parasitics -placement
 repair_timing -setup -hold -repair_tns $::env(TNS_END_PERCENT) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 
-# timing after the tree, against the constraints as read again
+# timing after the tree
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/4_cts_timing.rpt
 report_worst_slack -max > $report

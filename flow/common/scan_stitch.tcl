@@ -36,7 +36,7 @@ proc scan_past_buffers {net} {
 }
 
 # items ordered as a serpentine over their bounding box, in stripes about as tall as
-# the items are apart along a stripe; each item is {x y payload}
+# the items are apart along a stripe, each item as {x y payload}
 proc scan_serpentine {items} {
   set xs [lmap item $items {lindex $item 0}]
   set ys [lmap item $items {lindex $item 1}]
@@ -75,7 +75,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-# chain flops and their clock branches, the net of their own clock gate or of the clock port
+# chain flops and clock branches
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -122,7 +122,7 @@ dict for {name inst} $flops {
   dict lappend branches [[[$inst findITerm CLK] getNet] getName] [list {*}[scan_center $inst] $unit]
 }
 
-# branches in a serpentine of their centres, each walked as a serpentine of its own and turned
+# branches in a serpentine of their centres, each walked as a separate serpentine and turned
 # to start next to the end of the branch before it
 set centres {}
 dict for {branch units} $branches {
@@ -232,7 +232,7 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set previous $flop
   }
 
-  # a top chain's tail reaches the scan_out register, on the clock port's own branch
+  # tail of a top chain to the scan_out register, on the branch of the clock port itself
   if {$end_latch eq "" && [[$previous findITerm CLK] getNet] ne $clock_port} {
     set data [scan_lockup $block $lockup_master scan_chain_${index}_lockup_$chain_lockups \
       [[$previous findITerm CLK] getNet] $data [scan_center $previous]]

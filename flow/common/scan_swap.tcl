@@ -1,6 +1,6 @@
-# scan flops in place of plain ones, before placement so that timing counts them
-# Each DFFHQN becomes the SDFH of its drive and threshold voltage. SE goes to scan_en,
-# and SI loops back from the flop's own QN until the chains are stitched by placement.
+# Flops are swapped for scan flops before placement, so that timing counts them. Each DFFHQN
+# becomes the SDFH of its drive and threshold voltage. SE goes to scan_en, and SI loops back from
+# the QN of the same flop until the chains are stitched by placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -9,7 +9,7 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 901 "scan swap: no net scan_en"
 }
 
-# flops kept out of the chains hold their function, with SE and SI on a tie cell of their own
+# flops kept out of the chains, SE and SI on a separate tie cell
 set exclusions {}
 set channel [open [file join [file dirname [info script]] scan_exclusions.txt]]
 foreach line [split [read $channel] \n] {
@@ -71,7 +71,7 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
-# the TAP's flops keep their asynchronous reset and stay out of the chains
+# TAP flops keep their asynchronous reset and stay out of the chains
 set plain 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -84,5 +84,6 @@ if {$plain > 0} {
 }
 utl::info FLW 904 "scan swap: $swapped flops replaced by scan flops, $held of them held out of the chains"
 
-# case analysis names flop pins that the swap has just replaced, so the constraints are read again
+# The constraints are read again, because their case analysis names flop pins that the swap has
+# just replaced.
 source $::env(LEVEL_SDC)

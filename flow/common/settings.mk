@@ -1,14 +1,14 @@
-# threshold voltages: RVT first, so flops, ties, taps and fill are RVT
+# threshold voltages, RVT first so that flops, ties, taps and fill are RVT
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
-# cells kept out of every step: weak cells, and flops without a scan twin
+# weak cells and flops without a scan twin
 # Scan flops and clock gates come only from the scan swap and the RTL. The set-reset
 # flop is left to the TAP at the top, whose flops are not scanned.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
 DONT_USE_rrm_shard = DFFASRHQNx1_*
 
-# slow-corner libraries for synthesis, standard cells by threshold voltage
+# slow-corner synthesis libraries
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
 SLOW_LIBS = $(foreach vt,$(ASAP7_USE_VT), \
   $(KIT_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \

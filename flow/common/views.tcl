@@ -1,5 +1,4 @@
-# a level's abstract and one corner's timing view, in a session of their own
-# The constraints come without set_driving_cell, which would count the port's driver into every arc.
+# The constraints come without set_driving_cell, which would count the port driver into every arc.
 read_db $::env(VIEW_ODB)
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
@@ -15,8 +14,8 @@ if {$::env(VIEW_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# The tool's settings to time each arc of a gate on its own, as sign-off does, where the level
-# asks for them; the shard's views keep the tool's default, which is the more cautious.
+# Timer settings that time each arc of a gate separately, as sign-off does, are sourced where the
+# level asks for them. The shard views keep the default of the tool, which is the more cautious.
 if {[info exists ::env(VIEW_TIMER_TCL)] && $::env(VIEW_TIMER_TCL) ne ""} {
   source $::env(VIEW_TIMER_TCL)
 }

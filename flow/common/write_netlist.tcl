@@ -1,3 +1,2 @@
-# a stage's netlist, without taps, fill and decap
 read_db $::env(ODB_FILE)
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST_FILE)

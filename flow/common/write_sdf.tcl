@@ -1,5 +1,3 @@
-# delays of the routed design at one corner, for the timed gate-level runs: the top netlist with
-# every partition copy linked in from its own netlist and parasitics, as one flat SDF file
 foreach lib $::env(SDF_LIBS) {
   read_liberty $lib
 }
@@ -12,7 +10,7 @@ link_design $::env(SDF_TOP)
 read_sdc $::env(SDF_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics: the top's own, then one copy of the partition's for each of its instances
+# parasitics of top and partition copies
 read_spef $::env(SDF_TOP_SPEF)
 set copies 0
 foreach {block spef} $::env(SDF_BLOCK_SPEF) {

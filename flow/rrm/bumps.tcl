@@ -11,7 +11,7 @@ set bump_pitch [expr {50 * $dbu}]
 set pad_half [expr {8 * $dbu}]
 set offsets {VDD 0.25 VSS 0.75}
 
-# supply pins under each pad, on the M9 straps of its net; sign-off feeds the grid there
+# supply pins under each pad, on the M9 straps of its net, where sign-off feeds the grid
 set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
 dict for {net_name fraction} $offsets {
   set net [$block findNet $net_name]

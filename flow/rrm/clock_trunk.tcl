@@ -1,7 +1,7 @@
-# The tree builder balances a shard pin with the earliest clock tree path of the shard's
-# view, so it leaves the shard's registers about 25 ps behind the top's. Each shard pin
-# is therefore taken off the built tree and fed by a trunk of its own from the tree's
-# root, padded until the shard's mean insertion meets the mean of the top's registers.
+# Each shard pin is taken off the built tree and fed by a separate trunk from the root of the
+# tree, padded until the mean insertion of the shard meets the mean of the top registers. The
+# tree builder balances a shard pin with the earliest clock tree path of the shard view, which
+# leaves the shard registers about 25 ps behind those of the top.
 set block [ord::get_db_block]
 set clock_port clk
 set trunk_cell $::env(CLOCK_TRUNK_CELL)
@@ -16,7 +16,7 @@ proc insertion {pin} {
   expr {[get_property $pin arrival_max_rise] / 1.05}
 }
 
-# mean insertion of the top's own registers, as the clock check counts them
+# mean insertion of the top registers, as the clock check counts them
 proc register_mean {block clock_port} {
   set sum 0.0
   set count 0
@@ -49,7 +49,7 @@ proc view_table {lib_file} {
   return $table
 }
 
-# the partition's insertion: the mean of both paths at the slew that reaches its pin
+# partition insertion, the mean of both paths at the slew that reaches its pin
 proc view_insertion {table slew} {
   set index [dict get $table index]
   set last [expr {[llength $index] - 2}]
@@ -163,7 +163,7 @@ foreach pin $shard_pins {
   $pin disconnect
   prune_tree $block $old_net
 }
-# the tree's balance without the shard branches, by the tool's own repair
+# tree balance without the shard branches, by the stock repair
 source $::env(CLOCK_REBALANCE_TCL)
 
 # Trunks run from the root straight up or down to the row under the pin, then across,
@@ -205,7 +205,7 @@ foreach pin $shard_pins {
 detailed_placement
 estimate_parasitics -placement
 
-# delay on the top's own branch while the slowest trunk comes late
+# delay on the top branch while the slowest trunk comes late
 set trunk_heads {}
 dict for {name shard} $shards {
   lappend trunk_heads [dict get $shard head]

@@ -6,25 +6,25 @@ PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
 include $(PROJECT_DIR)/flow/common/settings.mk
 
 # constraints
-# layout constraints: the functional ones with the mode selects free
 export FUNC_SDC = $(PROJECT_DIR)/constraints/rrm_func.sdc
 export SDC_FILE = $(PROJECT_DIR)/constraints/rrm_layout.sdc
 export LEVEL_SDC = $(SDC_FILE)
 
-# macros: the policy SRAMs and the shard's abstract and layout
+# policy SRAMs, shard abstract and layout
 SHARD_BUILD ?= $(PROJECT_DIR)/build/rrm_shard
 SHARD_VIEWS ?= $(SHARD_BUILD)/views
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SHARD_VIEWS)/rrm_shard.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SHARD_VIEWS)/rrm_shard_slow.lib
 export ADDITIONAL_GDS = $(SHARD_BUILD)/final.gds
 
-# setup at the slow corner, hold at both; the policy macros have one view for both
+# setup at the slow corner, hold at both
+# The policy macros have one view for both corners.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SHARD_VIEWS)/rrm_shard_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_2048x39.lib $(SHARD_VIEWS)/rrm_shard_fast.lib
 
-# outline: a 3:2 box whose north-east quadrant, the notch, belongs to the traffic manager;
-# its size follows from the shard's abstract and the south-east channel
+# outline, a 3:2 box whose north-east quadrant (the notch) belongs to the traffic manager
+# Its size follows from the shard abstract and the south-east channel.
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
 export OUTLINE_MARGIN = 2.16
 export NOTCH_GAP = 1.08
@@ -46,7 +46,7 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
 export POST_PDN_TCL = $(DESIGN_DIR)/bumps.tcl
 
-# signal routing ends at M7; M8 and M9 carry only the supply mesh
+# routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
@@ -56,14 +56,14 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
-# scan chains stitched by location after the first global placement
+# scan stitching after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export PLACE_SETUP_MARGIN = 0
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_legal.tcl
 export PLACE_REPORT_TCL = $(PROJECT_DIR)/flow/common/place_report.tcl
 
-# clock tree: the builder's tree for the top's own sinks, then a trunk to each shard pin
+# clock tree for the top sinks, then a trunk to each shard pin
 export PRE_CTS_TCL = $(PROJECT_DIR)/tools/pre_cts.tcl
 export CLOCK_TRUNK_TCL = $(DESIGN_DIR)/clock_trunk.tcl
 export CLOCK_REBALANCE_TCL = $(PROJECT_DIR)/tools/clock_rebalance.tcl
@@ -72,14 +72,16 @@ export CLOCK_TRUNK_STEP = 150
 export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
 export CLOCK_TRIM_CELLS = INVx5_ASAP7_75t_R INVx6_ASAP7_75t_R INVx8_ASAP7_75t_R INVx11_ASAP7_75t_R INVx13_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
-# hold margin: sign-off read the port registers' hold 6 ps worse than the flow at the fast corner
+# Hold is repaired with a margin, because sign-off read the hold of the port registers 6 ps worse
+# than the flow at the fast corner.
 export HOLD_SLACK_MARGIN = 15
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 
-# routing: an ECO on the routed layout mends what the extracted wires show
+# routing and ECO
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_eco.tcl
 export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
-# final reports: M8 and M9 get the extraction rules' resistance, which the platform leaves out
+# final reports
+# M8 and M9 get the resistance of the extraction rules, because the platform leaves it out.
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/supply_rc.tcl

@@ -25,8 +25,9 @@ set first_row [lindex [$block getRows] 0]
 set site_width [[$first_row getSite] getWidth]
 set row_height [[$first_row getSite] getHeight]
 
-# notch: rows keep the gap from its edges, so that no rail runs into it, and nothing is
-# placed or routed inside
+# notch
+# Rows keep the gap from its edges so that no rail runs into it, and nothing is placed or routed
+# inside.
 set notch_gap [expr {round($::env(NOTCH_GAP) * $dbu)}]
 set row_end [snap_down [expr {$notch_x - $notch_gap}] [$core xMin] $site_width]
 foreach row [$block getRows] {
@@ -52,7 +53,7 @@ foreach layer [$tech getLayers] {
   }
 }
 
-# shards: 0 and 1 under the north edge, 2 and 3 under the notch, all R0
+# shards 0 and 1 under the north edge, 2 and 3 under the notch, all R0
 set shard_master rrm_shard
 set shard_gap [expr {round($::env(SHARD_GAP) * $dbu)}]
 
@@ -88,7 +89,7 @@ foreach inst $shards x [list $shard0_x $shard1_x $shard2_x $shard3_x] \
   $inst setPlacementStatus FIRM
 }
 
-# policy row: ingress pair R0 with pins west, egress pair MY with pins east
+# policy row, ingress pair R0 with pins west, egress pair MY with pins east
 # Every pin of the macro is on one edge, so the inner macro of each pair faces a pin channel.
 set sram_master fakeram7_2048x39
 set sram_channel [expr {round($::env(POLICY_CHANNEL) * $dbu)}]

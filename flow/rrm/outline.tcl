@@ -2,7 +2,7 @@ set db [ord::get_db]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
 
-# sizes of a site and of the shard's abstract
+# site and shard sizes
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if { $site ne "NULL" } {
@@ -25,8 +25,9 @@ set margin [microns_to_dbu $::env(OUTLINE_MARGIN)]
 set notch_gap [microns_to_dbu $::env(NOTCH_GAP)]
 set shard_gap [microns_to_dbu $::env(SHARD_GAP)]
 
-# south-east channel: its nets run east-west on M4 and M6, and the M6 supply pairs of the grid
-# (two straps and their spacing, plus a wire's keep-out on each side) close some M6 tracks
+# south-east channel
+# Its nets run east-west on M4 and M6, and the M6 supply pairs of the grid (two straps and their
+# spacing, plus a wire's keep-out on each side) close some M6 tracks.
 set m4 [$tech findLayer M4]
 set m6 [$tech findLayer M6]
 set m6_keepout [expr {2 * [$m6 getSpacing] + [$m6 getWidth]}]
@@ -38,8 +39,8 @@ set channel [expr {int(ceil($tracks_needed / $tracks_per_um * $dbu / $row_height
 utl::info FLW 931 [format "outline: channel for %d nets at %.0f%% of %.2f free M4 and M6 tracks per um, %.0f tracks, %.3f um" \
   $::env(CHANNEL_NETS) [expr {100 * $::env(CHANNEL_USE)}] $tracks_per_um $tracks_needed [expr {double($channel) / $dbu}]]
 
-# smallest 3:2 box whose quadrants hold two shards each and the channel; half its height is
-# counted in rows, and half its width must end on a site
+# smallest 3:2 box whose quadrants hold two shards each and the channel
+# Half its height is counted in rows, and half its width must end on a site.
 set half_height [expr {$margin + $channel + $shard_height + $notch_gap}]
 set half_width [expr {$margin + 2 * $shard_width + $shard_gap + $notch_gap}]
 set rows [expr {int(ceil(double($half_height) / $row_height))}]

@@ -24,14 +24,15 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# policy SRAMs: supply pins on M4
+# policy SRAMs, supply pins on M4
 define_pdn_grid -name policy -macro -cells fakeram7_2048x39 -halo {2 2 2 2} -voltage_domains CORE
 add_pdn_connect -grid policy -layers {M4 M5}
 
-# shards: supply pins on M6, joined from M7 straps of their own. A shard draws about 116 mA a rail,
-# seven times the density of the top's logic, and the IR analysis feeds that current in at the
-# middle of each pin stripe. So the straps over a shard are four times as dense as the core's, and
-# a VSS and a VDD strap lie 0.675 um either side of its vertical centre line.
+# shards, supply pins on M6 joined from separate M7 straps
+# The straps over a shard are four times as dense as those over the core, and a VSS and a VDD
+# strap lie 0.675 um either side of its vertical centre line. A shard draws about 116 mA a rail,
+# seven times the density of the top logic, and the IR analysis feeds that current in at the
+# middle of each pin stripe.
 set shard_master [[ord::get_db] findMaster rrm_shard]
 set shard_centre [expr {double([$shard_master getWidth]) / [[ord::get_db_tech] getDbUnitsPerMicron] / 2}]
 set shard_offset [format %.3f [expr {fmod($shard_centre + 0.675, 2.7)}]]

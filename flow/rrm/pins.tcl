@@ -42,7 +42,7 @@ proc track_grid { layer_name } {
   return [list [lindex $lines 0] [expr {[lindex $lines 1] - [lindex $lines 0]}]]
 }
 
-# one pin per port, spread evenly over [low, high) along the edge, each on its own track
+# one pin per port, spread evenly over [low, high) along the edge, each on a separate track
 proc place_row { names layer_name edge low high } {
   lassign [track_grid $layer_name] origin pitch
   set step [expr {double($high - $low) / [llength $names]}]
@@ -78,8 +78,8 @@ proc place_edge_pin { name layer_name edge along } {
       set size [list $width $pin_length]
     }
     notch {
-      # The pin stops short of the notch's routing blockage, which the router treats as wide
-      # metal: the wide-metal spacing is three times the layer's minimum.
+      # The pin stops short of the routing blockage of the notch, which the router treats as wide
+      # metal. The wide-metal spacing is three times the minimum of the layer.
       set setback [expr {3.0 * [[[ord::get_db_tech] findLayer $layer_name] getSpacing] / $dbu}]
       set location [list [expr {double($notch_x) / $dbu - $setback - $half}] $along]
       set size [list $pin_length $width]
@@ -102,7 +102,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# ingress keys on the west edge, level with the policy row
+# ingress keys, west edge
 set ingress_ports [ports_matching {^ing_}]
 set ingress_span [expr {[llength $ingress_ports] * $key_pitch}]
 set ingress_low [expr {max([$core yMin], ($sram_low + $sram_high - $ingress_span) / 2)}]
@@ -122,7 +122,7 @@ set verdict_margin [expr {$dbu}]
 place_row [ports_matching {^vrd_}] $edge_layer notch [expr {$notch_y + $verdict_margin}] \
   [expr {$verdict_top - $verdict_margin}]
 
-# scan ports of the shards under the notch, straight below each shard's own scan pins
+# scan ports of the shards under the notch, straight below their scan pins
 set placed_scan {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "rrm_shard" || [[$inst getBBox] xMin] < $notch_x } {

@@ -6,22 +6,22 @@ PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))../..)
 include $(PROJECT_DIR)/flow/common/settings.mk
 
 # netlist and constraints
-# layout constraints: the functional ones with the mode selects free
 export FUNC_SDC = $(PROJECT_DIR)/constraints/rrm_shard_func.sdc
 export SDC_FILE = $(PROJECT_DIR)/constraints/rrm_shard_layout.sdc
 export LEVEL_SDC = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
-# setup at the slow corner, hold at both; the bank macros have one view for both
+# setup at the slow corner, hold at both
+# The bank macros have one view for both corners.
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export SHARD_UTILIZATION = 63
-# cell growth allowed from synthesis: about 2% by placement and 8% by the final layout,
-# so the core is sized for the mean and both stages land within a point of the target
+# Cell growth from synthesis is about 2% by placement and 8% by the final layout. The core is
+# sized for the mean, so that both stages land within a point of the target.
 export PLACE_GROWTH = 0.05
 export SOUTH_STRIP = 16.5
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
@@ -44,7 +44,7 @@ export POST_PDN_TCL = $(DESIGN_DIR)/pin_vias.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
-# scan chains stitched by location after the first global placement
+# scan stitching after global placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export PLACE_SETUP_MARGIN = 0
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
@@ -52,11 +52,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_report.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-# hold margin for the flat timing of the levels together, which reads a few ps worse
+# Hold is repaired with a margin, because flat timing of the levels together reads a few ps worse.
 export HOLD_SLACK_MARGIN = 6
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 
-# routing: an ECO on the routed layout mends what the extracted wires show
+# routing and ECO
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_eco.tcl
 export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)

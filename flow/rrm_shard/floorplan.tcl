@@ -1,4 +1,3 @@
-# core size from the synthesized area, shape from the bank macros
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,7 +29,7 @@ if {[llength $banks] == 0 || [llength $banks] % 2} {
   utl::error FLW 910 "floorplan: [llength $banks] bank macros, an even number is needed"
 }
 
-# two rows of facing pairs, the shard interface along the south edge
+# macro rows and interface strip
 set macro_master [[lindex $banks 0] getMaster]
 set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
 set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
@@ -38,7 +37,7 @@ set pairs_per_row [expr {([llength $banks] / 2 + 1) / 2}]
 set south_strip $::env(SOUTH_STRIP)
 set core_height [expr {2 * $macro_height + $::env(MACRO_ROW_GAP) + $south_strip}]
 
-# placement repair and taps come on top of the netlist; the target holds for the placed shard
+# Placement repair and taps come on top of the netlist, and the target holds for the placed shard.
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
   if {$site ne "NULL"} break

@@ -1,5 +1,4 @@
-# bank macros as facing pairs across a logic strip, two rows against the north edge
-# Even banks are mirrored (MY) so that their pins face east; odd banks stay R0 with pins west.
+# Even banks are mirrored (MY) so that their pins face east, and odd banks stay R0 with pins west.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -56,7 +55,7 @@ foreach name $banks {
   incr bank
 }
 
-# keep-out ring, so that no row or cell touches a macro
+# macro keep-out rings
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 foreach name $banks {
   set inst [$block findInst $name]

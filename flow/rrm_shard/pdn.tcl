@@ -4,7 +4,7 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails on M1 and M2, mesh on M5 and M6, pins on M6
+# core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -14,7 +14,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# bank macros: their M4 straps meet the M5 mesh
+# bank macros, M4 straps to the M5 mesh
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeram_256x128 \
   -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid banks -layers {M4 M5}

@@ -1,5 +1,4 @@
-# every shard pin on the south edge, grouped by interface from west to east
-# The clock and reset sit in the middle, under the centre of the clock tree.
+# The clock and reset sit in the middle of the south edge, under the centre of the clock tree.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -31,7 +30,7 @@ if {$total != [llength [get_ports *]]} {
   utl::error FLW 921 "pins: $total of [llength [get_ports *]] ports are grouped"
 }
 
-# each interface gets a share of the edge by its pin count
+# edge shares by pin count
 set corner 2.0
 set usable [expr {double([$die dx]) / $dbu - 2 * $corner}]
 set x [expr {double([$die xMin]) / $dbu + $corner}]
