@@ -126,7 +126,7 @@ check-cell-mix-cases:
 # clock insertion and skew at the slow corner
 # The top is balanced against the insertion inside the shard, which the shard run leaves in
 # clock.txt.
-CLOCK_INSERTION_rrm_shard := 150
+CLOCK_INSERTION_rrm_shard := 300
 CLOCK_INSERTION_rrm :=
 CLOCK_BLOCKS_rrm_shard :=
 CLOCK_BLOCKS_rrm := rrm_shard clk
