@@ -5,8 +5,10 @@ The plan was reviewed before design work by readers who had no part in it
 and who were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets, and every fault was shown with
 its failing case. Cases R1 to R9 come from that review. Cases C1 to C5 were
-found on a second reading of the corrected plan, and cases D1 and D2 by runs
-during design work. The design plan contains every fix below.
+found on a second reading of the corrected plan, and cases D1 to D8 by runs
+during design work and closure. The design plan contains every fix of
+the R and C cases, and the D cases were fixed in the RTL, the flow or the
+bench as named.
 
 Severity is high where traffic gets wrong verdicts or loses keys, or where a
 target cannot be met. It is medium where the fault is confined to the time
@@ -175,9 +177,60 @@ design plan, section "Protocol models".
      - Test mode gates every chain crossing, so outside test mode these
        paths carry a constant and need no timing exception.
      - functional-mode timing of the top placement
+   * - D3
+     - The top's grid had the density of its own logic over the shards,
+       which draw about 121 mA a rail each along their centre lines. The
+       drop reached 2.21% and 2.23% against the top's 1.8%.
+     - high
+     - A macro grid of M7 straps every 2.7 um over each shard, two of them
+       beside its centre line and joined to M8, and M8 and M9 at 5.4 um.
+     - sign-off IR drop at the top, at the workload's power and in shift
+       (closure record)
+   * - D4
+     - The shard's M4 to M5 grid vias on the two unmirrored banks stood
+       36 nm from the wires on the bank pins (40 nm needed). The shard's own
+       DRC draws the banks as their LEF pins and could not see it.
+     - medium
+     - Supply vias within 40 nm of a macro's M4 signal pin are deleted
+       after the grid is built.
+     - sign-off DRC at the top, shard DRC over nine draws (closure record)
+   * - D5
+     - The tree builder balanced each shard pin to the earliest clock path
+       of the shard's view, and the platform's clock wire values hid the
+       deep register branches' delay, so the shards' registers stood 39 to
+       50 ps after the top's mean, over the 33.6 ps limit.
+     - high
+     - The tree is built on the kit's extraction rules, and each shard gets
+       a trunk of its own padded to the mean insertion of its view.
+     - own clock check on the final layouts, sign-off clocks and slack
+   * - D6
+     - The route ECO undid a whole round when padding the input ports for
+       hold cost another input its setup, so the top missed hold by 0.08 ps
+       at one egress key port register at FF.
+     - medium
+     - A second ECO round aims at a third of the hold margin where the
+       first leaves hold short of it.
+     - sign-off slack at FF
+   * - D7
+     - The flat timing check's timer took the inputs of a gate that carry
+       one signal as switching together and read the BIST march counter
+       96 ps slower than sign-off (-29.4 ps). The top's view written the same
+       way declared a minimum period of 711.6 ps.
+     - medium
+     - The check and the top's views time each arc on its own, as sign-off
+       does. The shard's views keep the cautious default.
+     - flat timing check and its bad case, the top's slow view
+   * - D8
+     - The scan run raised ``scan_en`` at the clock pin's edge, about
+       560 ps before the registers' clock, outside the port budget. The
+       untimed run could not show it.
+     - low
+     - ``scan_en`` changes on the falling edge, as ``scan_in`` does.
+     - scan shift run with SDF at SS and FF
 
 The review also recomputed the pin counts and pitch on each edge, the widths
 of the key and way fields, the 13-stage latency against 16, the shard area at
 63%, the split of the IR limit and the BIST time from the TAP, and found no
-fault in them. Of the checks named above, sign-off (shift-mode timing and
-the crossings check) and the scan shift simulation have not run yet.
+fault in them. The bench runs, sign-off checks and layout simulations named
+above ran in the release run (runs, Release 1.0); the Murphi models run
+apart from it (make model).
