@@ -95,6 +95,7 @@
     ordering();
     one_bank();
     shard_contention();
+    result_pileup();
     bank_floods();
     stress();
   endtask
@@ -225,7 +226,17 @@
       wait_after_advance_number(first_advance + epoch, 1200);
       if (epoch == 8) tally_clear(cycle);
       if (epoch == 2) forward_rows_insert(shard, bank);
+
+      // the refresh goes first in its epoch, while every walk is over and the banks are idle
+      if (epoch == 7) begin
+        traffic(MODE_OFF, 0, 0);
+        wait_quiet();
+        forward_rows_refresh();
+        traffic(MODE_SET, 100, 100);
+      end
+
       if (epoch <= 7) age_keys_insert(shard, bank);
+      if (epoch >= 5 && epoch <= 7) oldest_rows(epoch - 5, shard, bank);
       if (epoch <= 3) begin
         for (int i = 0; i < 4; i++) begin
           bit [191:0] k;
@@ -243,12 +254,6 @@
         traffic(MODE_OFF, 0, 0);
         wait_quiet();
         forward_rows_lookup();
-        traffic(MODE_SET, 100, 100);
-      end
-      if (epoch == 7) begin
-        traffic(MODE_OFF, 0, 0);
-        wait_quiet();
-        forward_rows_refresh();
         traffic(MODE_SET, 100, 100);
       end
       if (epoch == 9) begin
@@ -294,8 +299,9 @@
   endtask
 
   // Five epochs after the rows went in, the bank's other row takes three inserts and then way 0
-  // of each window-4 row is refreshed. A lookup two to four cycles later follows the refresh
-  // through the bank, so it reads the row that the refresh's merge forwards, and must hit.
+  // of each window-4 row is refreshed. A lookup follows the refresh through the bank, and must
+  // hit. Every bank gets each of three lags, so one of its lookups reads the row that the
+  // refresh's merge forwards, and the others the row being written or the written row.
   task automatic forward_rows_refresh();
     int rows;
     int hits;
@@ -303,17 +309,19 @@
     rows = forward_rows.size() / 4;
     hits = model.observed[2];
     free_before = model.free_verdicts;
-    for (int r = 1; r < rows; r += 2) begin
-      for (int i = 1; i < 4; i++) send_egress(forward_rows[4 * (r - 1) + i]);
-      send_egress(forward_rows[4 * r]);
-      wait_cycles(4 + 1 + (r / 2) % 3);
-      send_ingress(forward_rows[4 * r]);
-      wait_cycles(2);
+    for (int lag = 0; lag < 3; lag++) begin
+      for (int r = 1; r < rows; r += 2) begin
+        for (int i = 1; i < 4; i++) send_egress(forward_rows[4 * (r - 1) + i]);
+        send_egress(forward_rows[4 * r]);
+        wait_cycles(5 + lag);
+        send_ingress(forward_rows[4 * r]);
+        wait_cycles(2);
+      end
     end
     wait_quiet();
-    if (model.observed[2] - hits != rows / 2 || model.free_verdicts != free_before)
+    if (model.observed[2] - hits != 3 * (rows / 2) || model.free_verdicts != free_before)
       fail($sformatf("%0d of %0d refreshed keys hit when looked up two or more cycles after the refresh",
-                     model.observed[2] - hits, rows / 2));
+                     model.observed[2] - hits, 3 * (rows / 2)));
   endtask
 
   // Six epochs later ways 1 to 3 of a window-4 row are of age 6 and miss, and those of a
@@ -406,6 +414,63 @@
     if (model.observed[2] - hits != expect_hits || model.observed[3] - misses != expect_misses)
       fail($sformatf("aged keys gave %0d hits and %0d misses, expected %0d and %0d",
                      model.observed[2] - hits, model.observed[3] - misses, expect_hits, expect_misses));
+  endtask
+
+  // Replacement of the oldest way when one other way is a little younger. Over three epochs a
+  // bucket gets ways of ages 1 (the young way), 2 (the old way) and 0, so only the old way may
+  // be replaced, and the young way's key must still hit. Each bank takes four of the twelve
+  // ordered way pairs.
+  bit [191:0] oldest_keys[$];
+  int         oldest_young[$];
+  int         oldest_old[$];
+
+  task automatic oldest_rows(int step, int skip_shard, int skip_bank);
+    int rows;
+    int hits;
+    int misses;
+    traffic(MODE_OFF, 0, 0);
+    wait_quiet();
+    rows = oldest_young.size();
+    case (step)
+      0: begin
+        for (int s = 0; s < 4; s++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            if (s == skip_shard && b == skip_bank) continue;
+            for (int j = 0; j < 4; j++) begin
+              bit [191:0] k;
+              int pair;
+              do k = key_in_bank(s, b, 0, 255, PORT_DNS, 12'd1);
+              while (!bucket_empty(bucket_of(k)) || age_bucket_used.exists(bucket_of(k)));
+              age_bucket_used[bucket_of(k)] = 1;
+              pair = (4 * (s * BANKS + b) + j) % 12;
+              oldest_young.push_back(pair / 3);
+              oldest_old.push_back((pair / 3 + 1 + pair % 3) % 4);
+              oldest_keys.push_back(k);
+              for (int i = 0; i < 4; i++) oldest_keys.push_back(bucket_mate(k, i));
+              for (int w = 0; w < 4; w++) send_egress(oldest_keys[oldest_keys.size() - 5 + w]);
+            end
+          end
+        end
+      end
+      1: for (int r = 0; r < rows; r++) send_egress(oldest_keys[5 * r + oldest_young[r]]);
+      default: begin
+        for (int r = 0; r < rows; r++) begin
+          for (int w = 0; w < 4; w++)
+            if (w != oldest_young[r] && w != oldest_old[r]) send_egress(oldest_keys[5 * r + w]);
+          send_egress(oldest_keys[5 * r + 4]);
+        end
+        wait_quiet();
+        hits = model.observed[2];
+        misses = model.observed[3];
+        foreach (oldest_keys[i]) send_ingress(oldest_keys[i]);
+        wait_quiet();
+        if (model.observed[2] - hits != 4 * rows || model.observed[3] - misses != rows)
+          fail($sformatf("rows with one oldest way gave %0d hits and %0d misses, expected %0d and %0d",
+                         model.observed[2] - hits, model.observed[3] - misses, 4 * rows, rows));
+      end
+    endcase
+    wait_quiet();
+    traffic(MODE_SET, 100, 100);
   endtask
 
   // one key in every bank, looked up eight to fourteen advances later: the walk must have
@@ -1210,6 +1275,37 @@
       if (model.observed[2] - hits != 100 || model.observed[3] - misses != 100)
         fail($sformatf("shard %0d burst gave %0d hits and %0d misses, expected 100 and 100",
                        shard, model.observed[2] - hits, model.observed[3] - misses));
+    end
+  endtask
+
+  // Three banks of one shard take every insert and lookup, which is more than their slots
+  // serve, so lookups wait behind inserts and then leave together. Results of the three banks
+  // meet in the shard's output, where each waits in its bank's buffer, and a bank must stop
+  // issuing while four of its results are outstanding.
+  task automatic result_pileup();
+    for (int round = 0; round < 8; round++) begin
+      bit [191:0] recorded[$];
+      int shard;
+      int first;
+      int hits;
+      shard = round % 4;
+      first = (round * 7) % BANKS;
+      for (int i = 0; i < 18; i++)
+        recorded.push_back(key_in_bank(shard, (first + i % 3) % BANKS, 0, 255, PORT_DNS, 12'(i % 2)));
+      foreach (recorded[i]) send_egress(recorded[i]);
+      wait_quiet();
+      hits = model.observed[2];
+      backlog_limit = 1000;
+      for (int i = 0; i < 36; i++) begin
+        send_egress(key_in_bank(shard, (first + i % 3) % BANKS, 0, 255, PORT_NTP, 12'(i % 2)));
+        if (i % 2 == 0) send_ingress(recorded[i / 2]);
+        else send_ingress(key_in_bank(shard, (first + (i / 2) % 3) % BANKS, 0, 255, PORT_NTP, 12'(i % 2)));
+      end
+      wait_quiet();
+      backlog_limit = 8;
+      if (model.observed[2] - hits != 18)
+        fail($sformatf("shard %0d, three banks from bank %0d: %0d of 18 recorded keys hit after the pile-up",
+                       shard, first, model.observed[2] - hits));
     end
   endtask
 
