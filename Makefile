@@ -156,7 +156,8 @@ $(foreach level,$(LEVELS),$(eval $(call layout_check,$(level))))
 # every level from the committed files to GDS, the whole sign-off on each, the shift
 # configurations, the own checks and the hand-off views. The shard's runs go beside the top's
 # layout, and the top's shift run beside its whole sign-off; every step runs, and the target
-# fails at the end if any of them failed. SIGNOFF_ARGS=--release applies the release bars.
+# fails at the end if any of them failed. SIGNOFF_ARGS=--record writes the whole runs' figures
+# to runs/signoff.csv, which the release runs then compare with.
 SIGNOFF_ARGS :=
 SIGNOFF_THREADS := 10
 SHIFT_THREADS := 2
@@ -169,15 +170,21 @@ signoff:
 	  $(MAKE) signoff-shift-rrm_shard > $(BUILD)/signoff/rrm_shard_shift.log 2>&1 & shift=$$!; \
 	  $(MAKE) final-rrm check-power-sources check-pin-table; layout=$$?; \
 	  wait $$shard; shard=$$?; wait $$shift; shift=$$?; \
-	  tail -3 $(BUILD)/signoff/rrm_shard.log $(BUILD)/signoff/rrm_shard_shift.log; \
+	  tail -n 3 $(BUILD)/signoff/rrm_shard.log $(BUILD)/signoff/rrm_shard_shift.log; \
 	  test $$layout -eq 0 || exit 1; \
 	  $(MAKE) signoff-shift-rrm > $(BUILD)/signoff/rrm_shift.log 2>&1 & top_shift=$$!; \
 	  signoff run signoff/rrm.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS); top=$$?; \
-	  wait $$top_shift; top_shift=$$?; tail -3 $(BUILD)/signoff/rrm_shift.log; \
+	  wait $$top_shift; top_shift=$$?; tail -n 3 $(BUILD)/signoff/rrm_shift.log; \
 	  $(MAKE) own-checks; own=$$?; \
 	  $(MAKE) views; views=$$?; \
 	  echo "signoff: rrm_shard $$shard, rrm $$top, shift $$shift and $$top_shift, own checks $$own, views $$views"; \
 	  test $$shard -eq 0 -a $$top -eq 0 -a $$shift -eq 0 -a $$top_shift -eq 0 -a $$own -eq 0 -a $$views -eq 0
+
+# the release bars at each level, on the layouts and records of make signoff
+.PHONY: release
+release:
+	signoff run signoff/rrm_shard.toml --release -j 4 --out $(BUILD)/signoff/rrm_shard.release
+	signoff run signoff/rrm.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rrm.release
 
 # power and static IR drop in scan shift, from each level's shift configuration; the top counts
 # each shard copy at the power of the shard's shift run
