@@ -488,27 +488,32 @@ BIST modes it runs at 672 ps, and scan shift runs on the same port at 5.0 ns.
 ``tck`` runs at 20 ns, asynchronous to ``clk``, and clocks only the TAP.
 
 Each shard builds a clock tree from its ``clk`` pin, and its insertion
-delay is budgeted. The top builds one tree for its sinks and the four shard
-pins, and balances its sinks to the delay at a shard pin plus the insertion
-delay of the shard. Port registers on both sides of a shard boundary then
-see the same latency.
+delay is budgeted. The top builds one tree for its own sinks, and each
+shard pin gets a trunk of its own from behind the tree's root, padded so
+that the pin's arrival plus the shard's mean insertion delay (the mean of
+the minimum and maximum clock tree paths of its view) meets the mean
+arrival at the top's registers. Port registers on both sides of a shard
+boundary then see the same latency.
 
 =======  ==================================  ==============================  ==========================
-level    root                                insertion delay at SS           measured (first full pass
-                                                                             run 7, slow corner)
+level    root                                insertion delay at SS           measured (release run,
+                                                                             slow corner)
 =======  ==================================  ==============================  ==========================
-shard    ``clk`` pin, south edge             300 ps budget                   mean 300 ps, skew 23 ps
-top      ``clk`` pin, south edge, inner      shard pin delay + shard         mean 530 ps, skew 52 ps,
-         corner                              insertion delay                 shard registers 39 to
-                                                                             50 ps after the top's mean
+shard    ``clk`` pin, south edge             300 ps budget                   mean 306 ps, skew 25 ps
+top      ``clk`` pin, south edge, inner      shard pin delay + shard         mean 550 ps, skew 41 ps,
+         corner                              insertion delay                 shard registers 15.9 to
+                                                                             27.3 ps after the top's
+                                                                             mean
 =======  ==================================  ==============================  ==========================
 
 The shard budget was 150 ps until the first shard tree, which needed
-300 ps for 11,600 sinks. The top tree takes the shard insertion delay from
-the shard timing view, so the budget moves the insertion delay of the top
-rather than a margin. The top tree leaves the shard registers about 45 ps
-after the mean of the top registers, more than the 33.6 ps that the plan
-allows at ports. This is open.
+300 ps for 11,600 sinks. The top takes the shard insertion delay from the
+shard timing view, so the budget moves the insertion delay of the top
+rather than a margin. The stock tree balanced each shard pin to the
+earliest path of the view and left the shards' registers 39 to 50 ps after
+the top's mean (first full pass run 7), so the trunks were added. The tree
+is built on the kit's extraction rules, because the platform's clock wire
+values misjudge deep and shallow branches by different amounts.
 
 Clock gates (``rrm_clock_gate``) serve large register groups with a common
 enable, such as queue entries, reorder-buffer slots and row registers. Their
@@ -556,11 +561,11 @@ record).
 ===============================  ======  =======================  ===========================
 chains                           count   length                   measured
 ===============================  ======  =======================  ===========================
-shard                            16      within 3% of each other  to be measured (shard scan
-                                                                  stitching)
-top                              16      within 3% of each other  to be measured (top scan
-                                                                  stitching)
-serial (top chain + 4 shards)    16      sum of five chains       to be measured
+shard                            16      within 3% of each other  714 to 715 flops (release
+                                                                  run)
+top                              16      within 3% of each other  497 to 498 flops (release
+                                                                  run)
+serial (top chain + 4 shards)    16      sum of five chains       3,354 to 3,358 cycles
 ===============================  ======  =======================  ===========================
 
 Each shard has one March C- sequencer (``rrm_shard_bist``) with a comparator
@@ -629,15 +634,19 @@ Port budgets
 ===============================  =========  =================  ===================
 ports                            outside    inside             measured slack
 ===============================  =========  =================  ===================
-ingress inputs, ``ing_ready``    270 ps     672 - 270 - 20     to be measured
-                                            = 382 ps           (top sign-off)
-egress inputs, ``egr_ready``     335 ps     317 ps             to be measured
-verdict outputs, ``vrd_ready``   300 ps     352 ps             to be measured
-TAP ports (tck)                  8.0 ns     11.98 ns           to be measured
-scan ports (shift)               2.0 ns     2.98 ns            to be measured
+ingress inputs, ``ing_ready``    270 ps     672 - 270 - 20     +12.6 ps inputs,
+                                            = 382 ps           +135.2 ps ready
+egress inputs, ``egr_ready``     335 ps     317 ps             +3.1 ps inputs,
+                                                               +103.0 ps ready
+verdict outputs, ``vrd_ready``   300 ps     352 ps             +94.9 ps outputs,
+                                                               +24.8 ps ready
+TAP ports (tck)                  8.0 ns     11.98 ns           +1.67 ns
+scan ports (shift)               2.0 ns     2.98 ns            +1.06 ns
 ===============================  =========  =================  ===================
 
-Every top port is registered at the edge.
+Every top port is registered at the edge. The measured slack is the
+sign-off setup slack at SS of the release run's layout, in functional mode
+for the core ports and the TAP, and in shift for the scan ports.
 
 Partition ports take about 60% of the period outside the shard on each side,
 because the top side carries the wire between a corner register and the
@@ -750,15 +759,19 @@ IR drop
 =================  =============  ===============  ==============  ===============
 level              full rate      1.25 times       limit           measured
 =================  =============  ===============  ==============  ===============
-shard              0.6%           0.75%                            to be measured
-top                1.8%           2.25%                            to be measured
+shard              0.6%           0.75%                            0.24%
+top                1.8%           2.25%                            1.07%
 sum                2.4%           3.0%             3.0%
 =================  =============  ===============  ==============  ===============
 
 The same shares hold in shift. Macros are counted at 3.0 mW for each
 256x128 (30 mW a shard at ``BANKS`` = 10) and 4.0 mW for each 2048x39 (16 mW
 at the top). Cell power comes from the activity of the testbench workload
-run and is to be measured. The bumps stand at 50 um pitch over the L only.
+run. The bumps stand at 50 um pitch over the L only. Measured in shift,
+the drop is 0.049% in a shard and 0.66% (VDD) and 0.61% (VSS) at the top
+(release run). Over each shard the top's grid has M7 straps every 2.7 um,
+two of them beside the shard's centre line where its current enters, and
+M8 and M9 run at 5.4 um pitch.
 
 Credits and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -833,12 +846,11 @@ instruction BIST_STATUS                                    10      298
 data register, 45 bits                                     50      1,488
 total                                                      85      about 23,000
 limit                                                              30,000
-done after the BIST_CTRL update, RTL                               21,340 (tap_reset
+done after the BIST_CTRL update, RTL                               21,577 (tap_reset
                                                                    run)
-on the final netlist                                               to be measured
-                                                                   (BIST simulation
-                                                                   of the final
-                                                                   netlist)
+on the final netlist, seen at the TAP poll                         21,979 (release
+                                                                   run, also with
+                                                                   SDF at SS and FF)
 =========================================================  ======  ==================
 
 The 256-word banks finish after 2,560 cycles. The margin of about 7,000 core

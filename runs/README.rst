@@ -28,6 +28,11 @@ top        FP 5       final     -13.5      -223.3    -4.9      0         0      
 top        FP 6       final     +3.7       0         +16.2     0         0            first full pass
 shard      FP 7       final     +7.1       0         +9.3      0         0            first full pass
 top        FP 7       final     +10.6      0         +0.6      0         0            first full pass
+shard      trial D    final     +7.1       0         +9.3      0         0            closure
+top        trial E    final     +2.9       0         +5.2      0         0            closure
+top        trial K    final     +5.4       0         +15.3     0         0            closure
+shard      C 1        final     +7.1       0         +9.3      0         0            closure, release
+top        C 1        final     +0.6       0         +7.5      0         0            closure, release
 =========  =========  ========  =========  ========  ========  ========  ===========  ===================
 
 Shard runs 1 to 4 at BANKS = 8 had 29,897 placed cells at 62.75%
@@ -40,7 +45,15 @@ figures are taken from the final report of the flow, and the slack check of
 sign-off judged runs 3 to 7 as well. The whole sign-off of FP 7 is in the
 record.
 
+Closure trials started from run 7's databases at 4 threads, one class
+each: D removes the shard's grid vias beside bank pins (nets and timing
+unchanged), E adds the second hold round of the route ECO, and K builds
+the top's trunks to the shards. The grid trial went to sign-off's IR
+check alone. C 1 joins every fix at 8 threads. Its layouts are those of
+release 1.0, and its top reads +3.1 ps of setup and +11.3 ps of hold at
+sign-off.
+
 The records are First synthesis, Shard floorplan and placement, Top
-floorplan and placement, Floorplan check on a bad layout, and First full
-pass. ``runs/signoff/`` holds excerpts of the whole sign-off of each level,
+floorplan and placement, Floorplan check on a bad layout, First full
+pass, Closure and Release 1.0. ``runs/signoff/`` holds excerpts of the whole sign-off of each level,
 and ``runs/signoff.csv`` holds its recorded figures.

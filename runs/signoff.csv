@@ -3,19 +3,19 @@ rrm,bench_bist_cycles,21577
 rrm,bench_egress_keys_per_kcycle,800
 rrm,bench_ingress_keys_per_kcycle,800
 rrm,bench_verdict_latency_cycles,15
-rrm,cell_area_um2,5734.9
+rrm,cell_area_um2,5574.74
 rrm,core_area_um2,369678
 rrm,die_area_um2,375060
 rrm,excepted_endpoints,660
 rrm,exceptions,31
-rrm,hold_slack_ns,-7.6e-05
+rrm,hold_slack_ns,0.010858
 rrm,max_delays_ns,15.672
 rrm,period_ns,0.672
-rrm,power_mw,372.727
+rrm,power_mw,372.548
 rrm,setup_slack_ns,0
 rrm,synth_cells,25301
-rrm,timed_endpoints,58060
-rrm,wire_length_um,455485
+rrm,timed_endpoints,58044
+rrm,wire_length_um,454801
 rrm_shard,bench_bist_cycles,21577
 rrm_shard,bench_egress_keys_per_kcycle,800
 rrm_shard,bench_ingress_keys_per_kcycle,800
