@@ -50,8 +50,8 @@ each: D removes the shard's grid vias beside bank pins (nets and timing
 unchanged), E adds the second hold round of the route ECO, and K builds
 the top's trunks to the shards. The grid trial went to sign-off's IR
 check alone. C 1 joins every fix at 8 threads. Its layouts are those of
-release 1.0, and its top reads +3.1 ps of setup and +11.3 ps of hold at
-sign-off.
+release 1.0, and its top reads +3.1 ps of setup and +10.9 ps of hold at
+sign-off (+11.3 ps in the functional mode).
 
 The records are First synthesis, Shard floorplan and placement, Top
 floorplan and placement, Floorplan check on a bad layout, First full

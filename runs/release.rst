@@ -23,8 +23,10 @@ shared the machine, and was run again alone. The top's release run started
 beside that second recorded run and was killed for memory too, and a third
 release run, started alone after the own checks, had passed every check
 but DRC and the record when the session stopped in its DRC (471 of 776
-windows drawn, none failing so far). The top's release bars are therefore
-not shown; its recorded run passed DRC on the same windows.
+windows drawn, none failing so far). A fourth, run alone later in the same
+checkout on the same layouts, passed every check,
+DRC on all 776 windows and the record's comparison included, in 50
+minutes at 12 cores.
 
 The layouts are identical to those of closure run 1 (the same final DEF of
 each level, byte for byte), which the flow gives at a fixed thread count.
@@ -42,7 +44,7 @@ run                                        verdict
 ``rrm_shard``, ``--record``                SIGNOFF PASS, 28 checks passed
 ``rrm_shard``, ``--release``               SIGNOFF PASS, 29 checks passed (the record check too)
 ``rrm``, ``--record``                      SIGNOFF PASS, 29 checks passed
-``rrm``, ``--release``                     not finished: 26 checks passed, stopped in DRC
+``rrm``, ``--release``                     SIGNOFF PASS, 30 checks passed (the record check too)
 ``rrm_shard`` shift configuration          power and ir pass (``--only``, so PARTIAL by design)
 ``rrm`` shift configuration                power and ir pass (``--only``, so PARTIAL by design)
 =========================================  ==========================================================
@@ -112,8 +114,11 @@ limit at 600 ps (597 violations).
 What was not run
 ----------------
 
-The top's release run did not finish, as said above. The release bars
-were not applied in the same run as the record, for the reason above. ``make signoff`` as a whole was not run to its end in one
-piece; every step of it was run, by hand where it stopped. CI was run on
-commit ``6919321`` (16 min 22 s), not on the release commit, whose changes
-after it are in the bench.
+The release bars were not applied in the same run as the record, for the
+reason above. ``make signoff`` as a whole was not run to its end in one
+piece; every step of it was run, by hand where it stopped. ``make
+release`` was not run as a target; its two commands were run by hand, the
+top's at 12 cores where the target gives 10. CI ran on
+commit ``217f02b`` (15 min 14 s), whose changes after ``20c131b`` are in
+documents, records and the Makefile's sign-off targets; it runs no layout
+deck and no gate-level run (README, Building and testing).

@@ -19,11 +19,10 @@ that states it. Its layouts were built from a clean checkout with an empty
 build folder. The whole `signoff run` of each level on them gives
 `SIGNOFF PASS` (28 checks for `rrm_shard`, 29 for `rrm`), with the figures
 recorded in `runs/signoff.csv`, and nothing is in `signoff/pending`. The
-release bars (`--release`) give `SIGNOFF PASS` for `rrm_shard`. The top's
-release run had passed 26 checks, every one but DRC and the record, when
-the session stopped at its DRC (471 of 776 windows drawn, none failing so
-far), so the release bars are not yet shown at the top; the top's recorded
-run passed DRC on the same 776 windows. The figures below come from those runs, the shift
+release bars (`signoff run --release`, which also compares every figure
+with the record) give `SIGNOFF PASS` at both levels: 29 checks for
+`rrm_shard` and 30 for `rrm`. The design is signed off at both levels.
+The figures below come from those runs, the shift
 configurations, the own checks and the gate-level runs on the same
 layouts (`runs/release.rst`, which also says which steps of `make signoff`
 were run by hand). The closure record (`runs/closure.rst`) gives the cause
@@ -54,7 +53,7 @@ and fix of each class that the first full pass left open.
 | mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 and 18, shard 28 and 19 | sign-off mutants |
 | coverage, lines and branches | 90% | top 99.6% and 99.6%, shard 100% | sign-off coverage |
 | bench run time | under 40 s | top 27.2 s, shard 26.0 s | sign-off bench |
-| CI | near 30 minutes | 16 min 22 s on commit `6919321`, beside a whole sign-off run on the same machine | `make ci` |
+| CI | near 30 minutes | 15 min 14 s on commit `217f02b`, which changes only documents, records and the Makefile's sign-off targets after `20c131b` | `bash .ci/run` on a clean clone |
 
 Every figure that touches an SRAM rests on the kit's typical-only SRAM
 views and is an estimate, and so are the power and IR figures, which take
