@@ -111,6 +111,31 @@ hold buffers at 15.2%, SLVT at 46.9%, utilization at 61.7%, register skew of
 one flop longer than its list, and an SDF with one march register's setup
 limit at 600 ps (597 violations).
 
+Further DRC draws
+-----------------
+
+Sign-off's DRC runs the deck on a drawn sample of windows, and ``--seed``
+draws others. On the release layouts, ``signoff run --only drc`` ran with
+further seeds, each with an ``--out`` of its own. Every draw passed.
+
+=====  ==============  ======================  ============================
+level  seeds           windows a draw          result
+=====  ==============  ======================  ============================
+shard  0 to 18         73 of 361               no violation in any draw
+top    0 to 2          776 of 3,876            no violation in any draw
+=====  ==============  ======================  ============================
+
+Seed 0 is the draw of the whole runs. The shard's 19 draws reach 222
+distinct windows between them, counted by the position of each window's
+clipped shapes, and the count grew by two or three a draw from the tenth
+on. Of the 139 windows never drawn, 107 lie at least half over a bank,
+where the shard's GDS holds only the banks' LEF pins and the wiring above
+them, and 27 lie clear of the banks, mostly in the logic of the shard's
+south-east corner. The top's draws hold the shards' contents as well,
+with the banks as empty cells, as in the top's GDS. Their distinct count
+is not given, because windows over the policy SRAMs hold too few shapes to
+place them.
+
 What was not run
 ----------------
 

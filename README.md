@@ -79,9 +79,10 @@ the policy SRAMs', and the bench may not reach inside the design), one
 bank's ready threshold bit (only the timing of ready changes) and two scan
 inversions in the control draw (the interface allows either polarity of a
 chain); in the shard one bank's result buffer count, issue without result
-room, and a sweep-slot condition in the control draw. The shard's DRC is
-sampled: the whole run draws 73 of 361 windows, and the closure trial drew
-194 over nine draws. Equivalence of the stitched top leaves out the data
+room, and a sweep-slot condition in the control draw. The decks run on
+sampled windows: 19 draws of the shard's DRC on the release layout passed
+on 222 of its 361 windows between them (most of the rest lie over banks),
+and three draws of the top's passed on 776 of 3,876 windows each. Equivalence of the stitched top leaves out the data
 pins of the 64 lockup latches between the top chains and the shards, so the
 shift paths rest on the gate-level scan runs. The timed gate-level runs
 carry no OCV derate and no timed X-check. The statement's size estimates
