@@ -234,3 +234,114 @@ of the key and way fields, the 13-stage latency against 16, the shard area at
 fault in them. The bench runs, sign-off checks and layout simulations named
 above ran in the release run (runs, Release 1.0); the Murphi models run
 apart from it (make model).
+
+Release 1.1: monitor mode
+-------------------------
+
+The monitor-mode change was reviewed before its design work by a reader
+who had no part in it and who was given only the interface specification
+and the plan of release 1.0 and the text of the change, with its intended
+realization (mode register at the configuration decode, applied by the
+ingress dispatch, no stall of the ingress port) and the ECO method. Cases
+E1 to E8 come from that review. Cases F1 to F3 were found by runs during the
+ECO. The monitor test is the bench run selected by ``+test=monitor`` of
+release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 47 8 25 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A mode write that does not stall the ingress port needs a 16-bit
+       compare of ``ing_key[143:128]`` from the pins in front of the
+       ``ing_ready`` register, on inputs with 270 ps outside and little
+       inner margin, and the ECO may not move or resize the cells on that
+       path. The first ECO trial placed that compare and missed by 231 ps
+       at the ``ing_ready`` register and by 43 ps at ``port_key`` registers
+       that share the pins.
+     - high
+     - The port is left as in release 1.0: a mode write drops ``ing_ready``
+       like every configuration write. The target and index of a mode
+       packet are compared from the configuration pipeline's registers one
+       stage before the decode.
+     - sign-off slack of the ECO, every mode and corner; monitor test
+       (``ing_ready`` around mode writes)
+   * - E2
+     - Without the stall, a mode write at ``tw`` and a policy write at
+       ``tw + 1`` are in flight together, a state that release 1.0 never
+       had, and the release of the first write's stall could end the
+       second's early, so a key would read the old policy word.
+     - high
+     - Removed by the fix of E1. Every write packet stalls the port, and
+       the set and clear of the stall are those of release 1.0.
+     - monitor test (mode write followed by other writes); bench runs of
+       release 1.0 on the patched RTL
+   * - E3
+     - The change placed the mode register five registers after the port
+       register. The order rule holds only if the register is written in
+       the same cycle of the packet pipeline as the one in which the
+       dispatch registers a key's action. An offset gives keys next to the
+       write the wrong setting.
+     - medium
+     - The mode register loads at the configuration decode, in the cycle in
+       which the decode decides the answer, and the dispatch registers the
+       converted action of a key in the same cycle of the key's pipeline,
+       as the interface specification's Mode writes table states.
+     - monitor test (keys of one bucket before and after the write, with
+       the bank queue loaded)
+   * - E4
+     - A netlist difference between a new synthesis and the routed layout
+       lists every scan, tree and repair cell as removed, and nothing ties
+       the patched layout to the patched RTL.
+     - high
+     - The difference is taken between the synthesized netlists of release
+       1.0 and of the patched RTL by the router's netlist update, which
+       keeps every matching cell: 33 cells and 30 reconnected pins. Gates
+       that the layout of release 1.0 had restructured are laid again from
+       release 1.0's netlist. The ECO's netlist is proved equal to the
+       patched RTL and goes through the whole sign-off run and the
+       gate-level runs.
+     - equivalence of the ECO's netlist; sign-off ``frozen``, ``equiv``,
+       ``drc``, ``lvs``, ``antenna`` of the ECO
+   * - E5
+     - Repair limited to the changed nets misses unchanged paths slowed by
+       new loads, such as the key pins or a clock leaf with one more flop.
+     - medium
+     - The repair is limited to new cells and changed nets, and the check
+       is the whole sign-off timing of the ECO in every mode and corner.
+     - sign-off slack and clocks of the ECO
+   * - E6
+     - A new flop stitched across a clock branch without the lockup and
+       test-mode gating, or at a chain end or partition crossing, breaks
+       shift hold or functional timing, and one more inverting flop changes
+       the length and inversion of its chain.
+     - medium
+     - A new flop joins a chain between two flops of its own clock branch,
+       next to the nearest chain link, and takes its clock and scan enable
+       from that branch. The chains are traced again from the ECO's netlist
+       for the scan check and the gate-level scan runs.
+     - scan check of the ECO's netlist; gate-level scan runs in both
+       configurations
+   * - E7
+     - With ``monitor`` set, the action, counter and register text of
+       release 1.0 no longer holds, and the reset, BIST and TAP behaviour
+       of the new register is unstated.
+     - medium
+     - The interface specification describes release 1.1: the mode register,
+       monitor mode, counters 4 and 5 by the verdict's action, the ordering
+       table and the reset rule, and lists the changes from release 1.0.
+     - monitor test against the reference model of release 1.1
+   * - E8
+     - With ``monitor`` set, counter 4 stays still and converted drops look
+       like true pass-and-mark misses, so software cannot count the drops
+       that the new policy words would have made.
+     - low
+     - None. The change counts a converted drop in counter 5, as asked.
+       Counter 3 still counts every miss, and software can read the miss
+       actions from its own policy words.
+     - none

@@ -9,6 +9,8 @@ that matches no live request, gets the customer's miss action. Everything
 in this document is seen at the ports of the top level ``rrm``, or at the
 ports of the hardened partition ``rrm_shard`` where stated. All ports are
 synchronous to ``clk`` except the TAP ports (``tck``) and the two resets.
+This document describes release 1.1, which adds monitor mode to release 1.0
+(see Changes in release 1.1).
 ``BANKS`` is the number of bucket banks in each shard and is a constant
 of the package ``rrm_pkg``. It is 10 in this implementation, which gives
 44 macros.
@@ -161,6 +163,18 @@ The action is 0 for a hit or a bypass, and the customer's miss action for
 a miss. Action 2 passes the packet and tells the traffic manager to count
 it.
 
+Monitor mode
+~~~~~~~~~~~~
+
+While the ``monitor`` bit of the mode register (target 5) is set, a miss
+whose miss action is 1 (drop) gets action 3 (pass-and-mark) in its verdict
+word. The miss action is taken from the customer's policy word after
+SECDED correction, so a word with one flipped bit is converted like a clean
+one, and a word with two flipped bits is zero and gives a bypass. Hits,
+bypasses, misses of action 0, 2 or 3, the hit, checked and class fields and
+the verdict latency are the same as with ``monitor`` clear. The egress pipe
+does not use the bit. Which setting a key gets is stated under Ordering.
+
 Epochs and aging
 ----------------
 
@@ -193,21 +207,25 @@ bits          field
 [95:64]       data-bit flip mask, policy writes only (ECC test)
 [102:96]      check-bit flip mask, policy writes only (ECC test)
 [143:128]     target: 0 policy word, 1 class entry, 2 epoch length,
-              3 sweep interval, 4 pending-change count
+              3 sweep interval, 4 pending-change count, 5 mode
 [171:160]     index: customer, class entry (0 to 15), or counter
               ``{counter[2:0], half}`` with bits [11:4] zero
 [175:172]     kind
 ============  =============================================================
 
 Every configuration packet is answered on the verdict port in its slot of
-the packet order.
+the packet order. The target is compared on all 16 bits and the index on
+all 12 bits, so a target above 5, or an index outside the range given in
+the Registers table, answers error and changes nothing (for example target
+``0x0105``, or target 5 with index ``0x010``).
 
 ==========  =======================================================
 [31:30]     answer
 ==========  =======================================================
 1           done; [29:0] holds read data, 0 after a write
-2           busy (a write found the pending-change queue full and
-            changed nothing)
+2           busy (a write that needs a new pending-change queue
+            entry while the queue holds four, see Protection
+            changes, and changed nothing)
 3           error (an unknown kind, target or index, a write to a
             read-only target, or a read of a word with two flipped bits)
 ==========  =======================================================
@@ -229,12 +247,17 @@ target         index   access  reset        content
                                             value + 1 cycles)
 4 pending      0       RO      0            [2:0] entries in the
                                             pending-change queue
+5 mode         0       RW      0            [0] ``monitor``, [29:1] read 0
 =============  ======  ======  ===========  ==================================
 
 A policy write with flip masks stores the word's codeword with those bits
-inverted, in both copies. A write of the epoch length restarts the current
-epoch's cycle count. Reset clears the class tables, epoch length, sweep
-interval and counters. The init walk clears the policy words.
+inverted, in both copies. The flip masks of writes to other targets are
+ignored. A write of the epoch length restarts the current epoch's cycle
+count. A write of the mode register sets ``monitor`` to data bit 0 and
+ignores data bits [31:1]. Reset clears the class tables, epoch length,
+sweep interval, mode register and counters. The init walk clears the policy
+words. The init walk, BIST and a TAP reset leave the class tables, epoch
+length, sweep interval and mode register unchanged.
 
 Counters
 ~~~~~~~~
@@ -253,14 +276,17 @@ counter  counts
 1        bypass verdicts
 2        hits
 3        misses
-4        misses dropped (action 1)
-5        misses passed and marked (action 3)
+4        misses whose verdict has action 1 (drop)
+5        misses whose verdict has action 3 (pass-and-mark)
 6        bucket replacements reported by the shards
 7        policy words read with one or two flipped bits, both pipes
 =======  ==================================================================
 
-Counter 6 counts a replacement within 32 cycles of the insert's
-acceptance, with no order against verdicts.
+Counters 4 and 5 count by the action field of the verdict word as it
+leaves the port. With ``monitor`` set a drop miss is reported as action 3,
+so it counts in counter 5, and counter 4 counts nothing. Counter 6 counts a
+replacement within 32 cycles of the insert's acceptance, with no order
+against verdicts.
 
 Protection changes
 ~~~~~~~~~~~~~~~~~~
@@ -282,7 +308,8 @@ widening. In detail, a write of value ``V`` to an entry:
   copy is set to ``V``.
 
 A write that would need a new queue entry while the queue holds four
-others is answered busy and changes nothing. The init walk empties the
+others is answered busy and changes nothing. No other write answers busy,
+and writes of targets 2, 3 and 5 never do. The init walk empties the
 queue. Window, action and reserved bits are not held back.
 
 Ordering
@@ -311,20 +338,70 @@ in or before ``tw`` use the old egress copy, those accepted at ``tw + 16``
 or later the new one, and between the two the order is free. Reads and
 counter reads do not stall the port.
 
+Mode writes
+~~~~~~~~~~~
+
+A write of target 5 takes effect in ingress packet order. Like every
+configuration write it drops ``ing_ready`` from the next cycle (see Ready
+rules), but it takes no slot of the egress pipe, leaves ``egr_ready`` as it
+would be without it and never answers busy. Every ingress packet accepted
+after the write sees the new ``monitor`` value, and every packet accepted
+before it sees the old one, whatever the bank queues, the sweep and the
+reorder buffer do. A key's action is fixed before the key reaches its bank.
+For a write ``W`` of target 5 accepted in cycle ``tw``:
+
+======================================  =====================================
+case                                    outcome
+======================================  =====================================
+key accepted in or before ``tw - 1``    old setting, even if its lookup
+                                        waits in a bank queue or its verdict
+                                        leaves after ``W``'s answer
+first key accepted after ``W``, when    new setting
+``ing_ready`` rises again
+any later key                           new setting, until the next mode
+                                        write
+two keys of one bucket, one before      the earlier key gets the old
+``W`` and one after, both missing       setting, the later key the new one,
+                                        in either order of their bank service
+read of target 5 accepted after ``W``   done, data ``monitor`` as set by
+                                        ``W`` or by a later mode write
+                                        accepted before the read
+read of target 5 accepted before ``W``  the value from before ``W``
+two mode writes, each accepted when     a key after the second gets the
+``ing_ready`` rises again               second write's value, a key
+                                        between them the first's
+counter read accepted after ``W``       every earlier verdict counted by
+                                        the action in its word, so with
+                                        ``W`` setting ``monitor`` the drop
+                                        misses of keys before ``W`` are in
+                                        counter 4 and those after it in
+                                        counter 5
+write of target 5 answering error       ``monitor`` unchanged
+(index not 0)
+``W`` accepted in the last ready cycle  ``W`` gets no answer, and
+before a core reset                     ``monitor`` is 0 in the first ready
+                                        cycle after the init walk, whether
+                                        ``W`` was applied or not
+BIST run, TAP reset, init walk          ``monitor`` unchanged
+======================================  =====================================
+
+A mode write answers done with data 0 in its own slot of the packet order.
+
 Ready rules
 -----------
 
 ``egr_ready`` and ``ing_ready`` are 0 during a core reset, the init walk
-and BIST. ``ing_ready`` is also 0 while a configuration write is applied, in
-the cycle that a maturing pending change steals to write the ingress copy,
+and BIST. ``ing_ready`` is also 0 while a configuration write is applied
+(every write packet, whatever its target and index), in the cycle that a
+maturing pending change steals to write the ingress copy,
 two cycles after the reorder buffer holds more than 60 of its 64 slots,
 and while some bank of some shard has fewer than five of the ingress
 pipe's eight queue credits free. Because ``ing_ready`` follows the
 reorder buffer's level two cycles late, up to three more packets can be
 accepted after the level passes 60, so with ``vrd_ready`` held at 0
 exactly 66 packets are accepted: 64 fill the reorder buffer and two wait
-in the verdict port. ``egr_ready`` is also 0 in a cycle that a configuration
-write steals, and while some bank has fewer than four of the egress pipe's
+in the verdict port. ``egr_ready`` is also 0 in a cycle that a policy write
+steals, and while some bank has fewer than four of the egress pipe's
 credits free. No accepted key waits at the port, and its latency to the
 bank queue is fixed.
 
@@ -341,8 +418,9 @@ synchronizer, whose second stage clears the ready registers, and reaches the
 rest of the core through further registers. ``egr_ready`` and ``ing_ready``
 therefore fall before any logic enters reset. Every packet accepted before
 the reset is dropped, with no verdict, and ``vrd_valid`` is 0 from the cycle
-the reset reaches the logic until the next verdict. The TAP keeps its state,
-including SCAN_CFG and BIST_CTRL. When the reset ends, the init walk clears
+the reset reaches the logic until the next verdict. The mode register is
+cleared, so ``monitor`` is 0 from the first ready cycle. The TAP keeps its
+state, including SCAN_CFG and BIST_CTRL. When the reset ends, the init walk clears
 every bank row (256 cycles) and every policy word (2,048 cycles), empties
 the pending-change queue, and then both ready outputs rise. If BIST_CTRL
 still requests BIST, BIST restarts first.
@@ -350,7 +428,9 @@ still requests BIST, BIST restarts first.
 ``trst_n`` resets the TAP alone. The controller goes to Test-Logic-Reset,
 the instruction becomes IDCODE, and SCAN_CFG and BIST_CTRL clear. The core
 then leaves test mode, and a BIST run stops. Leaving BIST starts the init
-walk. Traffic that is running with BIST off is not disturbed. ``trst_n``
+walk. Traffic that is running with BIST off is not disturbed, and the
+mode register keeps its value through ``trst_n``, BIST and the init walk
+that follows BIST. ``trst_n``
 may fall at any time, and must rise with ``tms`` held at 1, so that the
 controller stays in Test-Logic-Reset at the first ``tck`` edge after it.
 
@@ -449,3 +529,18 @@ A shard accepts one insert and one lookup per cycle. The top does not send
 a bank more requests of one pipe than the eight credits of that pipe allow. A
 credit pulse returns one entry. The shard returns at most one result and
 one replacement per cycle, and holds the rest.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the mode register (target 5) and monitor mode. The rest of
+the interface is as in release 1.0, with these differences:
+
+* A read of target 5 answers done with ``monitor`` in bit 0, and a write of
+  target 5 with index 0 answers done. In release 1.0 both answered error.
+* With ``monitor`` set, a drop miss is reported as action 3 and counts in
+  counter 5 instead of counter 4.
+* The busy answer is defined by the pending-change queue rule alone
+  (Protection changes). This states the release 1.0 behaviour more
+  exactly, and no write answers busy in release 1.1 that did not in
+  release 1.0.

@@ -25,6 +25,10 @@ package rrm_model_pkg;
   localparam int REPLACEMENT_DELAY = 32;
   localparam int DEFAULT_EPOCH_LENGTH = 28'h0100000;
 
+  // Release 1.1 adds the mode register (target 5). A bench of release 1.1 sets this to 1 before
+  // its first packet; left at 0 the model answers target 5 with an error, as release 1.0 does.
+  bit mode_register = 0;
+
   typedef struct packed {
     bit        valid;
     bit [23:0] fp;
@@ -175,6 +179,7 @@ package rrm_model_pkg;
     bit        class_port_unknown[CLASS_ENTRIES];
     bit [27:0] epoch_length;
     bit [2:0]  sweep_interval;
+    bit        monitor;
     pending_t  pending[$];
     egress_change_t egress_changes[$];
 
@@ -224,6 +229,7 @@ package rrm_model_pkg;
       foreach (class_port_unknown[i]) class_port_unknown[i] = 0;
       epoch_length = 28'(DEFAULT_EPOCH_LENGTH);
       sweep_interval = 0;
+      monitor = 0;
       fixed_min.delete();
       fixed_max.delete();
       count_start = t;
@@ -429,6 +435,9 @@ package rrm_model_pkg;
       prot = (cls != 0) && word[cls];
       window = (word[18:16] == 3'd7) ? 3'd6 : word[18:16];
       action = word[20:19];
+
+      // monitor mode: a drop becomes pass-and-mark, fixed at acceptance
+      if (monitor && action == 2'd1) action = 2'd3;
     endfunction
 
     // egress copy as it stood before the last n changes
@@ -781,7 +790,7 @@ package rrm_model_pkg;
         return;
       end
 
-      if (target > 4 || (target == 1 && index >= 16) || (target >= 2 && index != 0)
+      if (target > (mode_register ? 5 : 4) || (target == 1 && index >= 16) || (target >= 2 && index != 0)
           || (kind == 1 && target == 4)) begin
         e.what = $sformatf("bad %s target %0d index %0d", kind == 1 ? "write" : "read", target, index);
         error_answer(e);
@@ -805,6 +814,10 @@ package rrm_model_pkg;
         end
         3: begin
           sweep_interval = data[2:0];
+          e.allow({2'd1, 30'd0});
+        end
+        5: begin
+          monitor = data[0];
           e.allow({2'd1, 30'd0});
         end
         default: error_answer(e);
@@ -857,6 +870,7 @@ package rrm_model_pkg;
           pending_count_range(t, lo, hi);
           for (int n = lo; n <= hi; n++) e.allow({2'd1, 27'd0, 3'(n)});
         end
+        5: e.allow({2'd1, 29'd0, monitor});
         default: error_answer(e);
       endcase
     endfunction
