@@ -243,8 +243,7 @@ who had no part in it and who was given only the interface specification
 and the plan of release 1.0 and the text of the change, with its intended
 realization (mode register at the configuration decode, applied by the
 ingress dispatch, no stall of the ingress port) and the ECO method. Cases
-E1 to E8 come from that review. Cases F1 to F3 were found by runs during the
-ECO. The monitor test is the bench run selected by ``+test=monitor`` of
+E1 to E8 come from that review. The monitor test is the bench run selected by ``+test=monitor`` of
 release 1.1.
 
 .. list-table::

@@ -6,14 +6,17 @@ CHECK_CASES := tests/cases
 CHECK_STAGE := final
 CHECK_STAGE_rrm_shard = $(CHECK_STAGE)
 CHECK_STAGE_rrm = $(CHECK_STAGE)
+# folder of each level's layout; the ECO's checks point the top at the ECO's folder
+CHECK_DIR_rrm_shard = $(BUILD)/rrm_shard
+CHECK_DIR_rrm = $(BUILD)/rrm
 check_routed = $(if $(filter floorplan placed,$(CHECK_STAGE_$(1))),,1)
 check_clocked = $(if $(filter floorplan placed,$(CHECK_STAGE_$(1))),0,1)
 
 # The checks read the layout database, and with CHECK_TOOL=$(OPENROAD) they need CHECK_LAYOUT=def.
 CHECK_TOOL = $(PNR_TOOL)
 CHECK_LAYOUT := odb
-check_layout_odb = CHECK_ODB=$(BUILD)/$(1)/$(CHECK_STAGE_$(1)).odb
-check_layout_def = CHECK_DEF=$(BUILD)/$(1)/$(CHECK_STAGE_$(1)).def CHECK_LEFS="$(CHECK_LEFS_$(1))"
+check_layout_odb = CHECK_ODB=$(CHECK_DIR_$(1))/$(CHECK_STAGE_$(1)).odb
+check_layout_def = CHECK_DEF=$(CHECK_DIR_$(1))/$(CHECK_STAGE_$(1)).def CHECK_LEFS="$(CHECK_LEFS_$(1))"
 check_layout = $(call check_layout_$(CHECK_LAYOUT),$(1))
 
 # netlist and parasitics from sign-off
@@ -28,7 +31,7 @@ SIGNOFF_CORNER_slow := SS
 SIGNOFF_CORNER_fast := FF
 SIGNOFF_CORNER_typical := TT
 check_netlist_signoff = $(SIGNOFF_OUT_$(1))/layout/final.v
-check_netlist_own = $(BUILD)/$(1)/$(CHECK_STAGE_$(1)).v
+check_netlist_own = $(CHECK_DIR_$(1))/$(CHECK_STAGE_$(1)).v
 check_spef_signoff = $(SIGNOFF_OUT_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 check_spef_own = $(CHECKS)/$(1)/$(CHECK_STAGE_$(1)).spef
 check_netlist = $(call check_netlist_$(CHECK_SOURCE_$(1)),$(1))
@@ -80,8 +83,11 @@ flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(CHECK_LIBS_$(2))" \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_BLOCK_SPEF="rrm_shard $(call check_spef,rrm_shard,$(2))" \
   FLAT_CLOCKED=$(FLAT_CLOCKED) FLAT_SDC=constraints/rrm_$(1).sdc FLAT_BLOCK_SDC=constraints/rrm_shard_$(1).sdc \
   FLAT_TYPICAL_MACROS="$(MACROS_rrm_shard) $(MACROS_rrm)" FLAT_PENDING=signoff/pending \
-  FLAT_TIMER_TCL=$(CHECK_TIMER_TCL)
+  FLAT_TIMER_TCL=$(CHECK_TIMER_TCL) FLAT_REFERENCE_SDC=$(call flat_reference_sdc,$(1),$(2))
 FLAT_TOP_SPEF = $(call check_spef,rrm,$(2))
+# The port budgets count from the reference pins of the top's sign-off run in the same mode and
+# corner.
+flat_reference_sdc = $(SIGNOFF_OUT_rrm)/timing/$(1)/$(SIGNOFF_CORNER_$(2))/effective.sdc
 
 .PHONY: check-flat-timing check-flat-timing-cases
 check-flat-timing: extract-checks
@@ -90,15 +96,20 @@ check-flat-timing: extract-checks
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
 	  $(call flat_env,$(mode),$(corner)) $(check_tool) flow/checks/flat_timing.tcl \
 	    > $(CHECKS)/flat_timing/$(mode)_$(corner).log 2>&1 || failed=1; \
-	  grep -E '^(PASS|FAIL|OPEN) (setup|hold|inputs|case)' $(CHECKS)/flat_timing/$(mode)_$(corner).log; \
+	  grep -E '^(PASS|FAIL|OPEN) (setup|hold|port_setup|port_hold|reference|inputs|case)' $(CHECKS)/flat_timing/$(mode)_$(corner).log; \
 	  grep -q '^flat timing check' $(CHECKS)/flat_timing/$(mode)_$(corner).log \
 	    || { echo "$(mode) $(corner): the check did not finish"; failed=1; };)) \
 	exit $$failed
 
-# A bad case is judged without the pending list, which would excuse the item that it breaks.
+# A bad case is judged without the pending list, which would excuse the item that it breaks. A
+# case named reference_* acts before the constraints are read, because they take their reference
+# pins then.
+FLAT_REFERENCE_CASES = $(wildcard $(CHECK_CASES)/flat_timing/reference_*.tcl)
 check-flat-timing-cases: extract-checks
 	@mkdir -p $(CHECKS)/flat_timing
-	$(call expect_failures,$(wildcard $(CHECK_CASES)/flat_timing/*.tcl),\
+	$(call expect_failures,$(filter-out $(FLAT_REFERENCE_CASES),$(wildcard $(CHECK_CASES)/flat_timing/*.tcl)),\
+	  $(call flat_env,func,slow) FLAT_PENDING=/dev/null $(check_tool) flow/checks/flat_timing.tcl,$(CHECKS)/flat_timing/case.log)
+	$(call expect_failures,$(FLAT_REFERENCE_CASES),FLAT_CASE_STAGE=reference \
 	  $(call flat_env,func,slow) FLAT_PENDING=/dev/null $(check_tool) flow/checks/flat_timing.tcl,$(CHECKS)/flat_timing/case.log)
 
 # threshold-voltage mix, hold buffers and utilization
