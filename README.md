@@ -14,6 +14,22 @@ BIST on every macro and an IEEE 1149.1 TAP.
 
 ## Status
 
+Release 1.1 adds monitor mode (the mode register, target 5) to release 1.0
+as a functional ECO on release 1.0's routed top. It is in progress and not
+signed off. The change is a patch in `eco/` that make applies to a copy of
+the frozen RTL and bench, and the ECO runs as make stages on the routed top
+(`make eco-final`), with its own sign-off configuration
+(`signoff/rrm_eco.toml`). On the ECO built from commit `9c69dcb` the
+sign-off `frozen` check passes (53 cells added, none removed or moved, 35
+hold buffers given the low threshold voltage in place, 129 nets rerouted)
+and the scan check passes. Open: the ECO's equivalence with the patched RTL
+(the prover found no register relation in 30 minutes and gave no verdict),
+the release 1.1 bench tests of monitor mode, the whole sign-off run of the
+ECO, its own checks and gate-level runs, and the hand-off views of 1.1.
+Release 1.0 below stays signed off, and `make views-1.0` writes its views.
+
+### Release 1.0
+
 Release 1.0 is built from commit `20c131b` and tagged `v1.0` at the commit
 that states it. Its layouts were built from a clean checkout with an empty
 build folder. The whole `signoff run` of each level on them gives
