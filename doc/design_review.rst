@@ -243,8 +243,8 @@ who had no part in it and who was given only the interface specification
 and the plan of release 1.0 and the text of the change, with its intended
 realization (mode register at the configuration decode, applied by the
 ingress dispatch, no stall of the ingress port) and the ECO method. Cases
-E1 to E8 come from that review. The monitor test is the bench run selected by ``+test=monitor`` of
-release 1.1.
+E1 to E8 come from that review. The monitor test is the bench run selected
+by ``+test=monitor`` of release 1.1.
 
 .. list-table::
    :header-rows: 1

@@ -40,6 +40,20 @@ start = "build/rrm/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is a functional ECO on the routed top of release 1.0"
 
+# The change synthesizes to 33 cells, 2 of them flip-flops. The bound allows twice that, for
+# timing and hold repair on the changed nets and the 19 repeaters of the scan enable's new branches.
+[[goal]]
+figure = "cells_added"
+max = 66
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # Scan chains are stitched after placement, so the chain ports and the shards' chain inputs are
 # rewired in the layout. Functional mode holds scan_en low, and test mode clear, which holds the
 # chain lockups into the shards at 0.
