@@ -282,7 +282,7 @@ ci-shard-after:
 ci-top:
 	$(MAKE) final-rrm check-top-floorplan check-scan-rrm check-power-sources check-pin-table
 	$(MAKE) equiv-rrm EQ_STAGE=final early-rrm
-	$(MAKE) eco-final check-scan-eco
+	$(MAKE) eco-final check-scan-eco equiv-eco
 
 # release 1.1, the monitor-mode change: the patches of eco/ on a copy of the frozen RTL and bench
 ECO_SRC := $(BUILD)/rrm_eco/src

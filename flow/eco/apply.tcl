@@ -131,6 +131,88 @@ foreach entry $pins {
   }
 }
 
+# The layout's repair swaps like pins of a gate (A and C of an AND3, say), so each moved pin is
+# found by the signal that it carried in release 1.0, traced back through the layout's buffers.
+proc eco_root {net} {
+  while {$net ne "NULL"} {
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc eco_old_net {block name} {
+  upvar #0 drivers drivers
+  if {![dict exists $drivers $name]} {
+    return ""
+  }
+  lassign [dict get $drivers $name] inst_name pin
+  if {$inst_name eq "port"} {
+    set bterm [$block findBTerm $pin]
+    return [expr {$bterm eq "NULL" ? "" : [$bterm getNet]}]
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    return ""
+  }
+  return [[$inst findITerm $pin] getNet]
+}
+
+# the named pin first, then pins of its group (A1, A2, ...), then the other inputs
+proc eco_pin_order {inst pin} {
+  regexp {^([A-Z]+)([0-9]*)$} $pin -> group index
+  set same {}
+  set other {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [[$iterm getMTerm] getName]
+    if {$name eq $pin} continue
+    regexp {^([A-Z]+)([0-9]*)$} $name -> name_group name_index
+    if {($index ne "" && $name_index ne "" && $name_group eq $group) || ($index eq "" && $name_index eq "")} {
+      lappend same $name
+    } else {
+      lappend other $name
+    }
+  }
+  concat [list $pin] $same $other
+}
+
+set claimed {}
+set resolved {}
+foreach entry $pins {
+  lassign $entry name pin net_name old_name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 955 "ECO: the kept cell $name is not in the layout"
+  }
+  set choice $pin
+  set old_net [expr {$old_name eq "" ? "" : [eco_old_net $block $old_name]}]
+  if {$old_net ne "" && $old_net ne "NULL"} {
+    set want [eco_root $old_net]
+    set choice ""
+    foreach candidate [eco_pin_order $inst $pin] {
+      if {[dict exists $claimed $name/$candidate]} continue
+      set net [[$inst findITerm $candidate] getNet]
+      if {$net ne "NULL" && [eco_root $net] eq $want} {
+        set choice $candidate
+        break
+      }
+    }
+    if {$choice eq ""} {
+      utl::error FLW 962 "ECO: no input of $name carries $old_name"
+    }
+    if {$choice ne $pin} {
+      utl::info FLW 963 "ECO: $name/$pin of the netlist is $name/$choice in the layout"
+    }
+  }
+  dict set claimed $name/$choice 1
+  lappend resolved [list $name $choice $net_name]
+}
+set pins $resolved
+
 # new nets, named for the change
 set new_nets {}
 set net_count 0
