@@ -238,8 +238,9 @@ own-checks-eco:
 
 # continuous integration: the bench with coverage and mutants, both levels at full size through
 # routing to GDS, equivalence of the last netlists, the floorplan and scan checks and early
-# sign-off, and the monitor-mode ECO on the top through its route to GDS and its scan check; the
-# layout's decks, power, IR drop and the gate-level runs belong to make signoff
+# sign-off, and the monitor-mode ECO on the top through its route to GDS, its scan check, its
+# equivalence and its bench on the patched RTL and bench; the layout's decks, power, IR drop and
+# the gate-level runs belong to make signoff
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_BENCH_THREADS := 3
 
@@ -249,11 +250,12 @@ ci:
 	@mkdir -p $(BUILD)
 	$(MAKE) ci-bench-rrm > $(BUILD)/ci-bench-rrm.log 2>&1 & top=$$!; \
 	  $(MAKE) ci-bench-rrm_shard > $(BUILD)/ci-bench-rrm_shard.log 2>&1 & shard=$$!; \
+	  $(MAKE) ci-bench-rrm_eco > $(BUILD)/ci-bench-rrm_eco.log 2>&1 & eco=$$!; \
 	  $(MAKE) ci-flow; flow=$$?; \
-	  wait $$top; bench_top=$$?; wait $$shard; bench_shard=$$?; \
-	  cat $(BUILD)/ci-bench-rrm.log $(BUILD)/ci-bench-rrm_shard.log; \
-	  echo "ci: flow exit $$flow, bench exit $$bench_top (rrm) and $$bench_shard (rrm_shard)"; \
-	  test $$flow -eq 0 -a $$bench_top -eq 0 -a $$bench_shard -eq 0
+	  wait $$top; bench_top=$$?; wait $$shard; bench_shard=$$?; wait $$eco; bench_eco=$$?; \
+	  cat $(BUILD)/ci-bench-rrm.log $(BUILD)/ci-bench-rrm_shard.log $(BUILD)/ci-bench-rrm_eco.log; \
+	  echo "ci: flow exit $$flow, bench exit $$bench_top (rrm), $$bench_shard (rrm_shard) and $$bench_eco (rrm_eco)"; \
+	  test $$flow -eq 0 -a $$bench_top -eq 0 -a $$bench_shard -eq 0 -a $$bench_eco -eq 0
 
 define ci_bench
 .PHONY: ci-bench-$(1)
@@ -299,6 +301,15 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh)
 eco-src: $(ECO_SRC)/applied
 
 include tools/eco.mk
+
+# the ECO's new cells on its routed top, drawn with the display, which highlighting needs
+.PHONY: picture-eco
+picture-eco: $(ECO_DIR)/final.def
+	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(PICTURE_LEFS_rrm)" PICTURE_DEF=$< \
+	  PICTURE_CELLS=$(ECO_DIR)/cells_repaired.txt PICTURE_IMAGE=$(ECO_DIR)/rrm_eco_final.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash flow/eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1
+	@test -s $(ECO_DIR)/rrm_eco_final.png || { tail $(ECO_DIR)/picture.log; exit 1; }
+	@echo "picture: $(ECO_DIR)/rrm_eco_final.png"
 
 # scan chains of the ECO's top traced in its netlist, with the bad cases of the top
 .PHONY: check-scan-eco
