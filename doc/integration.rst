@@ -15,6 +15,58 @@ Figures come from the layouts of release 1.0 (runs, Release 1.0) unless
 another run is named. The limits that the chip must keep, and what is
 left open, are listed at the end of this document.
 
+Release 1.1
+-----------
+
+Release 1.1 adds monitor mode (Valdivia-RRM interface, Monitor mode and
+Mode writes) as a functional ECO on the routed top of release 1.0 (runs,
+Monitor-mode ECO). The shard is release 1.0's, with the same views. For
+the chip the changes are those below. Everything else in this document
+holds for both releases, and figures from the ECO's layout are marked.
+
+=================================  ================================  ==========================================
+item                               release 1.0                       release 1.1
+=================================  ================================  ==========================================
+configuration targets              0 to 4                            0 to 5, with target 5 (mode) at index 0,
+                                                                     bit 0 ``monitor``, cleared by ``rst_n``
+outline, pins, pin order, macros   as built                          unchanged, proved by sign-off's
+                                                                     ``frozen`` check against release 1.0
+top scan chain 3                   497 flops                         499 flops (``u_config.monitor`` and
+                                                                     ``u_config.stage5_mode`` added), so
+                                                                     chain 3 shifts two cycles longer in
+                                                                     both configurations
+``scan_en`` to the shards' scan    -310.8 ps at SS in shift          met, with 19 repeaters on four new
+enable pins                        (flat timing check)               branches from the port, one a shard
+setup at ``egr_key`` inputs, SS    +3.1 ps (``egr_key[133]``)        +6.8 ps at the worst input
+                                                                     (``scan_in[13]``), +10.9 ps at
+                                                                     ``egr_key[133]``
+top hand-off views                 ``build/rrm/views/``              ``build/rrm_eco/views/``
+=================================  ================================  ==========================================
+
+The two new flops move the mean clock arrival over the top's registers,
+so the ECO's sign-off run picks new reference pins for the port delays.
+The chip balances its parsers' and traffic manager's clocks to these pins
+in release 1.1. The figures are from the flat timing check on the ECO's
+layout with the reference pins of its sign-off run, over 8,043 registers
+on ``clk`` and 55 on ``tck``.
+
+=====  ======  ==========  ========================================================  ===========  ============
+clock  corner  modes       reference pin                                             pin arrival  mean arrival
+=====  ======  ==========  ========================================================  ===========  ============
+clk    SS      all         ``u_rob.g_slot[24].low_q[11]$_DFF_P_/CLK``                550.8 ps     550.5 ps
+clk    TT      all         ``u_rob.g_slot[52].low_q[5]$_DFF_P_/CLK``                 400.5 ps     400.4 ps
+clk    FF      func, bist  ``u_ingress_hash.g_entry[10].entry_port[5]$_SDFF_PP0_``   316.0 ps     315.8 ps
+clk    FF      shift       ``u_ingress_dispatch.g_ahead.free_least[13]$_SDFF_PP1_``  316.0 ps     315.8 ps
+tck    all     all         as in release 1.0
+=====  ======  ==========  ========================================================  ===========  ============
+
+The FF pins are the registers' ``CLK`` pins. At SS the reference stands
+0.6 ps later than in release 1.0. With these pins the flat check passes
+every port path of the ECO's layout in every mode at SS, TT and FF. The
+smallest input margins are +6.8 ps of setup at SS (``scan_in[13]``) and
++10.9 ps of hold at FF (``scan_in[0]``), and the worst input in shift at
+SS is ``scan_in[52]`` at +8.9 ps, so ``scan_en`` now has more.
+
 Outline and pins
 ----------------
 
