@@ -304,7 +304,10 @@ by ``+test=monitor`` of release 1.1.
        that the layout of release 1.0 had restructured are laid again from
        release 1.0's netlist. The ECO's netlist is proved equal to the
        patched RTL and goes through the whole sign-off run and the
-       gate-level runs.
+       gate-level runs. That proof failed on the first layout, where
+       release 1.0's repair had swapped two like pins of a gate that the
+       change reconnects, so each moved pin is now found by the signal
+       that it carried (runs, Monitor-mode ECO).
      - equivalence of the ECO's netlist; sign-off ``frozen``, ``equiv``,
        ``drc``, ``lvs``, ``antenna`` of the ECO
    * - E5

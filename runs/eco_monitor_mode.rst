@@ -193,6 +193,47 @@ not, because its launch is the reference pin. The data's own derate is
 threshold voltage, which takes 10.8 ps off the path and leaves its hold
 at +72.1 ps at SS.
 
+Bench of release 1.1
+--------------------
+
+The bench patch adds the monitor test (``+test=monitor``) and sets the
+reference model to release 1.1 for every run, since the frozen latency
+and counters tests read target 5 and expect an error from release 1.0.
+The test offers packets in consecutive slots of the ingress queue, with
+60% random traffic on both pipes, and checks each verdict and answer both
+against the model and against the value of ``monitor`` in force when the
+packet was accepted. It covers writes that set and clear ``monitor`` in
+mid-traffic with drop misses, other misses, hits and bypasses on both
+sides in the neighbouring cycles (50 of 65 writes accepted exactly one
+cycle after the packet before them), a write between two drop misses of
+one bucket with that bank's queue loaded, reads with the upper data bits
+set in the writes, back-to-back writes, counters 4 and 5 (exact increases
+in a quiet port: 5 and 3 with ``monitor`` clear, 0 and 8 with it set),
+index 0x010, 0x001 and others of target 5 and targets above 5 answering
+error, egress keys around a write, equal verdict latency (14 cycles for
+lookups) with ``monitor`` clear and set, and two core resets with
+``monitor`` set, after which the first read of target 5 answers 0 and the
+first drop misses after protection get action 1.
+
+The test fails on the frozen RTL (25 errors, the first a read of target 5
+answering error), and on four wrong versions of the patched RTL: the
+dispatch tied to ``monitor`` = 0, the register written two stages early,
+its reset removed, and ``monitor`` seen by the dispatch 12 cycles late.
+Sign-off's mutant draw on the patched RTL put none in the changed logic
+and left the five survivors of release 1.0 (runs, Closure), so six mutants
+of the changed logic were made by hand, and the monitor test fails on each
+(index compared on four bits, mode reads answering error, two wrong action
+conversions, and counters 4 and 5 counting the wrong action bit).
+
+Weaknesses of the test: a mode write stalls the port for 9 cycles, so a
+design that applies ``monitor`` up to that late cannot be told from a
+correct one. Two keys of one bucket share a bank queue and are always
+served in order, so the other order is exercised only by a key in an idle
+bank overtaking. The init walk after a core reset clears the policy words,
+so the first key after a reset is a bypass, and the cleared register is
+checked by the first read and by the first drop misses after the policy is
+written again. The first core reset carries bypass traffic only.
+
 Sign-off
 --------
 
