@@ -33,6 +33,8 @@ top        trial E    final     +2.9       0         +5.2      0         0      
 top        trial K    final     +5.4       0         +15.3     0         0            closure
 shard      C 1        final     +7.1       0         +9.3      0         0            closure, release
 top        C 1        final     +0.6       0         +7.5      0         0            closure, release
+top        ECO 1      final     +0.2       0         n/a       0         0            monitor-mode ECO
+top        ECO 2      final     +6.8       0         +10.9     0         0            monitor-mode ECO
 =========  =========  ========  =========  ========  ========  ========  ===========  ===================
 
 Shard runs 1 to 4 at BANKS = 8 had 29,897 placed cells at 62.75%
@@ -53,7 +55,13 @@ check alone. C 1 joins every fix at 8 threads. Its layouts are those of
 release 1.0, and its top reads +3.1 ps of setup and +10.9 ps of hold at
 sign-off (+11.3 ps in the functional mode).
 
+ECO 1 and ECO 2 are the monitor-mode ECO of release 1.1 on C 1's routed
+top, with the figures of sign-off's slack check. ECO 1 reconnected moved
+pins by name and had no port stage, and its hold was not read. ECO 2 finds
+moved pins by their signal and gives the key inputs' hold buffers the low
+threshold voltage. Its layout is release 1.1's.
+
 The records are First synthesis, Shard floorplan and placement, Top
 floorplan and placement, Floorplan check on a bad layout, First full
-pass, Closure and Release 1.0. ``runs/signoff/`` holds excerpts of the whole sign-off of each level,
+pass, Closure, Release 1.0 and Monitor-mode ECO. ``runs/signoff/`` holds excerpts of the whole sign-off of each level,
 and ``runs/signoff.csv`` holds its recorded figures.

@@ -153,7 +153,10 @@ later (594.7 against 591.3 ps). Every input budget moved by as much. A
 last stage therefore gives the hold buffers on every key and valid input
 whose setup in the flow's timing is under 8 ps the low threshold voltage,
 one buffer at a time while the register's hold stays at 15 ps or more,
-in place and without new wires. It changed 35 inputs, 35 buffers:
+in place and without new wires. Inputs at 8 ps or more in the flow's
+timing are left alone, so the ingress handle, which sign-off reads at
++12.6 ps in release 1.0, ends at +9.7 ps. It changed 35 inputs, 35
+buffers:
 
 ::
 
@@ -264,6 +267,8 @@ worst setup endpoint, func           ``egr_key[133]``    ``scan_in[13]``
 hold, func at FF                     +11.3 ps            +10.9 ps
 hold, shift at FF                    +10.9 ps            +11.9 ps
 setup at ``egr_key[133]``            +3.1 ps             +10.9 ps
+setup at the egress keys             +3.1 ps             +8.2 ps (``[8]``)
+setup at the ingress keys, handle    +12.6 ps            +9.7 ps (``ing_handle[15]``)
 output setup (``vrd_valid``)         +94.9 ps            +97.7 ps
 ===================================  ==================  ==================
 

@@ -31,7 +31,7 @@ close $channel
 
 set margin [expr {10 * $units}]
 set area [lmap value $box sign {-1 -1 1 1} {expr {double($value + $sign * $margin) / $units}}]
-save_image -area $area -resolution 0.05 \
+save_image -area $area -resolution 0.08 \
   -display_option {Nets/Power 0} -display_option {Nets/Ground 0} \
   -display_option {Nets/Signal 0} -display_option {Nets/Clock 0} \
   $::env(PICTURE_IMAGE)
