@@ -37,9 +37,8 @@ top scan chain 3                   497 flops                         499 flops (
                                                                      both configurations
 ``scan_en`` to the shards' scan    -310.8 ps at SS in shift          met, with 19 repeaters on four new
 enable pins                        (flat timing check)               branches from the port, one a shard
-setup at ``egr_key`` inputs, SS    +3.1 ps (``egr_key[133]``)        +6.8 ps at the worst input
-                                                                     (``scan_in[13]``), +10.9 ps at
-                                                                     ``egr_key[133]``
+setup at ``egr_key`` inputs, SS    +3.1 ps (``egr_key[133]``)        +8.2 ps (``egr_key[8]``), +10.9 ps
+                                                                     at ``egr_key[133]``
 top hand-off views                 ``build/rrm/views/``              ``build/rrm_eco/views/``
 =================================  ================================  ==========================================
 
@@ -378,9 +377,11 @@ BIST time).
 Hand-off views
 --------------
 
-``make views`` writes every view of both levels from their final routed
-databases, into ``build/rrm/views/`` and ``build/rrm_shard/views/``. None
-is committed. The top's sign-off configuration reads the shard's LEF and
+``make views`` writes the views of release 1.1: the shard's from its final
+routed database into ``build/rrm_shard/views/``, and the top's from the
+ECO's final database into ``build/rrm_eco/views/``, with the same files
+and methods as below. ``make views-1.0`` writes release 1.0's top views
+into ``build/rrm/views/``. None is committed. The top's sign-off configuration reads the shard's LEF and
 Liberty from ``build/rrm_shard/views/``.
 
 ====================  =====================================================================================
@@ -444,19 +445,27 @@ its view, and are estimates as well.
 Margins at hand-off
 -------------------
 
-Release 1.0 has nothing open in its sign-off configuration. The smallest
-margins that the chip should know are these (release run, SS for setup and
-FF for hold).
+Neither release has anything open in its sign-off configuration. The
+smallest margins that the chip should know are these (SS for setup and FF
+for hold). Release 1.0's come from its release run, and release 1.1's
+from the ECO's whole sign-off run.
 
-=====================================================  ==================================================
-item                                                   figure
-=====================================================  ==================================================
-setup at the egress key inputs (``egr_key``)           +3.1 ps against the 335 ps outside budget
-setup at the ingress key and handle inputs             +12.6 ps against the 270 ps outside budget
-hold, every mode                                       +10.9 ps at FF
-top static IR drop at the workload's power             1.07% (VDD) and 1.00% (VSS) against 1.8%
-minimum period in the top's slow Liberty               657.9 ps (per arc, as sign-off times)
-=====================================================  ==================================================
+=====================================================  ==================  ==================
+item                                                   release 1.0         release 1.1
+=====================================================  ==================  ==================
+setup at the egress key inputs (``egr_key``)           +3.1 ps             +8.2 ps
+setup at any input (``scan_in[13]`` in 1.1)            +3.1 ps             +6.8 ps
+setup at the ingress key and handle inputs             +12.6 ps            +9.7 ps
+hold, every mode                                       +10.9 ps            +10.9 ps
+``scan_en`` into the shards in shift (flat check)      -310.8 ps           met
+top static IR drop at the workload's power             1.07% and 1.00%     1.07% and 1.00%
+minimum period in the top's slow Liberty               657.9 ps            659.4 ps
+=====================================================  ==================  ==================
+
+IR drop is given for VDD and VSS against the top's share of 1.8%.
+``scan_en`` was not listed as open in release 1.0, whose sign-off could
+not see the path. It is met in release 1.1 by at least the +8.9 ps of the
+worst shift input.
 
 The top's Liberty models are timed per arc, as sign-off does. The shard's
 models keep the place-and-route tool's default of taking the inputs of a

@@ -16,6 +16,23 @@ rrm,setup_slack_ns,0
 rrm,synth_cells,25301
 rrm,timed_endpoints,58044
 rrm,wire_length_um,454801
+rrm_eco,bench_bist_cycles,21577
+rrm_eco,bench_egress_keys_per_kcycle,800
+rrm_eco,bench_ingress_keys_per_kcycle,800
+rrm_eco,bench_verdict_latency_cycles,15
+rrm_eco,cell_area_um2,5581.62
+rrm_eco,core_area_um2,369678
+rrm_eco,die_area_um2,375060
+rrm_eco,excepted_endpoints,660
+rrm_eco,exceptions,31
+rrm_eco,hold_slack_ns,0.010875
+rrm_eco,max_delays_ns,15.672
+rrm_eco,period_ns,0.672
+rrm_eco,power_mw,372.555
+rrm_eco,setup_slack_ns,0
+rrm_eco,synth_cells,25013
+rrm_eco,timed_endpoints,58058
+rrm_eco,wire_length_um,457687
 rrm_shard,bench_bist_cycles,21577
 rrm_shard,bench_egress_keys_per_kcycle,800
 rrm_shard,bench_ingress_keys_per_kcycle,800
