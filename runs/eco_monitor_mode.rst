@@ -75,6 +75,8 @@ locked. Filler and decap cells give way (74) and are laid again after
 repair. The 33 cells of the change landed 0.31 um (median) and at most
 1.47 um from their start, beside the configuration decode's stage 4 and 5
 registers, in the south of the top (x 115 to 175 um, y 16 to 39 um).
+``runs/pictures/rrm_eco_final.png`` shows them in green on the routed top
+(``make picture-eco``).
 
 Both new flops joined the nearest chain link whose two flops are on their
 own clock branch, so no lockup latch was needed, and take their clock from
@@ -117,7 +119,7 @@ Routing and repair
 
 Only the changed nets were routed: 96 nets of the change and 24 of the
 scan enable branches, 19 of them long ones on M5 to M7. Sign-off counts
-129 nets rerouted, which includes the nets of the repair and of the
+128 nets rerouted, which includes the nets of the repair and of the
 resized hold buffers. The router reported no overflow and no violation,
 and the wiring check no fault.
 
@@ -243,11 +245,30 @@ Sign-off
 ``signoff/rrm_eco.toml`` holds the same locked limits as ``rrm``, a
 ``[frozen]`` table that compares the ECO's final layout with release
 1.0's final DEF (ports, pins, pin order, outline, placement), and the
-goals above. The whole run on the ECO's layout was read for this record
-before the bench of release 1.1 was in, and passed every check but the
-bench runs, coverage, mutants and gate simulation, which failed because
-the frozen bench's latency and counters tests expect target 5 to answer
-error, and its DRC was still running.
+goals above. A first whole run on the ECO's layout, before the bench of
+release 1.1 was in, passed every check but the bench runs, coverage,
+mutants and gate simulation, which failed because the frozen bench's
+latency and counters tests expect target 5 to answer error, and levels,
+goals and record, which need the shard's run, the bench's latency figure
+and a recorded run. With the bench patch, one ``make signoff
+SIGNOFF_ARGS=--record`` in a clean checkout of commit ``02dad5f`` built
+release 1.0 and the ECO and gave ``SIGNOFF PASS rrm_eco: 30 passed``
+(after ``rrm_shard`` with 28 and ``rrm`` with 29). Release 1.0's final
+DEFs came out byte for byte as before, and the ECO's as in the first run.
+The release bars on the ECO (``--release``) gave ``SIGNOFF PASS rrm_eco: 31 passed``, the record check included.
+``runs/signoff/rrm_eco.txt`` holds an excerpt.
+
+::
+
+    PASS  frozen       5 of 5 items passed, 191 s
+    PASS  slack        63 of 63 items passed, 265 s
+    PASS  bench        13 of 13 items passed, 524 s
+    PASS  equiv        6 of 6 items passed, 755 s
+    PASS  rtl          7 of 7 items passed, 788 s
+    PASS  ir           2 of 2 items passed, 1439 s
+    PASS  mutants      2 of 2 items passed, 1588 s
+    PASS  routing      6 of 6 items passed, 2186 s
+    SIGNOFF PASS rrm_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 ========================  ==============
 frozen figure             value
@@ -256,7 +277,7 @@ cells added               53
 cells removed             0
 cells resized             35
 cells moved               0
-nets rerouted             129
+nets rerouted             128
 ========================  ==============
 
 ===================================  ==================  ==================
@@ -273,4 +294,16 @@ output setup (``vrd_valid``)         +94.9 ps            +97.7 ps
 ===================================  ==================  ==================
 
 Release 1.0's column is ``signoff run signoff/rrm.toml --only slack`` on
-the rebuilt release 1.0 layout, and release 1.1's is the whole run above.
+the rebuilt release 1.0 layout, and release 1.1's is the recorded whole
+run above. The first sign-off run, on the first layout, counted 129 nets
+rerouted, one more than on the final layout.
+
+The own checks on the ECO's netlist passed: the flat timing check in every
+mode at SS and FF with the sign-off run's reference pins, the cell mix
+(SLVT 11.6%, hold buffers 3.7%) and the clock check (41.3 ps at the top's
+registers, 58.5 ps over both levels), each with its bad inputs failing.
+The gate-level runs on the ECO's netlist passed: the four-state check,
+BIST from the TAP on all 44 macros (done seen 21,979 cycles after the
+update) and the scan shift of every chain in both configurations (top
+chain 3 now 500 cycles pin to pin, serial chain 3 3,360), untimed and with
+SDF at SS and FF, and each failed on its bad input.

@@ -14,19 +14,86 @@ BIST on every macro and an IEEE 1149.1 TAP.
 
 ## Status
 
-Release 1.1 adds monitor mode (the mode register, target 5) to release 1.0
-as a functional ECO on release 1.0's routed top. It is in progress and not
-signed off. The change is a patch in `eco/` that make applies to a copy of
-the frozen RTL and bench, and the ECO runs as make stages on the routed top
-(`make eco-final`), with its own sign-off configuration
-(`signoff/rrm_eco.toml`). On the ECO built from commit `9c69dcb` the
-sign-off `frozen` check passes (53 cells added, none removed or moved, 35
-hold buffers given the low threshold voltage in place, 129 nets rerouted)
-and the scan check passes. Open: the ECO's equivalence with the patched RTL
-(the prover found no register relation in 30 minutes and gave no verdict),
-the release 1.1 bench tests of monitor mode, the whole sign-off run of the
-ECO, its own checks and gate-level runs, and the hand-off views of 1.1.
-Release 1.0 below stays signed off, and `make views-1.0` writes its views.
+Release 1.1 is release 1.0 with monitor mode (configuration target 5,
+which turns every drop miss into pass-and-mark), built as a functional ECO
+on release 1.0's routed top. The frozen RTL, bench, constraints and flow
+scripts are unchanged, so `make` rebuilds release 1.0 byte for byte. The
+change is a patch in `eco/` that make applies to a copy of the RTL and
+bench, and the ECO runs as make stages on the routed top (`make
+eco-final`, `runs/eco_monitor_mode.rst`), with its own sign-off
+configuration (`signoff/rrm_eco.toml`). The shard is release 1.0's.
+
+Release 1.1 is built from commit `02dad5f` in a clean checkout with an
+empty build folder. One `make signoff SIGNOFF_ARGS=--record` built release
+1.0 (both levels) and the ECO from the committed files and gave `SIGNOFF
+PASS` on `rrm_shard` (28 checks), `rrm` (29) and `rrm_eco` (30), with the
+shift configurations, the ECO's scan check, the own checks and gate-level
+runs on the ECO's netlist, and the views, in 2 h 46 min. Release 1.0's final
+layouts came out byte for byte as before. The release bars on the ECO's
+configuration (`signoff run signoff/rrm_eco.toml --release`) give
+`SIGNOFF PASS rrm_eco: 31 passed` (the record check too). Nothing is in `signoff/pending`. Release 1.1 is signed
+off. The figures below come from that run (`runs/eco_monitor_mode.rst`,
+`runs/signoff/rrm_eco.txt`). The ECO's sign-off `frozen` check counts 53
+cells added (at most 66, twice the change's 33 synthesized cells), none
+removed or moved, 35 hold buffers given the low threshold voltage in place,
+and 128 nets rerouted.
+
+| target | limit | release 1.1 | run |
+|---|---|---|---|
+| egress keys accepted per 1000 cycles | at least 800 | 800 | bench, workload |
+| ingress keys accepted per 1000 cycles | at least 800 | 800 | bench, workload |
+| verdict latency without contention | at most 16 cycles | 15; 14 with and without `monitor` in the monitor test | bench, latency and monitor |
+| monitor mode | as the interface specification states | every check of the monitor test passes; it fails on the frozen RTL and on four wrong designs | bench, monitor |
+| BIST from the TAP, update to done | within 30,000 core cycles | 21,577 (RTL); done seen at the TAP poll 21,979 cycles after the update on the ECO's netlist, all 44 macros pass, also with SDF at SS and FF | bench, tap_reset; gate-level BIST runs |
+| scan shift on the final netlists | every chain, both configurations | 80 parallel chains of 498 to 500 (top) and 715 to 716 (shard) cycles and 16 serial chains of 3,354 to 3,360, all 96 pass | gate-level scan runs, untimed and with SDF at SS and FF |
+| no control output unknown after reset | four-state run from unknown state | passed (readies, verdict valid, scan outputs, TDO) | gate-level X-check |
+| setup and hold, every mode, SS, TT and FF | no negative slack | shard: +9.7 ps setup, +9.1 ps hold; top: +6.8 ps setup (func and BIST at SS, `scan_in[13]`), +10.9 ps hold (FF); egress keys +8.2 ps, `egr_key[133]` +10.9 ps | sign-off slack |
+| flat timing across the hierarchy | no negative slack | setup +13.2 ps at SS and hold +9.1 ps at FF between registers; port paths +6.8 ps setup and +10.9 ps hold; every mode | own flat timing check |
+| static IR drop at the workload's power | shard 0.6%, top 1.8% | shard 0.24%; top 1.07% (VDD) and 1.00% (VSS) | sign-off ir |
+| static IR drop in shift | shard 0.6%, top 1.8% | shard 0.049% on both rails; top 0.66% (VDD) and 0.61% (VSS) | sign-off ir on the shift configurations |
+| DRC of the GDS | no class of error beyond a stock block's | no violation at either level (shard 73 of 361 windows, top 776 of 3,876 windows) | sign-off drc |
+| outline, pins, placement | unchanged from release 1.0 | 0 changes to ports, pins, pin order, outline and placement | sign-off frozen |
+| cells added, removed, moved | at most 66, 0, 0 | 53, 0, 0 | sign-off goals |
+| outline | shard at most 34,410 um2, top at most 375,100 um2 | shard 34,401 um2, top 375,060 um2 | sign-off goals |
+| SLVT share | at most 32% of cells | shard 7.0%, top 11.6% | own cell-mix check |
+| hold buffers | under 7% of cell area | shard 3.9%, top 3.7% | own cell-mix check |
+| shard utilization | 63% within a point | 63.8% | own cell-mix check |
+| channels between partitions | at most 12 um | 5.4 um | top floorplan check (release 1.0; unchanged by the ECO) |
+| clock skew at the registers | 5% of the period (33.6 ps) about the mean | shard 25.0 ps, top 41.3 ps, 58.5 ps over both levels (limit 67.2) | own clock check |
+| shard registers against the top's mean | within 33.6 ps | +15.2 to +27.2 ps | own clock check |
+| scan chains | 16 a level within 3%, lockups at every branch change | shard 714 to 715, top 497 to 499 flops a chain; 196 and 238 lockup latches on the chains | scan check |
+| last netlist equal to the RTL | proved | the ECO's final netlist proved equal to the patched RTL; release 1.0's levels as before | equivalence in CI |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 27 and 18 on the patched RTL; six hand-made mutants of the changed logic all caught | sign-off mutants; monitor test |
+| coverage, lines and branches | 90% | 99.6% and 99.6% on the patched RTL | sign-off coverage |
+| bench run time | under 40 s | 41.1 s in the whole run, beside the other runs of `make signoff` (32.0 s alone) | sign-off bench |
+| CI | near 30 minutes | not yet measured with the ECO's bench and equivalence, which this release adds beside the other jobs; the landing before them took 1,376 s | `bash .ci/run` on a clean clone |
+
+Every figure that touches an SRAM rests on the kit's typical-only SRAM
+views and is an estimate, and so are the power and IR figures.
+
+Closed in release 1.1: monitor mode with its specification, model, bench
+test and review; the ECO's equivalence with the patched RTL (the first
+layout reconnected a pin that release 1.0's repair had swapped, which the
+proof found); the `scan_en` miss into the shards in shift that the flat
+timing check showed on release 1.0 (-310.8 ps at SS, now met through
+branches of its own); and both findings of the review of release 1.0: one
+port reference for the chip, the top's sign-off and the flat check, and
+the make-up of the `egr_key[133]` path. The egress keys' setup margin
+rose from +3.1 ps to +8.2 ps (+10.9 ps at `egr_key[133]`), while the
+ingress handle's fell from +12.6 ps to +9.7 ps, since the ECO's new
+registers moved the port reference later (3.4 ps in its late arrival at
+SS).
+
+Open and known weaknesses of release 1.1: a mode write stalls the ingress
+port for 9 cycles, so the bench cannot tell a design that applies
+`monitor` a few cycles late from a correct one; two keys of one bucket are
+always served in order, so the other order is exercised only by a key in
+an idle bank overtaking; the first key after a core reset is a bypass
+(the init walk clears the policy words), so the cleared register is seen
+through a read and later drop misses; sign-off's mutant draw put no mutant
+in the changed logic, which six hand-made mutants cover instead; the ECO's
+three unused gates stay in place without an output; the bench's runs took 41.1 s in the ECO's whole run beside the other runs of `make signoff`, over the 40 s aim (32.0 s alone); CI with the ECO's bench and equivalence has not yet been timed. Release 1.0's open
+items below stand for 1.1, except its thin egress key margin.
 
 ### Release 1.0
 
@@ -142,14 +209,15 @@ described in `tools/README.rst`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants of each level through `signoff`, both levels at full size through routing to GDS, equivalence of both final netlists, the floorplan, scan, feed-point and pin-table checks with their bad inputs, and early sign-off of each level |
-| `make signoff` | every level from the committed files to GDS, the whole `signoff run` on each, the shift configurations, the own layout checks and gate-level runs with their bad inputs, and the hand-off views; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
+| `make ci` | the test command: bench, coverage and mutants of each level and of release 1.1's patched RTL through `signoff`, both levels at full size through routing to GDS, equivalence of both final netlists, the floorplan, scan, feed-point and pin-table checks with their bad inputs, early sign-off of each level, and the ECO through its route, scan check and equivalence |
+| `make signoff` | both levels of release 1.0 and the ECO from the committed files to GDS, the whole `signoff run` on each, the shift configurations, the ECO's scan check, own checks and gate-level runs with their bad inputs, and the hand-off views; `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv` |
 | `make release` | the release bars at each level, after `make signoff` |
-| `make views` | the hand-off views of both levels under `build/L/views/` (GDS, LEF, Liberty and SPEF at three corners, netlist, each mode's SDC) |
+| `make views` | the hand-off views of release 1.1: the shard's under `build/rrm_shard/views/` and the top's from the ECO under `build/rrm_eco/views/` (GDS, LEF, Liberty and SPEF at three corners, netlist, each mode's SDC); `make views-1.0` writes release 1.0's top views |
 | `make` | every result from the committed files |
 | `make sim` | the bench runs on the simulator |
 | `make model` | the Murphi models (outside CI) |
 | `make place-rrm_shard`, `make place-rrm` | one level up to placement; other stages in `tools/README.rst` |
+| `make eco-final`, `make equiv-eco`, `make picture-eco` | the monitor-mode ECO on release 1.0's routed top, its proof against the patched RTL, and the picture of its new cells |
 | `make checks`, `make check-cases` | flat timing, cell mix and clock tree, and their bad inputs |
 | `make check-scan` | the scan chains of each level in both configurations, and the bad netlists |
 | `make gate`, `make gate-sdf`, `make gate-bad`, `make gate-sdf-bad` | the gate-level runs on the final netlists, untimed and with SDF at SS and FF, and their bad inputs |
