@@ -127,6 +127,7 @@ module rrm
   logic [10:0]                          walk_addr;
   logic                                 config_hold_ahead;
   logic                                 config_steal;
+  logic                                 monitor;
   logic [SHARDS-1:0][EPOCH_BITS-1:0]    shard_epoch;
 
   // reorder buffer and verdicts
@@ -258,6 +259,7 @@ module rrm
     .policy_window  (ing_policy_word[18:16]),
     .policy_action  (ing_policy_word[20:19]),
     .decide_tag     (decide_tag),
+    .monitor        (monitor),
     .decide_valid   (ing_decide_valid),
     .decide_lookup  (ing_decide_lookup),
     .decide_class   (ing_decide_class),
@@ -343,6 +345,7 @@ module rrm
     .policy_window  (egr_policy_word[18:16]),
     .policy_action  (egr_policy_word[20:19]),
     .decide_tag     ('0),
+    .monitor        (1'b0),
     .decide_valid   (egr_decide_valid),
     .decide_lookup  (egr_decide_lookup),
     .decide_class   (egr_decide_class),
@@ -400,7 +403,8 @@ module rrm
     .walk_write             (walk_write),
     .walk_addr              (walk_addr),
     .ingress_hold_ahead     (config_hold_ahead),
-    .egress_steal           (config_steal)
+    .egress_steal           (config_steal),
+    .monitor                (monitor)
   );
 
   rrm_epoch #(

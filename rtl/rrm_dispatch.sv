@@ -14,6 +14,7 @@ module rrm_dispatch
   input  logic [2:0]                          policy_window,
   input  logic [1:0]                          policy_action,
   input  logic [TAG_BITS-1:0]                 decide_tag,
+  input  logic                                monitor,
   output logic                                decide_valid,
   output logic                                decide_lookup,
   output logic [CLASS_BITS-1:0]               decide_class,
@@ -121,7 +122,8 @@ module rrm_dispatch
     result_class <= check_class;
     result_action <= policy_action;
     decide_class <= result_class;
-    decide_action <= result_action;
+    // monitor mode turns a drop (1) into pass-and-mark (3)
+    decide_action <= {result_action[1] | (monitor & result_action[0]), result_action[0]};
   end
 
   // hub register

@@ -24,6 +24,7 @@ module rrm_tb;
   localparam bit [15:0] TARGET_EPOCH = 16'd2;
   localparam bit [15:0] TARGET_SWEEP = 16'd3;
   localparam bit [15:0] TARGET_PENDING = 16'd4;
+  localparam bit [15:0] TARGET_MODE = 16'd5;
 
   logic         clk;
   logic         rst_n;
@@ -121,6 +122,11 @@ module rrm_tb;
 
   // counter answers in arrival order: {counter, high, half}
   bit [19:0] counter_log[$];
+
+  // acceptance cycle and answer of each ingress packet, by handle
+  int        accepted_at[bit [15:0]];
+  int        answered_at[bit [15:0]];
+  bit [31:0] answer_of[bit [15:0]];
 
   // reset monitor
   logic      rst_n_seen;
@@ -230,6 +236,7 @@ module rrm_tb;
         void'(handle_queue.pop_front());
       end
       ingress_accepted++;
+      accepted_at[ing_handle] = cycle;
       if (trace > 0 && cycle >= trace) $display("%0d ingress %h handle %h", cycle, ing_key, ing_handle);
       e = model.ingress(ing_key, ing_handle, cycle);
       expected.push_back(e);
@@ -285,6 +292,8 @@ module rrm_tb;
       return;
     end
     e = expected.pop_front();
+    answered_at[e.handle] = cycle;
+    answer_of[e.handle] = word;
     if (trace > 0 && cycle >= trace) $display("%0d answer %08h for %s", cycle, word, e.show());
     if (e.is_key) begin
       model.resolve(e);
@@ -792,6 +801,8 @@ module rrm_tb;
     tap_shifting = 0;
     tap_checked = 0;
     cycle_limit = 200000;
+    // release 1.1 answers target 5
+    rrm_model_pkg::mode_register = 1;
     model = new();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -811,6 +822,7 @@ module rrm_tb;
       "tap_reset": test_tap_reset();
       "scan": test_scan();
       "shift": test_shift();
+      "monitor": test_monitor();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     traffic(MODE_OFF, 0, 0);
