@@ -74,7 +74,8 @@
       "+test=counters",
       "+test=core_reset",
       "+test=tap_reset",
-      "+test=scan"
+      "+test=scan",
+      "+test=monitor"
     ]
   },
   "spec": "doc/interface.rst",

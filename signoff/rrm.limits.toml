@@ -97,3 +97,8 @@ max = 30000
 [[goal]]
 figure = "die_area_um2"
 max = 375100
+
+# power on the bench workload at TT, from release 1.2 on, shards included
+[[goal]]
+figure = "power_mw"
+max = 353.9

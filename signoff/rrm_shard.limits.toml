@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.020]
 [[goal]]
 figure = "die_area_um2"
 max = 34410
+
+# power on the bench workload at TT, from release 1.2 on
+[[goal]]
+figure = "power_mw"
+max = 77.0
