@@ -24,7 +24,7 @@ MACROS_rrm := fakeram7_2048x39
 .SECONDARY:
 
 .PHONY: all
-all: $(foreach level,$(LEVELS),final-$(level)) check-floorplan early equiv eco-final equiv-eco
+all: $(foreach level,$(LEVELS),final-$(level)) check-floorplan early equiv
 
 include tools/flow.mk
 include flow/scan.mk
@@ -99,11 +99,8 @@ $(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/final.odb
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 
-# release 1.1 hands off the shard of release 1.0 and the top of the monitor-mode ECO; views-1.0
-# writes release 1.0's set
-.PHONY: views views-1.0
-views-1.0: $(handoff_files)
-views: $(filter $(BUILD)/rrm_shard/%,$(handoff_files)) eco-views
+.PHONY: views
+views: $(handoff_files)
 ifneq ($(filter views,$(MAKECMDGOALS)),)
 ifneq ($(VIEW_STAGE),final)
 $(error the hand-off views come from the final layout, not VIEW_STAGE=$(VIEW_STAGE))
@@ -176,27 +173,18 @@ signoff:
 	  tail -n 3 $(BUILD)/signoff/rrm_shard.log $(BUILD)/signoff/rrm_shard_shift.log; \
 	  test $$layout -eq 0 || exit 1; \
 	  $(MAKE) signoff-shift-rrm > $(BUILD)/signoff/rrm_shift.log 2>&1 & top_shift=$$!; \
-	  $(MAKE) eco-final eco-views > $(BUILD)/signoff/rrm_eco_layout.log 2>&1 & eco_layout=$$!; \
 	  signoff run signoff/rrm.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS); top=$$?; \
-	  wait $$top_shift; top_shift=$$?; wait $$eco_layout; eco_layout=$$?; \
-	  tail -n 3 $(BUILD)/signoff/rrm_shift.log $(BUILD)/signoff/rrm_eco_layout.log; \
-	  test $$eco_layout -eq 0 || exit 1; \
-	  $(MAKE) signoff-shift-eco > $(BUILD)/signoff/rrm_eco_shift.log 2>&1 & eco_shift=$$!; \
-	  $(MAKE) check-scan-eco; eco_scan=$$?; \
-	  signoff run signoff/rrm_eco.toml $(SIGNOFF_ARGS) -j $(SIGNOFF_THREADS); eco=$$?; \
-	  wait $$eco_shift; eco_shift=$$?; tail -n 3 $(BUILD)/signoff/rrm_eco_shift.log; \
-	  $(MAKE) own-checks-eco; own=$$?; \
+	  wait $$top_shift; top_shift=$$?; tail -n 3 $(BUILD)/signoff/rrm_shift.log; \
+	  $(MAKE) own-checks; own=$$?; \
 	  $(MAKE) views; views=$$?; \
-	  echo "signoff: rrm_shard $$shard, rrm $$top, rrm_eco $$eco, shift $$shift, $$top_shift and $$eco_shift, ECO scan $$eco_scan, own checks $$own, views $$views"; \
-	  test $$shard -eq 0 -a $$top -eq 0 -a $$eco -eq 0 -a $$shift -eq 0 -a $$top_shift -eq 0 -a $$eco_shift -eq 0 \
-	    -a $$eco_scan -eq 0 -a $$own -eq 0 -a $$views -eq 0
+	  echo "signoff: rrm_shard $$shard, rrm $$top, shift $$shift and $$top_shift, own checks $$own, views $$views"; \
+	  test $$shard -eq 0 -a $$top -eq 0 -a $$shift -eq 0 -a $$top_shift -eq 0 -a $$own -eq 0 -a $$views -eq 0
 
 # the release bars at each level, on the layouts and records of make signoff
 .PHONY: release
 release:
 	signoff run signoff/rrm_shard.toml --release -j 4 --out $(BUILD)/signoff/rrm_shard.release
 	signoff run signoff/rrm.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rrm.release
-	signoff run signoff/rrm_eco.toml --release -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/rrm_eco.release
 
 # power and static IR drop in scan shift, from each level's shift configuration; the top counts
 # each shard copy at the power of the shard's shift run
@@ -220,27 +208,15 @@ signoff-shift-rrm_shard:
 signoff-shift-rrm: $(BUILD)/signoff/rrm_shard_shift.power.toml
 	signoff run signoff/rrm_shift.toml --only $(SHIFT_CHECKS) -j $(SHIFT_THREADS) --out $(BUILD)/signoff/rrm_shift
 
-.PHONY: signoff-shift-eco
-signoff-shift-eco: $(BUILD)/signoff/rrm_shard_shift.power.toml
-	signoff run signoff/rrm_eco_shift.toml --only $(SHIFT_CHECKS) -j $(SHIFT_THREADS) --out $(BUILD)/signoff/rrm_eco_shift
-
 # the own checks of the layouts and the gate-level runs, each also on its bad inputs
-.PHONY: own-checks own-checks-eco
+.PHONY: own-checks
 own-checks:
 	$(MAKE) checks check-cases
 	$(MAKE) gate gate-bad gate-sdf gate-sdf-bad
 
-# the same on the ECO's top, with the ECO's sign-off run and the shard of release 1.0
-ECO_CHECK_VARS = CHECK_DIR_rrm=$(ECO_DIR) SIGNOFF_OUT_rrm=$(BUILD)/signoff/rrm_eco CHECKS=$(BUILD)/checks_eco
-own-checks-eco:
-	$(MAKE) checks check-cases $(ECO_CHECK_VARS)
-	$(MAKE) gate gate-bad gate-sdf gate-sdf-bad $(ECO_CHECK_VARS) GATE_TOP_NETLIST=$(ECO_DIR)/final.v GATE_DIR=$(BUILD)/gate_eco
-
 # continuous integration: the bench with coverage and mutants, both levels at full size through
 # routing to GDS, equivalence of the last netlists, the floorplan and scan checks and early
-# sign-off, and the monitor-mode ECO on the top through its route to GDS, its scan check, its
-# equivalence and its bench on the patched RTL and bench; the layout's decks, power, IR drop and
-# the gate-level runs belong to make signoff
+# sign-off; the layout's decks, power, IR drop and the gate-level runs belong to make signoff
 CI_CHECKS := lock,design,bench,coverage,mutants
 CI_BENCH_THREADS := 3
 
@@ -250,12 +226,11 @@ ci:
 	@mkdir -p $(BUILD)
 	$(MAKE) ci-bench-rrm > $(BUILD)/ci-bench-rrm.log 2>&1 & top=$$!; \
 	  $(MAKE) ci-bench-rrm_shard > $(BUILD)/ci-bench-rrm_shard.log 2>&1 & shard=$$!; \
-	  $(MAKE) ci-bench-rrm_eco > $(BUILD)/ci-bench-rrm_eco.log 2>&1 & eco=$$!; \
 	  $(MAKE) ci-flow; flow=$$?; \
-	  wait $$top; bench_top=$$?; wait $$shard; bench_shard=$$?; wait $$eco; bench_eco=$$?; \
-	  cat $(BUILD)/ci-bench-rrm.log $(BUILD)/ci-bench-rrm_shard.log $(BUILD)/ci-bench-rrm_eco.log; \
-	  echo "ci: flow exit $$flow, bench exit $$bench_top (rrm), $$bench_shard (rrm_shard) and $$bench_eco (rrm_eco)"; \
-	  test $$flow -eq 0 -a $$bench_top -eq 0 -a $$bench_shard -eq 0 -a $$bench_eco -eq 0
+	  wait $$top; bench_top=$$?; wait $$shard; bench_shard=$$?; \
+	  cat $(BUILD)/ci-bench-rrm.log $(BUILD)/ci-bench-rrm_shard.log; \
+	  echo "ci: flow exit $$flow, bench exit $$bench_top (rrm) and $$bench_shard (rrm_shard)"; \
+	  test $$flow -eq 0 -a $$bench_top -eq 0 -a $$bench_shard -eq 0
 
 define ci_bench
 .PHONY: ci-bench-$(1)
@@ -263,11 +238,6 @@ ci-bench-$(1):
 	signoff run signoff/$(1).toml --only $(CI_CHECKS) -j $(CI_BENCH_THREADS) --out $(BUILD)/signoff/$(1).ci
 endef
 $(foreach level,$(LEVELS),$(eval $(call ci_bench,$(level))))
-
-# the bench of release 1.1 runs on the patched copy of the RTL and bench
-.PHONY: ci-bench-rrm_eco
-ci-bench-rrm_eco: eco-src
-	signoff run signoff/rrm_eco.toml --only $(CI_CHECKS) -j $(CI_BENCH_THREADS) --out $(BUILD)/signoff/rrm_eco.ci
 
 # the shard's equivalence, scan check and early sign-off run beside the top's layout
 ci-flow:
@@ -284,43 +254,3 @@ ci-shard-after:
 ci-top:
 	$(MAKE) final-rrm check-top-floorplan check-scan-rrm check-power-sources check-pin-table
 	$(MAKE) equiv-rrm EQ_STAGE=final early-rrm
-	$(MAKE) eco-final check-scan-eco equiv-eco
-
-# release 1.1, the monitor-mode change: the patches of eco/ on a copy of the frozen RTL and bench
-ECO_SRC := $(BUILD)/rrm_eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-
-$(ECO_SRC)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/*.svh)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
-	touch $@
-
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/applied
-
-include tools/eco.mk
-
-# the ECO's new cells on its routed top, drawn with the display, which highlighting needs
-.PHONY: picture-eco
-picture-eco: $(ECO_DIR)/final.def
-	PICTURE_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(PICTURE_LEFS_rrm)" PICTURE_DEF=$< \
-	  PICTURE_CELLS=$(ECO_DIR)/cells_repaired.txt PICTURE_IMAGE=$(ECO_DIR)/rrm_eco_final.png \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_init -no_splash flow/eco/picture.tcl > $(ECO_DIR)/picture.log 2>&1
-	@test -s $(ECO_DIR)/rrm_eco_final.png || { tail $(ECO_DIR)/picture.log; exit 1; }
-	@echo "picture: $(ECO_DIR)/rrm_eco_final.png"
-
-# scan chains of the ECO's top traced in its netlist, with the bad cases of the top
-.PHONY: check-scan-eco
-check-scan-eco: $(ECO_DIR)/final.v
-	$(call scan_check,$<,rrm) > $(ECO_DIR)/check_scan.log 2>&1 || { grep FAIL $(ECO_DIR)/check_scan.log; exit 1; }
-	@grep -E '^(PASS|INFO)' $(ECO_DIR)/check_scan.log
-	@for case in $(SCAN_CASES)/rrm/*.py; do \
-	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  if $(call scan_check,$<,rrm) --case $$case > $(ECO_DIR)/check_scan_case.log 2>&1; then \
-	    echo "$$case: the check passed a bad netlist"; exit 1; fi; \
-	  grep -q "^FAIL $$expect: " $(ECO_DIR)/check_scan_case.log \
-	    || { echo "$$case: $$expect not reported"; tail -3 $(ECO_DIR)/check_scan_case.log; exit 1; }; \
-	  echo "$$case: fails on $$expect"; \
-	done

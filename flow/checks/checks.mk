@@ -6,17 +6,14 @@ CHECK_CASES := tests/cases
 CHECK_STAGE := final
 CHECK_STAGE_rrm_shard = $(CHECK_STAGE)
 CHECK_STAGE_rrm = $(CHECK_STAGE)
-# folder of each level's layout; the ECO's checks point the top at the ECO's folder
-CHECK_DIR_rrm_shard = $(BUILD)/rrm_shard
-CHECK_DIR_rrm = $(BUILD)/rrm
 check_routed = $(if $(filter floorplan placed,$(CHECK_STAGE_$(1))),,1)
 check_clocked = $(if $(filter floorplan placed,$(CHECK_STAGE_$(1))),0,1)
 
 # The checks read the layout database, and with CHECK_TOOL=$(OPENROAD) they need CHECK_LAYOUT=def.
 CHECK_TOOL = $(PNR_TOOL)
 CHECK_LAYOUT := odb
-check_layout_odb = CHECK_ODB=$(CHECK_DIR_$(1))/$(CHECK_STAGE_$(1)).odb
-check_layout_def = CHECK_DEF=$(CHECK_DIR_$(1))/$(CHECK_STAGE_$(1)).def CHECK_LEFS="$(CHECK_LEFS_$(1))"
+check_layout_odb = CHECK_ODB=$(BUILD)/$(1)/$(CHECK_STAGE_$(1)).odb
+check_layout_def = CHECK_DEF=$(BUILD)/$(1)/$(CHECK_STAGE_$(1)).def CHECK_LEFS="$(CHECK_LEFS_$(1))"
 check_layout = $(call check_layout_$(CHECK_LAYOUT),$(1))
 
 # netlist and parasitics from sign-off
@@ -31,7 +28,7 @@ SIGNOFF_CORNER_slow := SS
 SIGNOFF_CORNER_fast := FF
 SIGNOFF_CORNER_typical := TT
 check_netlist_signoff = $(SIGNOFF_OUT_$(1))/layout/final.v
-check_netlist_own = $(CHECK_DIR_$(1))/$(CHECK_STAGE_$(1)).v
+check_netlist_own = $(BUILD)/$(1)/$(CHECK_STAGE_$(1)).v
 check_spef_signoff = $(SIGNOFF_OUT_$(1))/parasitics/$(SIGNOFF_CORNER_$(2)).spef
 check_spef_own = $(CHECKS)/$(1)/$(CHECK_STAGE_$(1)).spef
 check_netlist = $(call check_netlist_$(CHECK_SOURCE_$(1)),$(1))
