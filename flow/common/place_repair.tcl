@@ -7,6 +7,9 @@ foreach port_name {scan_en test_mode} {
       -buffer_name ${port_name}_port -net_name ${port_name}_tree
   }
 }
+if {[info exists ::env(SCAN_ENABLE_BRANCH_TCL)]} {
+  source $::env(SCAN_ENABLE_BRANCH_TCL)
+}
 estimate_parasitics -placement
 repair_design -case_ports
 

@@ -60,6 +60,10 @@ export TNS_END_PERCENT = 100
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export PLACE_SETUP_MARGIN = 0
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
+# scan enable to each shard on a repeater chain of its own, built before the port's tree
+export SCAN_ENABLE_BRANCH_TCL = $(DESIGN_DIR)/scan_enable_branches.tcl
+export SCAN_ENABLE_BRANCH_CELL = BUFx8_ASAP7_75t_R
+export SCAN_ENABLE_BRANCH_STEP = 150
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/place_legal.tcl
 export PLACE_REPORT_TCL = $(PROJECT_DIR)/flow/common/place_report.tcl
 
