@@ -19,7 +19,7 @@ run_logged = @echo "$(notdir $(basename $(1))): log in $(1)"; $(2) > $(1) 2>&1 |
 # the stock flow, with laypnr and the level's own hooks
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$*/config.mk \
-  WORK_HOME=$(CURDIR)/$(BUILD)/$* \
+  WORK_HOME=$(abspath $(BUILD)/$*) \
   FLOW_VARIANT=base \
   NUM_CORES=$(PNR_THREADS) \
   OPENROAD_EXE=$(LAYPNR) \
