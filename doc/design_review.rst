@@ -347,3 +347,76 @@ by ``+test=monitor`` of release 1.1.
        Counter 3 still counts every miss, and software can read the miss
        actions from its own policy words.
      - none
+
+Release 1.2: macro clock gates
+------------------------------
+
+The power recovery of release 1.2 puts a clock gate in front of every
+SRAM macro (runs, Power recovery). The change was reviewed before its RTL
+was written by a reader who had no part in it and who was given the
+requirements, the plan, the interface specification, the RTL of release
+1.1 and the proposal. The proposal gated each macro with its own chip
+enable after the BIST multiplexer, with the level's test enable on the
+gate, as on every other clock gate. Cases G1 to G3 come from that review,
+and the design takes the fixes named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 47 8 25 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The chip enable of a bank macro is the latest signal of the bank's
+       issue logic (+53.2 ps at ``ce_in`` of bank 6 at SS in release 1.1).
+       On the gate it meets the latch's setup of 69 ps in place of the
+       macro's 50 ps, at a clock pin that leads the macro's by the gate
+       and the buffer after it (about 63 ps), so it misses by about 29 ps,
+       and by 83 ps with the clock of the bank's other gates. The policy
+       macros' enables lose their margin the same way.
+     - high
+     - The macro keeps its exact chip enable on ``ce_in``. The gate opens
+       on registered terms that cover every access: in the bank a pending
+       write-back, a queued key or a due sweep step, at the policy macros
+       the init walk, any write of the pipe and a read of that macro.
+     - sign-off slack at SS in every mode at both levels, with each gate's
+       enable an endpoint; workload power for the cost of the wider
+       enable
+   * - G2
+     - After a core reset the shard's BIST sequencer writes row 0 of every
+       bank in the first cycle after ``rst`` falls, through an enable made
+       from ``rst`` itself. Functional mode holds the sequencer idle and
+       BIST mode holds it past the init walk, so that path is timed in no
+       mode (+110.3 ps by hand in release 1.1). On the gate it would lose
+       the margin of G1, and a missed first write leaves row 0 holding
+       ways from before the reset.
+     - medium
+     - The gate is open whenever the test side of the wrapper is selected,
+       so ``rst`` no longer reaches it. BIST mode no longer holds the
+       sequencer's state, so the init walk and the hand-over between the
+       test and functional sides are timed at 672 ps.
+     - sign-off slack in BIST mode at both corners; ``core_reset`` bench
+       run
+   * - G3
+     - Every existing gate drives at least 17 registers through a buffer,
+       but a macro gate drives one clock pin of 25 fF. Left unbuffered by
+       the tree builder, an ICGx1 gives about 246 ps of slew at TT, over
+       the 60 ps clock-pin limit, and a delay that undoes the timing of G1.
+     - medium
+     - None in the flow. The tree builder drives every macro clock pin
+       from a buffer of its own behind the gate (BUFx16f or BUFx24 in the
+       layouts of release 1.2), as it does below the other gates.
+     - sign-off clocks and electrical checks at both levels
+
+The review found the rest of the proposal sound. Every capture of a
+macro's read data follows a clocked access, and the macro models hold their
+output while the clock is stopped. The gates clock no scan cell, so no chain
+crosses them, and their test enable clocks the macros in every cycle of
+shift and of capture, as in release 1.1. BIST, a TAP reset in mid-BIST and
+a core reset all restart the init walk with the gates open. The change adds
+no clock-domain crossing, and a mutant that only clocks an idle macro is one
+that sign-off sets aside. The bench runs, sign-off checks and gate-level runs
+named above ran in the release run of release 1.2.
