@@ -223,6 +223,7 @@ module rrm
   // every key and every policy access reads the ingress copy; keys and policy reads count errors
   rrm_policy u_ingress_policy (
     .clk            (clk),
+    .test_enable    (test_enable),
     .clear          (clear),
     .read_valid     (ing_port_valid & (ing_port_kind <= 4'd2)),
     .read_count     ((ing_port_kind == 4'd0) | ((ing_port_kind == 4'd2) & (ing_port_target == 16'd0))),
@@ -311,6 +312,7 @@ module rrm
 
   rrm_policy u_egress_policy (
     .clk            (clk),
+    .test_enable    (test_enable),
     .clear          (clear),
     .read_valid     (egr_port_valid & (egr_port_key[KEY_KIND_LSB +: 4] == 4'd0)),
     .read_count     (1'b1),

@@ -123,6 +123,8 @@ module rrm_bank
   logic                      issue_queue;
   logic                      issue_sweep;
   logic                      ram_ce;
+  logic                      ram_clock_enable;
+  logic                      sweep_due;
   logic [ROW_INDEX_BITS-1:0] ram_addr;
   logic [ROW_BITS-1:0]       ram_rdata;
 
@@ -310,6 +312,9 @@ module rrm_bank
   assign lookup_issue = issue_queue && head_lookup;
 
   assign ram_ce = write_back || issue_queue || issue_sweep;
+  // macro clock: registered terms only, which together cover every cycle of ram_ce
+  assign sweep_due = walk_active && (sweep_gap == GAP_FORCED || sweep_gap >= sweep_interval);
+  assign ram_clock_enable = !clear && (write_valid || queued != '0 || sweep_due);
 
   always_comb begin
     if (write_back) begin
@@ -322,17 +327,19 @@ module rrm_bank
   end
 
   rrm_bank_ram u_ram (
-    .clk        (clk),
-    .ce         (ram_ce),
-    .we         (write_back),
-    .addr       (ram_addr),
-    .wdata      (write_data),
-    .rdata      (ram_rdata),
-    .bist_sel   (ram_test),
-    .bist_ce    (ram_test_ce),
-    .bist_we    (ram_test_we),
-    .bist_addr  (ram_test_addr),
-    .bist_wdata (ram_test_wdata)
+    .clk          (clk),
+    .clock_enable (ram_clock_enable),
+    .test_enable  (test_enable),
+    .ce           (ram_ce),
+    .we           (write_back),
+    .addr         (ram_addr),
+    .wdata        (write_data),
+    .rdata        (ram_rdata),
+    .bist_sel     (ram_test),
+    .bist_ce      (ram_test_ce),
+    .bist_we      (ram_test_we),
+    .bist_addr    (ram_test_addr),
+    .bist_wdata   (ram_test_wdata)
   );
 
   // read stage

@@ -1,5 +1,6 @@
 module rrm_policy (
   input  logic             clk,
+  input  logic             test_enable,
   input  logic             clear,
   input  logic             read_valid,
   input  logic             read_count,
@@ -23,6 +24,7 @@ module rrm_policy (
 );
 
   logic [1:0]  ram_ce;
+  logic [1:0]  ram_clock_enable;
   logic [1:0]  ram_we;
   logic [10:0] ram_addr;
   logic [38:0] ram_wdata;
@@ -49,6 +51,8 @@ module rrm_policy (
     for (int m = 0; m < 2; m++) begin
       ram_ce[m] = walk_write | (write_valid & (write_customer[11] == 1'(m))) | (read_valid & (read_customer[11] == 1'(m)));
       ram_we[m] = walk_write | (write_valid & (write_customer[11] == 1'(m)));
+      // a write opens both macros, since its customer is selected late
+      ram_clock_enable[m] = walk_write | write_valid | (read_valid & (read_customer[11] == 1'(m)));
     end
   end
 
@@ -57,17 +61,19 @@ module rrm_policy (
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     rrm_policy_ram u_ram (
-      .clk        (clk),
-      .ce         (ram_ce[m]),
-      .we         (ram_we[m]),
-      .addr       (ram_addr),
-      .wdata      (ram_wdata),
-      .rdata      (ram_rdata[m]),
-      .bist_sel   (bist_sel),
-      .bist_ce    (bist_ce[m]),
-      .bist_we    (bist_we[m]),
-      .bist_addr  (bist_addr[m]),
-      .bist_wdata (bist_wdata[m])
+      .clk          (clk),
+      .clock_enable (ram_clock_enable[m]),
+      .test_enable  (test_enable),
+      .ce           (ram_ce[m]),
+      .we           (ram_we[m]),
+      .addr         (ram_addr),
+      .wdata        (ram_wdata),
+      .rdata        (ram_rdata[m]),
+      .bist_sel     (bist_sel),
+      .bist_ce      (bist_ce[m]),
+      .bist_we      (bist_we[m]),
+      .bist_addr    (bist_addr[m]),
+      .bist_wdata   (bist_wdata[m])
     );
   end
 
