@@ -11,9 +11,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 0 [get_ports scan_en]
 # test mode clear during BIST
 set_case_analysis 0 [get_ports test_mode]
-# State bit 1 of the BIST sequencer is set from the march to done, which gives the test port of
-# the banks to BIST. Its flop stores the bit and drives QN.
-set_case_analysis 0 [get_pins {u_bist.state[1]*/QN}]
+# The BIST sequencer is left free, so that the init walk after a reset and the hand-over of the
+# banks between its port and the queues are timed along with the march.
 
 # drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
