@@ -31,6 +31,7 @@ include flow/scan.mk
 include flow/checks/checks.mk
 -include tools/sim.mk
 include model/model.mk
+include flow/power/power.mk
 
 # constraints and taps before routing, on each level's placed layout, or on the
 # synthesized netlist of a level that is not placed yet
