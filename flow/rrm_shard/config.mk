@@ -20,12 +20,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export SHARD_UTILIZATION = 63
+# core width of the outline frozen at RTL freeze, which the top is built around
+export SHARD_CORE_WIDTH = 180.90
 # Cell growth from synthesis is about 2% by placement and 8% by the final layout. The core is
 # sized for the mean, so that both stages land within a point of the target.
 export PLACE_GROWTH = 0.05
 export SOUTH_STRIP = 16.5
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+# interface starts on the south edge in microns, as the pin placer gave them to release 1.0
+export SHARD_PIN_STARTS = inserts 33.804 lookups 85.740 clock 95.724 returns 124.812 control 127.596 scan 146.700
+export SHARD_PIN_PITCH = 0.096
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4

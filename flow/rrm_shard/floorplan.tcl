@@ -60,6 +60,15 @@ if {$strip < 20} {
 
 # snap to sites and rows
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+# The outline is frozen once the top is built around it. The netlist may then fill it up to a
+# point above the target, and no further.
+if {[info exists ::env(SHARD_CORE_WIDTH)] && $::env(SHARD_CORE_WIDTH) ne ""} {
+  set frozen [expr {round($::env(SHARD_CORE_WIDTH) / $site_width) * $site_width}]
+  if {$core_width > $frozen * $::env(SHARD_UTILIZATION) / ($::env(SHARD_UTILIZATION) - 1.0)} {
+    utl::error FLW 919 [format "floorplan: the cells need a core %.2f um wide, over the frozen %.2f um" $core_width $frozen]
+  }
+  set core_width $frozen
+}
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set margin [expr {4 * $row_height}]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

@@ -30,6 +30,25 @@ if {$total != [llength [get_ports *]]} {
   utl::error FLW 921 "pins: $total of [llength [get_ports *]] ports are grouped"
 }
 
+# Once the top is built around the shard, each interface keeps the start that the pin placer gave
+# it, and its pins follow in order at the track pitch, so that a changed netlist moves no pin.
+if {[info exists ::env(SHARD_PIN_STARTS)] && $::env(SHARD_PIN_STARTS) ne ""} {
+  set starts $::env(SHARD_PIN_STARTS)
+  set pitch $::env(SHARD_PIN_PITCH)
+  set y [expr {double([$die yMin]) / $dbu + 0.042}]
+  dict for {interface list} $names {
+    if {![dict exists $starts $interface]} {
+      utl::error FLW 923 "pins: no frozen start for $interface"
+    }
+    set x [dict get $starts $interface]
+    foreach name $list {
+      place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.084}
+      set x [expr {$x + $pitch}]
+    }
+  }
+  return
+}
+
 # edge shares by pin count
 set corner 2.0
 set usable [expr {double([$die dx]) / $dbu - 2 * $corner}]
