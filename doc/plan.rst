@@ -171,7 +171,14 @@ SECDED check bits, and each pipe keeps its copy of the 4,096 customers in a
 low and a high macro. Every macro sits behind a wrapper (``rrm_bank_ram``,
 ``rrm_policy_ram``) that holds the BIST multiplexer. The read data leave the
 macro 218 ps after the clock in the typical view (240 ps with the derate),
-and they are registered before any decode or compare. Every signal pin of both
+and they are registered before any decode or compare. The wrapper also holds
+a clock gate in front of the macro's clock pin (release 1.2), because each
+edge at that pin costs 1.345 pJ in the macro's view whether or not the macro
+is enabled. The gate opens on registered terms that cover every access: in
+a bank a pending write-back, a queued key or a due sweep step, at a policy
+macro the init walk, a write of the pipe or a read of that macro. The
+macro's own chip enable stays exact, and the gate is also open whenever the
+BIST side of the wrapper is selected. Every signal pin of both
 macros is on one long side, on M4, which faces west in R0. Clock gates and
 synchronizers have wrappers too (``rrm_clock_gate`` on ICGx1, ``rrm_sync``
 with two plain flops, ``rrm_lockup`` on DLLx1).
@@ -516,9 +523,10 @@ is built on the kit's extraction rules, because the platform's clock wire
 values misjudge deep and shallow branches by different amounts.
 
 Clock gates (``rrm_clock_gate``) serve large register groups with a common
-enable, such as queue entries, reorder-buffer slots and row registers. Their
-test enable is ``scan_en`` or test mode. The tree treats them as nodes and
-places them near their sinks.
+enable, such as queue entries, reorder-buffer slots and row registers, and
+every SRAM macro. Their test enable is ``scan_en`` or test mode. The tree
+treats them as nodes and places them near their sinks, and below a macro's
+gate it puts a buffer of its own at the macro's clock pin.
 
 ==============  ======  ======  ===================================  ===================
 signal          from    to      synchronizer                         in
@@ -856,6 +864,20 @@ on the final netlist, seen at the TAP poll                         21,979 (relea
 The 256-word banks finish after 2,560 cycles. The margin of about 7,000 core
 cycles (235 ``tck``) leaves room to poll the done bit.
 
+Power
+-----
+
+Power is judged at TT on the workload run of the bench (sign-off's power
+check), with each 256x128 macro counted at 3.0 mW and each 2048x39 at
+4.0 mW on top of its view, and each shard copy at the top at the power of
+the shard's own run. In release 1.1 the macros' clock pins drew 4.0 mW each,
+40.0 mW of a shard's 81.1 mW and 16.0 mW at the top, while the workload
+enables a bank in 12.7% of cycles and the high policy macro of each pipe
+only during the init walk. Release 1.2 gates each macro's clock (see
+Memories). The breakdown by category, unit and register group, and the
+causes left for later, are in the power recovery record (runs, Power
+recovery).
+
 RTL freeze
 ----------
 
@@ -866,3 +888,8 @@ this plan, the interface specification, the protocol and reference models,
 1 under the north edge and 2 and 3 under the notch, all R0) and the pin
 order that the pin scripts of both levels give. A later RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
+
+Release 1.1 added monitor mode (interface specification, Monitor mode) as a
+functional ECO on the routed top of release 1.0. Release 1.2 is a new
+implementation from the RTL, and the RTL and the bench now carry monitor
+mode. Its other RTL change is the macro clock gates (see Memories and Power).
