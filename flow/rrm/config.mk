@@ -83,7 +83,9 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 
 # routing and ECO
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_eco.tcl
-export ECO_SETUP_MARGIN = 2
+# Sign-off read a scan input path in functional mode at -3.8 ps where the flow's worst path was
+# +2.7 ps, so the routed repair keeps 10 ps of setup.
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # final reports
