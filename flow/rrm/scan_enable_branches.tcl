@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
     set buffer_inst [$block findInst [get_full_name $buffer]]
     set output [[$buffer_inst findITerm Y] getNet]
     $buffer_inst rename scan_en_branch_${name}_$index
-    $output rename scan_en_branch_${name}_$index
+    $output rename scan_en_branch_${name}_${index}_net
     $buffer_inst setPlacementStatus PLACED
     lappend repeaters $buffer_inst
     lappend chain_nets $output
