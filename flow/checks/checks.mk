@@ -165,3 +165,16 @@ check-clock-cases: extract-checks
 .PHONY: checks check-cases
 checks: check-flat-timing check-cell-mix check-clock
 check-cases: check-flat-timing-cases check-cell-mix-cases check-clock-cases
+
+# input margins of the top by port bus, read on the top's sign-off run (a report for the records
+# and the integration notes; sign-off's slack check judges these paths), in OpenROAD, which reads
+# the database that the sign-off run wrote
+MARGIN_RUNS := func/SS func/FF shift/SS bist/SS
+.PHONY: port-margins
+port-margins:
+	@mkdir -p $(CHECKS)/rrm
+	@$(foreach run,$(MARGIN_RUNS), \
+	  MARGIN_RUN=$(BUILD)/signoff/rrm MARGIN_MODE=$(word 1,$(subst /, ,$(run))) MARGIN_CORNER=$(word 2,$(subst /, ,$(run))) \
+	    $(OPENROAD) -threads $(CHECK_THREADS) -exit -no_init -no_splash flow/checks/port_margins.tcl > $(CHECKS)/rrm/port_margins_$(subst /,_,$(run)).log 2>&1 \
+	    || { tail -n 3 $(CHECKS)/rrm/port_margins_$(subst /,_,$(run)).log; exit 1; }; \
+	  echo "$(run):"; grep -E '^(bus|[a-z_]+ +(setup|hold|max|min) )' $(CHECKS)/rrm/port_margins_$(subst /,_,$(run)).log;)
