@@ -3,19 +3,19 @@ rrm,bench_bist_cycles,21577
 rrm,bench_egress_keys_per_kcycle,800
 rrm,bench_ingress_keys_per_kcycle,800
 rrm,bench_verdict_latency_cycles,15
-rrm,cell_area_um2,5574.74
+rrm,cell_area_um2,5670
 rrm,core_area_um2,369678
 rrm,die_area_um2,375060
 rrm,excepted_endpoints,660
 rrm,exceptions,31
-rrm,hold_slack_ns,0.010858
+rrm,hold_slack_ns,0.016887
 rrm,max_delays_ns,15.672
 rrm,period_ns,0.672
-rrm,power_mw,372.548
+rrm,power_mw,235.808
 rrm,setup_slack_ns,0
-rrm,synth_cells,25301
-rrm,timed_endpoints,58044
-rrm,wire_length_um,454801
+rrm,synth_cells,25283
+rrm,timed_endpoints,58063
+rrm,wire_length_um,459261
 rrm_eco,bench_bist_cycles,21577
 rrm_eco,bench_egress_keys_per_kcycle,800
 rrm_eco,bench_ingress_keys_per_kcycle,800
@@ -37,15 +37,15 @@ rrm_shard,bench_bist_cycles,21577
 rrm_shard,bench_egress_keys_per_kcycle,800
 rrm_shard,bench_ingress_keys_per_kcycle,800
 rrm_shard,bench_verdict_latency_cycles,15
-rrm_shard,cell_area_um2,7275.57
+rrm_shard,cell_area_um2,7203.13
 rrm_shard,core_area_um2,33604
 rrm_shard,die_area_um2,34400.6
 rrm_shard,excepted_endpoints,0
-rrm_shard,exceptions,8
-rrm_shard,hold_slack_ns,0.009104
+rrm_shard,exceptions,7
+rrm_shard,hold_slack_ns,0.006848
 rrm_shard,period_ns,0.672
-rrm_shard,power_mw,81.1149
-rrm_shard,setup_slack_ns,0.009737
-rrm_shard,synth_cells,34352
-rrm_shard,timed_endpoints,85420
-rrm_shard,wire_length_um,373525
+rrm_shard,power_mw,50.3847
+rrm_shard,setup_slack_ns,0.005133
+rrm_shard,synth_cells,34327
+rrm_shard,timed_endpoints,85462
+rrm_shard,wire_length_um,364929
