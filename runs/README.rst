@@ -35,6 +35,11 @@ shard      C 1        final     +7.1       0         +9.3      0         0      
 top        C 1        final     +0.6       0         +7.5      0         0            closure, release
 top        ECO 1      final     +0.2       0         n/a       0         0            monitor-mode ECO
 top        ECO 2      final     +6.8       0         +10.9     0         0            monitor-mode ECO
+shard      P base     final     +9.7       0         +9.1      0         0            power recovery
+top        P base     final     -1.7       -1.8      +17.2     0         0            power recovery
+top        P 1        final     -3.8       -3.8      n/a       0         0            power recovery
+shard      P 2        final     +5.1       0         +6.8      0         0            power recovery
+top        P 2        final     +6.3       0         +16.9     0         0            power recovery
 =========  =========  ========  =========  ========  ========  ========  ===========  ===================
 
 Shard runs 1 to 4 at BANKS = 8 had 29,897 placed cells at 62.75%
@@ -61,7 +66,14 @@ pins by name and had no port stage, and its hold was not read. ECO 2 finds
 moved pins by their signal and gives the key inputs' hold buffers the low
 threshold voltage. Its layout is release 1.1's.
 
+P base, P 1 and P 2 are the runs of release 1.2's power recovery, with
+the figures of sign-off's slack check. P base is the folded RTL on release
+1.1's flow. P 1 adds the macro clock gates with the shard's frozen outline
+and pins, and its top misses a scan input path in functional mode. P 2
+keeps 10 ps of setup in the top's routed repair. The shard of P 1 and P 2
+is the same layout, and P 2 is release 1.2.
+
 The records are First synthesis, Shard floorplan and placement, Top
 floorplan and placement, Floorplan check on a bad layout, First full
-pass, Closure, Release 1.0 and Monitor-mode ECO. ``runs/signoff/`` holds excerpts of the whole sign-off of each level,
+pass, Closure, Release 1.0, Monitor-mode ECO and Power recovery. ``runs/signoff/`` holds excerpts of the whole sign-off of each level,
 and ``runs/signoff.csv`` holds its recorded figures.
