@@ -417,6 +417,9 @@ output while the clock is stopped. The gates clock no scan cell, so no chain
 crosses them, and their test enable clocks the macros in every cycle of
 shift and of capture, as in release 1.1. BIST, a TAP reset in mid-BIST and
 a core reset all restart the init walk with the gates open. The change adds
-no clock-domain crossing, and a mutant that only clocks an idle macro is one
-that sign-off sets aside. The bench runs, sign-off checks and gate-level runs
-named above ran in the release run of release 1.2.
+no clock-domain crossing. A fault that only opens a gate more often clocks
+an idle macro and changes power alone, so the bench cannot see it: in the
+release run one such mutant survived in the shard (bank 4's ``sweep_gap[2]``
+stuck at 1 in the sweep term of the enable), and the bench is locked for
+this release. The bench runs, sign-off checks and gate-level runs named
+above ran in the release run of release 1.2 and passed.

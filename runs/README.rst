@@ -71,7 +71,9 @@ the figures of sign-off's slack check. P base is the folded RTL on release
 1.1's flow. P 1 adds the macro clock gates with the shard's frozen outline
 and pins, and its top misses a scan input path in functional mode. P 2
 keeps 10 ps of setup in the top's routed repair. The shard of P 1 and P 2
-is the same layout, and P 2 is release 1.2.
+is the same layout, and P 2 is release 1.2: the clean-checkout release run
+of commit ``025c1f0`` rebuilt it with the same figures in its whole
+sign-off runs.
 
 The records are First synthesis, Shard floorplan and placement, Top
 floorplan and placement, Floorplan check on a bad layout, First full
