@@ -874,7 +874,9 @@ the shard's own run. In release 1.1 the macros' clock pins drew 4.0 mW each,
 40.0 mW of a shard's 81.1 mW and 16.0 mW at the top, while the workload
 enables a bank in 12.7% of cycles and the high policy macro of each pipe
 only during the init walk. Release 1.2 gates each macro's clock (see
-Memories). The breakdown by category, unit and register group, and the
+Memories), and its release run reads 50.4 mW a shard and 235.8 mW for the
+block, four shards included, against limits of 77.0 and 353.9 mW. The
+breakdown by category, unit and register group, and the
 causes left for later, are in the power recovery record (runs, Power
 recovery).
 
