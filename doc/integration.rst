@@ -15,6 +15,78 @@ Figures come from the layouts of release 1.0 (runs, Release 1.0) unless
 another run is named. The limits that the chip must keep, and what is
 left open, are listed at the end of this document.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new full implementation of both levels from the RTL,
+with release 1.1's monitor mode folded into the RTL and a clock gate in
+front of every SRAM macro (runs, Power recovery; design review, Release
+1.2: macro clock gates). Its figures come from the whole sign-off runs of
+its release run and, where named, the own checks on the same layouts.
+Everything else in this document holds for release 1.2 unless a figure is
+marked as release 1.0's or 1.1's. For the chip the changes are these:
+
+=================================  ================================  ==========================================
+item                               release 1.1                       release 1.2
+=================================  ================================  ==========================================
+power at TT on the workload,       372.6 mW                          235.8 mW (-36.7%)
+one block
+power, four blocks                 1,490.4 mW                        943.2 mW
+power of one shard (included)      81.1 mW                           50.4 mW
+power in scan shift, one block     228.3 mW                          227.3 mW (909.0 mW for four)
+interface, registers, modes        as specified                      unchanged (the RTL now carries monitor
+                                                                     mode; no ECO)
+outline, pins, pin order, macros   as built in release 1.0           unchanged; the committed pin table is
+                                                                     checked against the new layouts
+top scan chains                    497 to 499 flops, 238 lockups     497 to 498 flops, 237 lockups; chain
+                                                                     lengths of the shift runs 498 to 499
+                                                                     cycles (top), 715 to 716 (shard)
+``scan_en`` branches into the      19 ECO repeaters                  the same branches, built by the top's
+shards                                                               own flow
+mean clock insertion at SS         top 550.5 ps, shard 306 ps        top 590.0 ps, shard 324.5 ps
+shard registers against the top's  +15.2 to +27.2 ps                 -1.2 to +10.2 ps; skew 46.5 ps over
+mean at SS                                                           both levels (58.5 ps in release 1.1)
+static IR drop at the workload     top 1.07% and 1.00%               top 0.87% (VDD) and 0.85% (VSS); shard
+                                                                     0.38% and 0.35%
+top hand-off views                 ``build/rrm_eco/views/``          ``build/rrm/views/``
+=================================  ================================  ==========================================
+
+Power is sign-off's power check at TT on the bench's workload, with
+each 256x128 macro counted at 3.0 mW and each 2048x39 at 4.0 mW on top of
+its view, and the four shards included in the block's figure. In shift and capture the gates' test enable clocks every macro, so shift
+power is almost unchanged.
+
+Port reference pins
+~~~~~~~~~~~~~~~~~~~
+
+The port delays of every mode are tied to the register nearest the mean
+clock arrival over the top's own registers at each corner, as sign-off
+picks it on the final layout of release 1.2. The chip balances its
+parsers' and traffic manager's clocks to these pins. The mean arrival is
+sign-off's, from its clocks check. The pin arrival is the flat timing
+check's at SS and FF, over 8,043 registers on ``clk`` and 55 on ``tck``;
+the flat check does not run at TT, so the pin's own arrival there was not
+read.
+
+=====  ======  =====  =============================================================  ===========  ============
+clock  corner  modes  reference pin                                                  pin arrival  mean arrival
+=====  ======  =====  =============================================================  ===========  ============
+clk    SS      all    ``u_egress_dispatch.unsent_select[10]$_SDFF_PP0_/CLK``         590.5 ps     590.5 ps
+clk    TT      all    ``u_rob.g_slot[60].kind_q[0]$_DFF_P_/CLK``                     not read     431.6 ps
+clk    FF      all    ``u_egress_dispatch.hub_class[1]$_DFF_P_/CLK``                 340.5 ps     340.4 ps
+tck    SS      all    ``u_tap.dr_shift[22]$_DFFE_PN0P_/CLK``                         312.3 ps     312.2 ps
+tck    TT      all    ``u_tap.dr_shift[23]$_DFFE_PN0P_/CLK``                         not read     240.4 ps
+tck    FF      all    ``u_tap.dr_shift[13]$_DFFE_PN0P_/CLK``                         198.0 ps     198.0 ps
+=====  ======  =====  =============================================================  ===========  ============
+
+The reference at SS stands 39.7 ps later than in release 1.1, since the
+top's tree is balanced to the shards' registers and the shards' own
+insertion grew behind the macro gates. With these pins the flat check
+passes every port path in every mode at SS and FF: +6.3 ps of setup at SS
+(``egr_key[62]``), +18.3 ps of hold at FF (``egr_key[127]``), and +30.0 ps
+at the worst input in shift at SS (``scan_in[53]`` through a shard's
+lockup latch), so ``scan_en`` into the shards has at least as much.
+
 Release 1.1
 -----------
 
@@ -377,11 +449,11 @@ BIST time).
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.1: the shard's from its final
-routed database into ``build/rrm_shard/views/``, and the top's from the
-ECO's final database into ``build/rrm_eco/views/``, with the same files
-and methods as below. ``make views-1.0`` writes release 1.0's top views
-into ``build/rrm/views/``. None is committed. The top's sign-off configuration reads the shard's LEF and
+``make views`` writes the views of release 1.2 from each level's final
+routed database: the shard's into ``build/rrm_shard/views/`` and the
+top's into ``build/rrm/views/``. Release 1.1's top views came from the
+ECO's database (``build/rrm_eco/views/`` at tag ``v1.1``). None is
+committed. The top's sign-off configuration reads the shard's LEF and
 Liberty from ``build/rrm_shard/views/``.
 
 ====================  =====================================================================================
@@ -445,27 +517,32 @@ its view, and are estimates as well.
 Margins at hand-off
 -------------------
 
-Neither release has anything open in its sign-off configuration. The
-smallest margins that the chip should know are these (SS for setup and FF
-for hold). Release 1.0's come from its release run, and release 1.1's
-from the ECO's whole sign-off run.
+No release has anything open in its sign-off configuration. The smallest
+margins that the chip should know are these (SS for setup and FF for
+hold). Release 1.0's come from its release run, release 1.1's from the
+ECO's whole sign-off run, and release 1.2's from its whole sign-off run,
+with the input buses read by ``make port-margins`` on that run and the
+``scan_en`` line from the flat check.
 
-=====================================================  ==================  ==================
-item                                                   release 1.0         release 1.1
-=====================================================  ==================  ==================
-setup at the egress key inputs (``egr_key``)           +3.1 ps             +8.2 ps
-setup at any input (``scan_in[13]`` in 1.1)            +3.1 ps             +6.8 ps
-setup at the ingress key and handle inputs             +12.6 ps            +9.7 ps
-hold, every mode                                       +10.9 ps            +10.9 ps
-``scan_en`` into the shards in shift (flat check)      -310.8 ps           met
-top static IR drop at the workload's power             1.07% and 1.00%     1.07% and 1.00%
-minimum period in the top's slow Liberty               657.9 ps            659.4 ps
-=====================================================  ==================  ==================
+=====================================================  ==================  ==================  ===================
+item                                                   release 1.0         release 1.1         release 1.2
+=====================================================  ==================  ==================  ===================
+setup at the egress key inputs (``egr_key``)           +3.1 ps             +8.2 ps             +6.3 ps (``[62]``)
+setup at any input                                     +3.1 ps             +6.8 ps             +6.3 ps
+setup at the ingress key inputs                        +12.6 ps            not read            +24.2 ps
+setup at the ingress handle inputs                     +12.6 ps            +9.7 ps             +35.3 ps
+hold, every mode                                       +10.9 ps            +10.9 ps            +16.9 ps
+hold at any input                                      not read            +10.9 ps            +18.3 ps
+``scan_en`` into the shards in shift (flat check)      -310.8 ps           met                 met (+30.0 ps at
+                                                                                               the worst input)
+top static IR drop at the workload's power             1.07% and 1.00%     1.07% and 1.00%     0.87% and 0.85%
+minimum period in the top's slow Liberty               657.9 ps            659.4 ps            653.2 ps
+=====================================================  ==================  ==================  ===================
 
 IR drop is given for VDD and VSS against the top's share of 1.8%.
 ``scan_en`` was not listed as open in release 1.0, whose sign-off could
 not see the path. It is met in release 1.1 by at least the +8.9 ps of the
-worst shift input.
+worst shift input, and in release 1.2 by at least +30.0 ps.
 
 The top's Liberty models are timed per arc, as sign-off does. The shard's
 models keep the place-and-route tool's default of taking the inputs of a
