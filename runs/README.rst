@@ -77,5 +77,10 @@ sign-off runs.
 
 The records are First synthesis, Shard floorplan and placement, Top
 floorplan and placement, Floorplan check on a bad layout, First full
-pass, Closure, Release 1.0, Monitor-mode ECO and Power recovery. ``runs/signoff/`` holds excerpts of the whole sign-off of each level,
-and ``runs/signoff.csv`` holds its recorded figures.
+pass, Closure, Release 1.0, Monitor-mode ECO and Power recovery.
+``runs/signoff/`` holds excerpts of the release runs of release 1.2
+(``rrm.txt``, ``rrm_shard.txt``) and of the ECO of release 1.1
+(``rrm_eco.txt``); the excerpts that earlier records name are in the
+history at their commits and at tags ``v1.0`` and ``v1.1``.
+``runs/signoff.csv`` holds the recorded figures, and ``runs/power/`` the
+power breakdowns of release 1.2.
