@@ -68,7 +68,7 @@ same build.
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 27 and 18 | top 27 and 18, shard 28 and 19 | sign-off mutants |
 | coverage, lines and branches | 90% | 99.6% and 99.6% | top 99.6% and 99.6%, shard 100% and 100% | sign-off coverage |
 | bench run time | under 40 s | 41.1 s in the whole run (32.0 s alone) | top 44.6 s, shard 39.6 s in the whole runs, beside the other runs of `make signoff` (top 35.5 s and shard 38.8 s in the release runs, which ran side by side) | sign-off bench |
-| CI | near 30 minutes | not measured | being measured on this commit | `bash .ci/run` on a clean clone |
+| CI | near 30 minutes | not measured | 17 min 20 s (1,040 s), passed, on commit `413bfe1` with an empty HOME; the landing after it changes only documents | `bash .ci/run` on a clean clone |
 
 Every figure that touches an SRAM rests on the kit's typical-only SRAM
 views and is an estimate, and so are the power and IR figures, which
@@ -81,8 +81,9 @@ sign-off; the scan enable branches in the top's own flow, with which the
 flat check passes every port path in shift (+30.0 ps at SS); the design
 review of the macro clock gates before their RTL (cases G1 to G3), and
 the init walk after a reset, now timed in BIST mode; the review of
-release 1.1's findings 2 (the branches) and 5 (the bench's time is
-recorded above).
+release 1.1's findings 1 (CI is timed above, both final netlists proved
+equivalent in it), 2 (the branches) and 5 (the bench's time is recorded
+above).
 
 Open and known weaknesses of release 1.2:
 
