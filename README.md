@@ -64,7 +64,7 @@ same build.
 | clock skew at the registers | 5% of the period (33.6 ps) about the mean | shard 25.0 ps, top 41.3 ps, 58.5 ps over both levels (limit 67.2) | shard 29.2 ps, top 46.5 ps, 46.5 ps over both levels (limit 67.2) | own clock check |
 | shard registers against the top's mean | within 33.6 ps | +15.2 to +27.2 ps | -1.2 to +10.2 ps | own clock check |
 | scan chains | 16 a level within 3%, lockups at every branch change | shard 714 to 715, top 497 to 499 flops a chain | shard 714 to 715, top 497 to 498 flops a chain; 196 and 237 lockup latches on the chains | scan check |
-| last netlist equal to the RTL | proved | proved | proved at both levels on the final netlists | sign-off equiv at both levels; eqcheck in CI |
+| last netlist equal to the RTL | proved | proved | proved at both levels on the final netlists | sign-off equiv at both levels; equivalence of both final netlists in CI |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 27 and 18 | top 27 and 18, shard 28 and 19 | sign-off mutants |
 | coverage, lines and branches | 90% | 99.6% and 99.6% | top 99.6% and 99.6%, shard 100% and 100% | sign-off coverage |
 | bench run time | under 40 s | 41.1 s in the whole run (32.0 s alone) | top 44.6 s, shard 39.6 s in the whole runs, beside the other runs of `make signoff` (top 35.5 s and shard 38.8 s in the release runs, which ran side by side) | sign-off bench |
