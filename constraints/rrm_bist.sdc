@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-set period 672
+set period 625
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -35,21 +35,21 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
 
 # ingress keys
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 270 [get_ports {ing_valid ing_key* ing_handle*}]
+set_input_delay {*}$outside -max 251 [get_ports {ing_valid ing_key* ing_handle*}]
 set_input_delay {*}$outside -min 0 [get_ports {ing_valid ing_key* ing_handle*}]
-set_output_delay {*}$outside -max 270 [get_ports ing_ready]
+set_output_delay {*}$outside -max 251 [get_ports ing_ready]
 set_output_delay {*}$outside -min 0 [get_ports ing_ready]
 
 # egress keys, from the farther parser
-set_input_delay {*}$outside -max 335 [get_ports {egr_valid egr_key*}]
+set_input_delay {*}$outside -max 312 [get_ports {egr_valid egr_key*}]
 set_input_delay {*}$outside -min 0 [get_ports {egr_valid egr_key*}]
-set_output_delay {*}$outside -max 335 [get_ports egr_ready]
+set_output_delay {*}$outside -max 312 [get_ports egr_ready]
 set_output_delay {*}$outside -min 0 [get_ports egr_ready]
 
 # verdicts to the traffic manager
-set_input_delay {*}$outside -max 300 [get_ports vrd_ready]
+set_input_delay {*}$outside -max 279 [get_ports vrd_ready]
 set_input_delay {*}$outside -min 0 [get_ports vrd_ready]
-set_output_delay {*}$outside -max 300 [get_ports {vrd_valid vrd_data*}]
+set_output_delay {*}$outside -max 279 [get_ports {vrd_valid vrd_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {vrd_valid vrd_data*}]
 
 # core reset, 40% of the period

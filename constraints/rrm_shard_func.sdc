@@ -1,7 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # core clock
-set period 672
+set period 625
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

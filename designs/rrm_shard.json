@@ -15,8 +15,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.672,
-      "target_ns": 0.672
+      "period_ns": 0.625,
+      "target_ns": 0.625
     }
   ],
   "reset": {

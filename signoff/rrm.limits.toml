@@ -19,10 +19,11 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
 
+# 1.6 GHz speed grade from release 1.3 on (release 1.2 and earlier: 0.672 ns)
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "bist"]
-period_ns = 0.672
+period_ns = 0.625
 uncertainty_ns = [0.008, 0.020]
 
 [[timing.clock]]
@@ -31,26 +32,29 @@ modes = ["func", "shift", "bist"]
 period_ns = 20.0
 uncertainty_ns = [0.008, 0.020]
 
+# key and verdict budgets keep their share of the period at 0.625 ns:
+# 270, 335 and 300 ps of 672 ps become 251, 312 and 279 ps
+
 # ingress keys
 [[timing.port]]
 name = ["ing_*"]
 modes = ["func", "shift", "bist"]
-input_ns = [0.0, 0.270]
-output_ns = [0.0, 0.270]
+input_ns = [0.0, 0.251]
+output_ns = [0.0, 0.251]
 
 # egress keys, from the farther parser
 [[timing.port]]
 name = ["egr_*"]
 modes = ["func", "shift", "bist"]
-input_ns = [0.0, 0.335]
-output_ns = [0.0, 0.335]
+input_ns = [0.0, 0.312]
+output_ns = [0.0, 0.312]
 
 # verdicts to the traffic manager
 [[timing.port]]
 name = ["vrd_*"]
 modes = ["func", "shift", "bist"]
-input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.300]
+input_ns = [0.0, 0.279]
+output_ns = [0.0, 0.279]
 
 # test access port, on tck
 [[timing.port]]
@@ -98,7 +102,8 @@ max = 30000
 figure = "die_area_um2"
 max = 375100
 
-# power on the bench workload at TT, from release 1.2 on, shards included
+# power on the bench workload at TT, shards included: release 1.2's power less its
+# counted macros, scaled by 672/625 and given 5%, plus the counted macros
 [[goal]]
 figure = "power_mw"
-max = 353.9
+max = 248.7

@@ -19,10 +19,11 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
 
+# 1.6 GHz speed grade from release 1.3 on (release 1.2 and earlier: 0.672 ns)
 [[timing.clock]]
 name = ["clk"]
 modes = ["func", "bist"]
-period_ns = 0.672
+period_ns = 0.625
 uncertainty_ns = [0.008, 0.020]
 
 # outline at RTL freeze: the shard's core at 63% utilization
@@ -30,7 +31,8 @@ uncertainty_ns = [0.008, 0.020]
 figure = "die_area_um2"
 max = 34410
 
-# power on the bench workload at TT, from release 1.2 on
+# power on the bench workload at TT: release 1.2's power less its counted macros,
+# scaled by 672/625 and given 5%, plus the counted macros
 [[goal]]
 figure = "power_mw"
-max = 77.0
+max = 53.0

@@ -35,8 +35,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["rst_n", "ins_*", "lkp_*", "res_*", "evict", "epoch*", "sweep_interval*", "bist_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.4032]
-output_ns = [0.0, 0.4032]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
 
 [[timing.port]]
 name = ["rst_n", "ins_*", "lkp_*", "res_*", "evict", "epoch*", "sweep_interval*", "bist_*"]
@@ -48,12 +48,12 @@ output_ns = [0.0, 3.0]
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.2688]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "bist"]
-output_ns = [0.0, 0.168]
+output_ns = [0.0, 0.15625]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]

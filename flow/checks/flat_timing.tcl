@@ -228,7 +228,7 @@ if {[file readable $::env(FLAT_PENDING)]} {
 # reference of the port budgets
 # The sign-off pin must stand within 1 ps of the mean arrival over the top's own registers in the
 # flat timing. An offset of the reference moves every port budget of its clock by as much, and
-# 1 ps is 3% of the 33.6 ps skew limit. The check also fails where a partition register is
+# 1 ps is about 3% of the skew limit of 5% of the period. The check also fails where a partition register is
 # counted, because then the helper no longer takes its registers from the command above.
 if {$::env(FLAT_CLOCKED)} {
   if {[info commands ::clock_arrival::sinks] eq ""} {
