@@ -6,7 +6,7 @@ SIM_RTL := rtl/rrm_pkg.sv $(filter-out rtl/rrm_pkg.sv,$(sort $(wildcard rtl/*.sv
 SIM_MODELS := $(wildcard tb/models/*.sv)
 SIM_BENCH := model/rrm_model.sv tb/rrm_tb.sv
 SIM_DIR := build/sim
-SIM_PERIOD := 0.672
+SIM_PERIOD := 0.625
 SIM_THREADS := 4
 
 .PHONY: sim sim-verilator sim-poppy
@@ -66,12 +66,12 @@ $(GATE_DIR)/cells/asap7_%.v: $(GATE_KIT_CELLS)
 
 gate-xcheck: $(GATE_INPUTS) $(GATE_TOP_NETLIST) tb/gate/rrm_gate_xcheck.sv
 	@mkdir -p $(GATE_DIR)
-	@$(call gate_run,rrm_gate_xcheck,$(GATE_DIR)/xcheck.log) || { tail -20 $(GATE_DIR)/xcheck.log; exit 1; }
+	@$(call gate_run,rrm_gate_xcheck,$(GATE_DIR)/xcheck.log,+clk_period_ns=$(SIM_PERIOD)) || { tail -20 $(GATE_DIR)/xcheck.log; exit 1; }
 	@tail -n 4 $(GATE_DIR)/xcheck.log
 
 gate-bist: $(GATE_INPUTS) $(GATE_TOP_NETLIST) tb/gate/rrm_gate_bist.sv
 	@mkdir -p $(GATE_DIR)
-	@$(call gate_run,rrm_gate_bist,$(GATE_DIR)/bist.log) || { tail -20 $(GATE_DIR)/bist.log; exit 1; }
+	@$(call gate_run,rrm_gate_bist,$(GATE_DIR)/bist.log,+clk_period_ns=$(SIM_PERIOD)) || { tail -20 $(GATE_DIR)/bist.log; exit 1; }
 	@tail -n 3 $(GATE_DIR)/bist.log
 
 $(GATE_DIR)/scan_chains.txt: $(GATE_TOP_NETLIST) $(GATE_SHARD_NETLIST) tb/gate/scan_chains.tcl
@@ -97,11 +97,11 @@ $(GATE_DIR)/bad/rrm_ready_x.v: $(GATE_TOP_NETLIST)
 	grep -q "\.D(1'bx)" $@
 
 gate-xcheck-bad: $(GATE_INPUTS) $(GATE_DIR)/bad/rrm_ready_x.v tb/gate/rrm_gate_xcheck.sv
-	@$(call gate_bad,rrm_gate_xcheck,$(GATE_DIR)/bad/xcheck.log,,$(GATE_DIR)/bad/rrm_ready_x.v,ing_ready is unknown)
+	@$(call gate_bad,rrm_gate_xcheck,$(GATE_DIR)/bad/xcheck.log,+clk_period_ns=$(SIM_PERIOD),$(GATE_DIR)/bad/rrm_ready_x.v,ing_ready is unknown)
 
 gate-bist-bad: $(GATE_INPUTS) $(GATE_TOP_NETLIST) tb/gate/rrm_gate_bist.sv
 	@mkdir -p $(GATE_DIR)/bad
-	@$(call gate_bad,rrm_gate_bist,$(GATE_DIR)/bad/bist.log,+stuck_macro=$(GATE_STUCK_MACRO) +stuck_bit=77 +stuck_value=1,,$(GATE_STUCK_REPORT))
+	@$(call gate_bad,rrm_gate_bist,$(GATE_DIR)/bad/bist.log,+stuck_macro=$(GATE_STUCK_MACRO) +stuck_bit=77 +stuck_value=1 +clk_period_ns=$(SIM_PERIOD),,$(GATE_STUCK_REPORT))
 
 $(GATE_DIR)/bad/scan_chains.txt: $(GATE_DIR)/scan_chains.txt
 	@mkdir -p $(@D)
@@ -176,7 +176,7 @@ gate_timing_judge = $(file >$(1).awk,$(gate_timing_program))awk -f $(1).awk $(1)
 gate-sdf: $(foreach corner,$(GATE_SDF_CORNERS),$(GATE_SDF_DIR)/$(corner).sdf gate-sdf-bist-$(corner) gate-sdf-scan-$(corner))
 
 gate-sdf-bist-%: $(GATE_INPUTS) $(GATE_TOP_NETLIST) $(GATE_SDF_DIR)/%.sdf tb/gate/rrm_gate_bist.sv
-	@$(call gate_timed_run,rrm_gate_bist,$*,$(GATE_SDF_DIR)/bist_$*.log); status=$$?; \
+	@$(call gate_timed_run,rrm_gate_bist,$*,$(GATE_SDF_DIR)/bist_$*.log,+clk_period_ns=$(SIM_PERIOD)); status=$$?; \
 	  grep -E '^(BIST done|BIST_STATUS|PASS|FAIL)' $(GATE_SDF_DIR)/bist_$*.log | head -n 12; \
 	  $(call gate_timing_judge,$(GATE_SDF_DIR)/bist_$*.log) && test $$status -eq 0
 
@@ -187,7 +187,7 @@ gate-sdf-scan-%: $(GATE_INPUTS) $(GATE_TOP_NETLIST) $(GATE_SDF_DIR)/%.sdf $(GATE
 	  $(call gate_timing_judge,$(GATE_SDF_DIR)/scan_$*.log) && test $$status -eq 0
 
 # bad input: one register of the top's BIST march with its setup limits raised to 600 ps of the
-# slow corner's 672 ps cycle, which every change of its inputs then violates
+# slow corner's 625 ps cycle, which every change of its inputs then violates
 GATE_SDF_BAD_CELL := u_bist\\\.u_march\\\.addr\\\[0\\\]
 GATE_SDF_BAD_REPORT := VIOLATION:
 
@@ -197,7 +197,7 @@ $(GATE_SDF_DIR)/bad/slow.sdf: $(GATE_SDF_DIR)/slow.sdf
 	grep -q '(600.0::600.0)' $@
 
 gate-sdf-bad: $(GATE_INPUTS) $(GATE_TOP_NETLIST) $(GATE_SDF_DIR)/bad/slow.sdf tb/gate/rrm_gate_bist.sv
-	@$(call gate_timed_run,rrm_gate_bist,slow,$(GATE_SDF_DIR)/bad/bist.log,,$(GATE_SDF_DIR)/bad/slow.sdf); \
+	@$(call gate_timed_run,rrm_gate_bist,slow,$(GATE_SDF_DIR)/bad/bist.log,+clk_period_ns=$(SIM_PERIOD),$(GATE_SDF_DIR)/bad/slow.sdf); \
 	  if $(call gate_timing_judge,$(GATE_SDF_DIR)/bad/bist.log) > $(GATE_SDF_DIR)/bad/judge.log; then \
 	    cat $(GATE_SDF_DIR)/bad/judge.log; echo "bad/bist.log: the timing judge passed a bad input"; exit 1; fi; \
 	  grep -F '$(GATE_SDF_BAD_REPORT)' $(GATE_SDF_DIR)/bad/judge.log | grep -q -F 'u_march.addr[0]' \
