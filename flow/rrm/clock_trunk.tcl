@@ -160,8 +160,10 @@ foreach inst [$block getInsts] {
 }
 foreach pin $shard_pins {
   set old_net [$pin getNet]
-  $pin disconnect
-  prune_tree $block $old_net
+  if {$old_net ne "NULL"} {
+    $pin disconnect
+    prune_tree $block $old_net
+  }
 }
 # tree balance without the shard branches, by the stock repair
 source $::env(CLOCK_REBALANCE_TCL)

@@ -69,12 +69,16 @@ export PLACE_REPORT_TCL = $(PROJECT_DIR)/flow/common/place_report.tcl
 
 # clock tree for the top sinks, then a trunk to each shard pin
 export PRE_CTS_TCL = $(PROJECT_DIR)/tools/pre_cts.tcl
+export BLOCK_CLOCK_PINS_TCL = $(DESIGN_DIR)/shard_clock_pins.tcl
+# One threshold voltage in every clock cell, so that the tree's branches scale alike
+# between corners. SLVT also takes about a quarter off the insertion delay.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_TCL = $(DESIGN_DIR)/clock_trunk.tcl
 export CLOCK_REBALANCE_TCL = $(PROJECT_DIR)/tools/clock_rebalance.tcl
-export CLOCK_TRUNK_CELL = INVx11_ASAP7_75t_R
+export CLOCK_TRUNK_CELL = INVx11_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP = 150
-export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
-export CLOCK_TRIM_CELLS = INVx5_ASAP7_75t_R INVx6_ASAP7_75t_R INVx8_ASAP7_75t_R INVx11_ASAP7_75t_R INVx13_ASAP7_75t_R
+export CLOCK_PAD_CELLS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+export CLOCK_TRIM_CELLS = INVx5_ASAP7_75t_SL INVx6_ASAP7_75t_SL INVx8_ASAP7_75t_SL INVx11_ASAP7_75t_SL INVx13_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired with a margin, because sign-off read the hold of the port registers 6 ps worse
 # than the flow at the fast corner.

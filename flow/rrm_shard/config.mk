@@ -56,6 +56,9 @@ export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/common/place_report.tcl
 
 # clock tree
+# One threshold voltage in every clock cell, so that the tree's branches scale alike
+# between corners. SLVT also takes about a quarter off the insertion delay.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired with a margin, because flat timing of the levels together reads a few ps worse.
 export HOLD_SLACK_MARGIN = 6
