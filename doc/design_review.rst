@@ -423,3 +423,86 @@ release run one such mutant survived in the shard (bank 4's ``sweep_gap[2]``
 stuck at 1 in the sweep term of the enable), and the bench is locked for
 this release. The bench runs, sign-off checks and gate-level runs named
 above ran in the release run of release 1.2 and passed.
+
+Release 1.3: clock structure at 625 ps
+--------------------------------------
+
+The 1.6 GHz speed grade changes the clock structure of both levels (runs,
+Speed grade at 1.6 GHz). The proposal was reviewed by one reader who had no
+part in it and who was given the requirements, the plan, the failing
+figures of the first layout at 625 ps and the proposal: every clock cell of
+both levels in SLVT (the shard's tree, the top's tree, trunks, pads and
+trim cells), the shard clock pins taken off the net before the top's tree
+is built, the clock gates kept as RVT ``ICGx1`` behind ``rrm_clock_gate``,
+and the shard's partition budgets kept at 60% of the period. The reader
+timed the first 625 ps layout with estimated wires to check the cases. S1
+to S4 come from that review, and the covering runs are those of the
+release run of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 47 8 25 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A port path's hold at FF pays a tenth of the FF insertion. SLVT
+       speeds a buffer by about a third at SS but only by about a quarter
+       at FF, and about 85 ps of the top's clock path at FF is wire, so a
+       cut of 100 to 180 ps at SS was expected to give only 2 to 7 ps of
+       hold at FF. The egress keys (-10.2 ps at FF) would then still miss.
+     - high
+     - None needed. The trial layout of the proposal measured +17.2 ps of
+       hold and +10.2 ps of setup at the top at sign-off, because the
+       egress port registers no longer sit 29 ps after the reference at
+       FF and the routed repair then had a window for both.
+     - sign-off slack at SS, TT and FF in every mode at the top;
+       ``make port-margins``
+   * - S2
+     - The trunks are padded against the shard's slow view and the slow
+       arrivals alone. A short trunk is mostly pads and a long one mostly
+       wire, and wire keeps its delay at FF while cells speed up, so at
+       FF the shards' registers come up to 31 ps before the top's mean
+       (shard 2 on the first 625 ps layout), and the south-east corner
+       registers 31 ps early. Hold on the return paths loses that much.
+     - medium
+     - None in the trunk script. Cross-level hold is judged at FF on the
+       flat layout of both levels, with the shard's own netlist and
+       parasitics.
+     - own flat timing check at FF in every mode; sign-off hold at FF
+   * - S3
+     - An RVT ``ICGx1`` takes 62.2 ps at SS and 28.5 ps at FF, a ratio of
+       2.18, where SLVT buffers have 1.6. With the tree balanced at SS,
+       the gated registers come about 10 ps early at FF, against 2 ps in
+       the mixed tree, and paths from gated to ungated registers lose hold
+       at FF (the shard had +5.3 ps).
+     - medium
+     - None in this release. The gates stay RVT, since the wrapper names
+       its cell in the RTL. Hold is repaired at FF with its margin, and an
+       SLVT gate cell is listed as the next step if the margin goes.
+     - sign-off hold at FF at both levels; own flat timing check at FF
+   * - S4
+     - The proposal expected the sign change of the port registers' skew
+       between corners to vanish with one threshold voltage. The derates
+       alone turn it round: in the FF hold check the port register is
+       late-derated and the reference early-derated (34 ps at 340 ps of
+       insertion). Taking the shard pins off the net cuts no insertion by
+       itself, because the trunk script pads the top's root to the
+       slowest shard's trunk plus view.
+     - low
+     - The expected insertion is stated as trunk plus view insertion. The
+       plan and the record give it so (433.5 ps on the trial layout, of
+       which 206 ps trunk and 227 ps view).
+     - the clock check's insertion figures; flat timing pin arrivals
+
+The reader found the rest sound. Every port register stays within 10 ps of
+the mean arrival at SS and FF, inside the 30 ps window. SLVT adds about
+1,300 cells a level, under 3 points of the 32% share. The extra leakage
+and internal power of SLVT clock cells were estimated at under 0.6 mW a
+shard, inside the 53.0 mW goal. Clock slew can only fall with stronger
+cells. Shift and BIST keep their lockup latches and bounded crossings, and
+the shard's partition budgets leave the shard view's minimum period at
+611.7 ps, so they stay at 60% of the period.
