@@ -883,8 +883,8 @@ recovery).
 RTL freeze
 ----------
 
-The RTL is frozen from the commit that the README names. The frozen set is
-this plan, the interface specification, the protocol and reference models,
+The RTL is frozen from the commit that the release history names. The
+frozen set is this plan, the interface specification, the protocol and reference models,
 ``rtl/``, the testbench, the outline (shard core 180.9 x 185.8 um, top die
 750.06 x 500.04 um with the notch as its north-east quadrant, shards 0 and
 1 under the north edge and 2 and 3 under the notch, all R0) and the pin

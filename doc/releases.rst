@@ -1,0 +1,436 @@
+Release history
+===============
+
+Valdivia-RRM has had three releases. Each was built from one commit in a
+clean checkout with an empty build folder, and its tag is at a later
+commit. The commits between the two add the release's records, documents
+and reports, and they change no RTL, testbench, constraint or layout
+setting. Release 1.2 is the current release, and the README (Status)
+gives its targets and open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 20 55
+
+   * - release
+     - built from
+     - tag
+     - content
+   * - 1.2
+     - ``025c1f0``
+     - ``v1.2`` at ``caf3f24``
+     - power recovery with a clock gate on every SRAM macro, and release
+       1.1's monitor mode folded into the RTL, built in full at both levels
+   * - 1.1
+     - ``02dad5f``
+     - ``v1.1`` at ``bf4b248``
+     - monitor mode, as a functional ECO on release 1.0's routed top
+   * - 1.0
+     - ``20c131b``
+     - ``v1.0`` at ``2b339cd``
+     - the first release, both levels built from the frozen RTL
+
+Building a release
+------------------
+
+A clone of the repository may carry the branch without its tags, so a
+release is checked out by the commit of its tag. Release 1.1, for example,
+is checked out with ``git checkout bf4b248`` (or ``git checkout v1.1``
+where the tags are present). In that checkout, with an empty build folder,
+``make signoff SIGNOFF_ARGS=--record`` builds the release from the
+committed files and runs its sign-off, and ``make release`` then applies
+the release bars.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - release
+     - checkout
+     - what ``make signoff`` builds
+   * - 1.2
+     - ``git checkout caf3f24`` (tag ``v1.2``)
+     - both levels from the RTL, with the shift configurations, the own
+       checks, the gate-level runs and the views
+   * - 1.1
+     - ``git checkout bf4b248`` (tag ``v1.1``)
+     - release 1.0's layouts and the monitor-mode ECO on them, and
+       ``make release`` also runs the ECO's release bars
+   * - 1.0
+     - ``git checkout 2b339cd`` (tag ``v1.0``)
+     - both levels from the frozen RTL
+
+The tag's commit is checked out rather than the commit that a release was
+built from, because it holds the release's own README and records and the
+make targets that its figures came from (``make release`` was added after
+``20c131b`` and ``make port-margins`` after ``025c1f0``). Neither target
+changes what ``make signoff`` builds.
+
+Each earlier release is described below as it was stated. The make
+targets, folders and configurations that it names (the ECO's stages,
+``eco/``, ``signoff/rrm_eco.toml``, ``make views-1.0``) are those of its
+tag.
+
+Release 1.2
+-----------
+
+Release 1.2 was built by the release run of commit ``025c1f0``, and its
+tag ``v1.2`` is at commit ``caf3f24``. It is the current release, and its
+status is in the README (Status).
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with monitor mode (configuration target 5,
+which turns every drop miss into pass-and-mark), built as a functional ECO
+on release 1.0's routed top. The frozen RTL, bench, constraints and flow
+scripts are unchanged, so ``make`` rebuilds release 1.0 byte for byte. The
+change is a patch in ``eco/`` that make applies to a copy of the RTL and
+bench, and the ECO runs as make stages on the routed top (``make
+eco-final``, ``runs/eco_monitor_mode.rst``), with its own sign-off
+configuration (``signoff/rrm_eco.toml``). The shard is release 1.0's.
+
+Release 1.1 was built from commit ``02dad5f`` in a clean checkout with an
+empty build folder, and its tag ``v1.1`` is at commit ``bf4b248``. One
+``make signoff SIGNOFF_ARGS=--record`` built release 1.0 (both levels) and
+the ECO from the committed files and gave ``SIGNOFF PASS`` on
+``rrm_shard`` (28 checks), ``rrm`` (29) and ``rrm_eco`` (30), with the
+shift configurations, the ECO's scan check, the own checks and gate-level
+runs on the ECO's netlist, and the views, in 2 h 46 min. Release 1.0's
+final layouts came out byte for byte as before. The release bars on the
+ECO's configuration (``signoff run signoff/rrm_eco.toml --release``) give
+``SIGNOFF PASS rrm_eco: 31 passed`` (the record check too). Nothing is in
+``signoff/pending``. Release 1.1 is signed off. The figures below come
+from that run (``runs/eco_monitor_mode.rst``,
+``runs/signoff/rrm_eco.txt``). The ECO's sign-off ``frozen`` check counts
+53 cells added (at most 66, twice the change's 33 synthesized cells), none
+removed or moved, 35 hold buffers given the low threshold voltage in
+place, and 128 nets rerouted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 40 20
+
+   * - target
+     - limit
+     - release 1.1
+     - run
+   * - egress keys accepted per 1000 cycles
+     - at least 800
+     - 800
+     - bench, workload
+   * - ingress keys accepted per 1000 cycles
+     - at least 800
+     - 800
+     - bench, workload
+   * - verdict latency without contention
+     - at most 16 cycles
+     - 15; 14 with and without ``monitor`` in the monitor test
+     - bench, latency and monitor
+   * - monitor mode
+     - as the interface specification states
+     - every check of the monitor test passes; it fails on the frozen RTL and on four wrong designs
+     - bench, monitor
+   * - BIST from the TAP, update to done
+     - within 30,000 core cycles
+     - 21,577 (RTL); done seen at the TAP poll 21,979 cycles after the update on the ECO's netlist, all 44 macros pass, also with SDF at SS and FF
+     - bench, tap_reset; gate-level BIST runs
+   * - scan shift on the final netlists
+     - every chain, both configurations
+     - 80 parallel chains of 498 to 500 (top) and 715 to 716 (shard) cycles and 16 serial chains of 3,354 to 3,360, all 96 pass
+     - gate-level scan runs, untimed and with SDF at SS and FF
+   * - no control output unknown after reset
+     - four-state run from unknown state
+     - passed (readies, verdict valid, scan outputs, TDO)
+     - gate-level X-check
+   * - setup and hold, every mode, SS, TT and FF
+     - no negative slack
+     - shard: +9.7 ps setup, +9.1 ps hold; top: +6.8 ps setup (func and BIST at SS, ``scan_in[13]``), +10.9 ps hold (FF); egress keys +8.2 ps, ``egr_key[133]`` +10.9 ps
+     - sign-off slack
+   * - flat timing across the hierarchy
+     - no negative slack
+     - setup +13.2 ps at SS and hold +9.1 ps at FF between registers; port paths +6.8 ps setup and +10.9 ps hold; every mode
+     - own flat timing check
+   * - static IR drop at the workload's power
+     - shard 0.6%, top 1.8%
+     - shard 0.24%; top 1.07% (VDD) and 1.00% (VSS)
+     - sign-off ir
+   * - static IR drop in shift
+     - shard 0.6%, top 1.8%
+     - shard 0.049% on both rails; top 0.66% (VDD) and 0.61% (VSS)
+     - sign-off ir on the shift configurations
+   * - DRC of the GDS
+     - no class of error beyond a stock block's
+     - no violation at either level (shard 73 of 361 windows, top 776 of 3,876 windows)
+     - sign-off drc
+   * - outline, pins, placement
+     - unchanged from release 1.0
+     - 0 changes to ports, pins, pin order, outline and placement
+     - sign-off frozen
+   * - cells added, removed, moved
+     - at most 66, 0, 0
+     - 53, 0, 0
+     - sign-off goals
+   * - outline
+     - shard at most 34,410 um2, top at most 375,100 um2
+     - shard 34,401 um2, top 375,060 um2
+     - sign-off goals
+   * - SLVT share
+     - at most 32% of cells
+     - shard 7.0%, top 11.6%
+     - own cell-mix check
+   * - hold buffers
+     - under 7% of cell area
+     - shard 3.9%, top 3.7%
+     - own cell-mix check
+   * - shard utilization
+     - 63% within a point
+     - 63.8%
+     - own cell-mix check
+   * - channels between partitions
+     - at most 12 um
+     - 5.4 um
+     - top floorplan check (release 1.0; unchanged by the ECO)
+   * - clock skew at the registers
+     - 5% of the period (33.6 ps) about the mean
+     - shard 25.0 ps, top 41.3 ps, 58.5 ps over both levels (limit 67.2)
+     - own clock check
+   * - shard registers against the top's mean
+     - within 33.6 ps
+     - +15.2 to +27.2 ps
+     - own clock check
+   * - scan chains
+     - 16 a level within 3%, lockups at every branch change
+     - shard 714 to 715, top 497 to 499 flops a chain; 196 and 238 lockup latches on the chains
+     - scan check
+   * - last netlist equal to the RTL
+     - proved
+     - the ECO's final netlist proved equal to the patched RTL; release 1.0's levels as before
+     - equivalence in CI
+   * - mutants caught (all, control)
+     - 26 of 30, 14 of 20
+     - 27 and 18 on the patched RTL; six hand-made mutants of the changed logic all caught
+     - sign-off mutants; monitor test
+   * - coverage, lines and branches
+     - 90%
+     - 99.6% and 99.6% on the patched RTL
+     - sign-off coverage
+   * - bench run time
+     - under 40 s
+     - 41.1 s in the whole run, beside the other runs of ``make signoff`` (32.0 s alone)
+     - sign-off bench
+   * - CI
+     - near 30 minutes
+     - not yet measured with the ECO's bench and equivalence, which this release adds beside the other jobs; the landing before them took 1,376 s
+     - ``bash .ci/run`` on a clean clone
+
+Every figure that touches an SRAM rests on the kit's typical-only SRAM
+views and is an estimate, and so are the power and IR figures.
+
+Closed in release 1.1: monitor mode with its specification, model, bench
+test and review; the ECO's equivalence with the patched RTL (the first
+layout reconnected a pin that release 1.0's repair had swapped, which the
+proof found); the ``scan_en`` miss into the shards in shift that the flat
+timing check showed on release 1.0 (-310.8 ps at SS, now met through
+branches of its own); and both findings of the review of release 1.0: one
+port reference for the chip, the top's sign-off and the flat check, and
+the make-up of the ``egr_key[133]`` path. The egress keys' setup margin
+rose from +3.1 ps to +8.2 ps (+10.9 ps at ``egr_key[133]``), while the
+ingress handle's fell from +12.6 ps to +9.7 ps, since the ECO's new
+registers moved the port reference later (3.4 ps in its late arrival at
+SS).
+
+Open and known weaknesses of release 1.1: a mode write stalls the ingress
+port for 9 cycles, so the bench cannot tell a design that applies
+``monitor`` a few cycles late from a correct one; two keys of one bucket
+are always served in order, so the other order is exercised only by a key
+in an idle bank overtaking; the first key after a core reset is a bypass
+(the init walk clears the policy words), so the cleared register is seen
+through a read and later drop misses; sign-off's mutant draw put no mutant
+in the changed logic, which six hand-made mutants cover instead; the ECO's
+three unused gates stay in place without an output; the bench's runs took
+41.1 s in the ECO's whole run beside the other runs of ``make signoff``,
+over the 40 s aim (32.0 s alone); CI with the ECO's bench and equivalence
+has not yet been timed. Release 1.0's open items below stand for 1.1,
+except its thin egress key margin.
+
+Release 1.0
+-----------
+
+Release 1.0 was built from commit ``20c131b``, and its tag ``v1.0`` is at
+commit ``2b339cd``, the last of the commits that state it. Its layouts
+were built from a clean checkout with an empty build folder. The whole
+``signoff run`` of each level on them gives ``SIGNOFF PASS`` (28 checks
+for ``rrm_shard``, 29 for ``rrm``), with the figures recorded in
+``runs/signoff.csv``, and nothing is in ``signoff/pending``. The release
+bars (``signoff run --release``, which also compares every figure with the
+record) give ``SIGNOFF PASS`` at both levels: 29 checks for ``rrm_shard``
+and 30 for ``rrm``. The design is signed off at both levels. The figures
+below come from those runs, the shift configurations, the own checks and
+the gate-level runs on the same layouts (``runs/release.rst``, which also
+says which steps of ``make signoff`` were run by hand). The closure record
+(``runs/closure.rst``) gives the cause and fix of each class that the
+first full pass left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 40 20
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - egress keys accepted per 1000 cycles
+     - at least 800
+     - 800
+     - bench, workload
+   * - ingress keys accepted per 1000 cycles
+     - at least 800
+     - 800
+     - bench, workload
+   * - verdict latency without contention
+     - at most 16 cycles
+     - 15
+     - bench, latency
+   * - BIST from the TAP, update to done
+     - within 30,000 core cycles
+     - 21,577 (RTL); done seen at the TAP poll 21,979 cycles after the update on the final netlists, all 44 macros pass, also with SDF at SS and FF
+     - bench, tap_reset; gate-level BIST runs
+   * - scan shift on the final netlists
+     - every chain, both configurations
+     - 80 parallel chains of 498 to 499 (top) and 715 to 716 (shard) cycles and 16 serial chains of 3,354 to 3,358, all 96 pass
+     - gate-level scan runs, untimed and with SDF at SS and FF
+   * - no control output unknown after reset
+     - four-state run from unknown state
+     - passed (readies, verdict valid, scan outputs, TDO)
+     - gate-level X-check
+   * - setup and hold, every mode, SS, TT and FF
+     - no negative slack
+     - shard: +9.7 ps setup, +9.1 ps hold; top: +3.1 ps setup (func and BIST at SS), +10.9 ps hold (FF)
+     - sign-off slack
+   * - flat timing across the hierarchy
+     - no negative slack between registers
+     - setup +21.8 ps at SS, hold +9.1 ps at FF between registers, in every mode
+     - own flat timing check
+   * - static IR drop at the workload's power
+     - shard 0.6%, top 1.8%
+     - shard 0.24%; top 1.07% (VDD) and 1.00% (VSS)
+     - sign-off ir
+   * - static IR drop in shift
+     - shard 0.6%, top 1.8%
+     - shard 0.049% on both rails; top 0.66% (VDD) and 0.61% (VSS)
+     - sign-off ir on the shift configurations
+   * - DRC of the GDS
+     - no class of error beyond a stock block's
+     - no violation at either level (shard 73 of 361 windows, top 776 of 3,876 windows)
+     - sign-off drc
+   * - outline
+     - shard at most 34,410 um2, top at most 375,100 um2
+     - shard 34,401 um2, top 375,060 um2
+     - sign-off goals
+   * - SLVT share
+     - at most 32% of cells
+     - shard 7.0%, top 11.6%
+     - own cell-mix check
+   * - hold buffers
+     - under 7% of cell area
+     - shard 3.9%, top 3.7%
+     - own cell-mix check
+   * - shard utilization
+     - 63% within a point
+     - 63.8% in the final layout
+     - own cell-mix check
+   * - channels between partitions
+     - at most 12 um
+     - 5.4 um
+     - top floorplan check
+   * - clock skew at the registers
+     - 5% of the period (33.6 ps) about the mean
+     - shard 25.0 ps, top 41.1 ps, 58.6 ps over both levels (limit 67.2)
+     - own clock check
+   * - shard registers against the top's mean
+     - within 33.6 ps
+     - +15.9 to +27.3 ps
+     - own clock check
+   * - scan chains
+     - 16 a level within 3%, lockups at every branch change
+     - shard 714 to 715, top 497 to 498 flops a chain; 196 and 238 lockup latches on the chains
+     - scan check
+   * - last netlist equal to the RTL
+     - proved
+     - proved at both levels (final netlists)
+     - equivalence in CI
+   * - mutants caught (all, control)
+     - 26 of 30, 14 of 20
+     - top 27 and 18, shard 28 and 19
+     - sign-off mutants
+   * - coverage, lines and branches
+     - 90%
+     - top 99.6% and 99.6%, shard 100%
+     - sign-off coverage
+   * - bench run time
+     - under 40 s
+     - top 27.2 s, shard 26.0 s
+     - sign-off bench
+   * - CI
+     - near 30 minutes
+     - 15 min 14 s on commit ``217f02b``, which changes only documents, records and the Makefile's sign-off targets after ``20c131b``
+     - ``bash .ci/run`` on a clean clone
+
+Every figure that touches an SRAM rests on the kit's typical-only SRAM
+views and is an estimate, and so are the power and IR figures, which take
+the SRAMs at their stated power.
+
+Closed in this release: the top's IR drop (a grid sized for the shards'
+current), the M4 spacing markers inside the shards (grid vias beside bank
+pins), the clock balance over both levels (a trunk to each shard), the
+flat timing miss (a timer setting of the check, not the layout), the hold
+miss at one input port (a second ECO round), and IR drop in shift, now
+judged by sign-off. The top's ``setup_slack_ns`` of exactly 0 comes from
+latch time borrowing between lockup latches in shift mode, not from a
+constraint.
+
+Open and known weaknesses: the top's setup margin is thin at the egress
+key inputs (+3.1 ps), where the balanced tree's larger insertion widened
+the derate against the reference register. Surviving mutants stay within
+the bars, each with a reason in the closure record: at the top an inverted
+clock-gate clock on one lookup queue entry (the entry takes the same data
+half a cycle early, and no queue reads an entry in the cycle it is
+written), shard 2's BIST done stuck at 1 (a shard's BIST ends 18,000
+cycles before the policy SRAMs', and the bench may not reach inside the
+design), one bank's ready threshold bit (only the timing of ready changes)
+and two scan inversions in the control draw (the interface allows either
+polarity of a chain); in the shard one bank's result buffer count, issue
+without result room, and a sweep-slot condition in the control draw. The
+decks run on sampled windows: 19 draws of the shard's DRC on the release
+layout passed on 222 of its 361 windows between them (most of the rest lie
+over banks), and three draws of the top's passed on 776 of 3,876 windows
+each. Equivalence of the stitched top leaves out the data pins of the 64
+lockup latches between the top chains and the shards, so the shift paths
+rest on the gate-level scan runs. The timed gate-level runs carry no OCV
+derate and no timed X-check. The statement's size estimates (275,000
+cells, 36 macros) assumed 8 banks of larger shards; at the chosen
+``BANKS`` = 10 the design has 44 macros and about 160,000 synthesized
+cells (see the plan, Sizes and margins).
+
+RTL freeze
+----------
+
+RTL freeze was declared for release 1.0 with the RTL of commit ``af927ce``
+and the bench of ``5e683e2``. The frozen set is the interface
+specification, the plan, the models, ``rtl/``, ``tb/``, the outline
+(shard core 180.9 x 185.8 um; top die 750.06 x 500.04 um with the notch in
+its north-east quadrant and the four shards R0, as
+``flow/rrm/outline.tcl`` and ``flow/rrm/floorplan.tcl`` derive them) and
+the pin order of ``flow/rrm_shard/pins.tcl`` and ``flow/rrm/pins.tcl``.
+After freeze an RTL change needs a reason from a report, a review or a
+failing test, written in its commit. Release 1.1 left the frozen RTL,
+bench, constraints and flow scripts unchanged and carried monitor mode as
+a patch. Release 1.2 changed the RTL twice: the monitor-mode patch of
+release 1.1, applied unchanged with its bench patch, and the macro clock
+gates, whose reason is the power breakdown and whose review came first.
+The bench is release 1.1's and is locked for release 1.2. The outline and
+pin places are held by settings since release 1.2 (``SHARD_CORE_WIDTH``,
+``SHARD_PIN_STARTS``, ``SHARD_PIN_PITCH``), since the gates' cells would
+otherwise have widened the shard's core by a site column and moved its
+pins.
