@@ -77,3 +77,9 @@ reason = "the fail bits are stable once done is set, and the TAP reads them only
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 test reset: it clears the TAP's flops asynchronously, and is released with TMS high, so the controller stays in Test-Logic-Reset for the edge that follows"
+
+# result buffers of two banks filled at once, in every bank of every shard
+[[extra_bench]]
+top = "rrm_pileup_tb"
+files = ["model/rrm_model.sv", "tests/bench/rrm_pileup_tb.sv"]
+plusargs = ["+test=results"]

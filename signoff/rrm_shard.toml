@@ -72,3 +72,9 @@ reason = "scan chains are stitched by placement after synthesis"
 what = "latch"
 names = ["g_chain*", "scan_chain_*_lockup_*"]
 reason = "lockup latches of the scan chains, at clock-gate branch changes and at the chain outputs"
+
+# result buffers of two banks filled at once, in every bank of every shard
+[[extra_bench]]
+top = "rrm_pileup_tb"
+files = ["rtl/rrm.sv", "rtl/rrm_bist.sv", "rtl/rrm_config.sv", "rtl/rrm_dispatch.sv", "rtl/rrm_egress_port.sv", "rtl/rrm_epoch.sv", "rtl/rrm_hash.sv", "rtl/rrm_ingress_port.sv", "rtl/rrm_march.sv", "rtl/rrm_policy.sv", "rtl/rrm_policy_ram.sv", "rtl/rrm_reset.sv", "rtl/rrm_rob.sv", "rtl/rrm_scan_cfg.sv", "rtl/rrm_secded_dec.sv", "rtl/rrm_secded_enc.sv", "rtl/rrm_sync.sv", "rtl/rrm_tap.sv", "rtl/rrm_verdict_port.sv", "model/rrm_model.sv", "tests/bench/rrm_pileup_tb.sv"]
+plusargs = ["+test=results"]
