@@ -15,6 +15,78 @@ Figures come from the layouts of release 1.0 (runs, Release 1.0) unless
 another run is named. The limits that the chip must keep, and what is
 left open, are listed at the end of this document.
 
+Release 1.3
+-----------
+
+Release 1.3 is the block's 1.6 GHz speed grade, a new full implementation
+of both levels from the RTL at 625 ps (runs, Speed grade at 1.6 GHz;
+design review, Release 1.3: clock structure at 625 ps). It is a drop-in
+faster part: outline, pins, pin order, ports, function, registers, modes
+and test are release 1.2's, and a block that closes at 625 ps also serves
+at 672 ps. Its figures come from the whole sign-off runs of its release
+run and, where named, the own checks on the same layouts. Everything else
+in this document holds for release 1.3 unless a figure is marked as an
+earlier release's. For the chip the changes are these:
+
+=================================  ================================  ==========================================
+item                               release 1.2                       release 1.3
+=================================  ================================  ==========================================
+core clock in func and BIST        672 ps (1.488 GHz)                625 ps (1.6 GHz)
+ingress, egress and verdict        270, 335 and 300 ps               251, 312 and 279 ps (the same shares of
+budgets outside the block                                            the period)
+scan and ``rst_n`` budgets in      268.8 ps (40%)                    250 ps (40%)
+func and BIST
+verdict latency without            15 cycles, 10.1 ns                15 cycles, 9.4 ns
+contention
+power at TT on the workload,       235.8 mW                          243.1 mW
+one block
+power, four blocks                 943.2 mW                          972.3 mW
+power of one shard (included)      50.4 mW                           51.9 mW
+power in scan shift, one block     227.3 mW (909.0 mW for four)      231.1 mW (924.5 mW for four)
+mean clock insertion at SS         top 590.0 ps, shard 324.5 ps      top 421.9 ps, shard 234.4 ps
+shard registers against the top's  -1.2 to +10.2 ps                  +9.7 to +15.6 ps
+mean at SS
+static IR drop at the workload     top 0.87% and 0.85%; shard 0.38%  top 1.09% (VDD) and 0.98% (VSS); shard
+                                   and 0.35%                         0.31% and 0.28%
+BIST, update to done on the        21,979 core cycles                22,061 core cycles at 625 ps
+netlists
+=================================  ================================  ==========================================
+
+Power is sign-off's power check at TT on the bench's workload over the
+same cycles as before (22,888 ns at 625 ps), with each 256x128 macro
+counted at 3.0 mW and each 2048x39 at 4.0 mW on top of its view, and the
+four shards included in the block's figure. The shorter insertion delay
+changes the clock arrivals that the chip balances to (below).
+
+Port reference pins
+~~~~~~~~~~~~~~~~~~~
+
+The port delays of every mode are tied to the register nearest the mean
+clock arrival over the top's own registers at each corner, as sign-off
+picks it on the final layout of release 1.3. The chip balances its
+parsers' and traffic manager's clocks to these pins. The arrival is
+sign-off's mean arrival at the pin, and the flat timing check reads the
+same pins within 0.9 ps at SS and FF, over 8,043 registers on ``clk`` and
+55 on ``tck``.
+
+=====  ======  =====  =============================================================  ============
+clock  corner  modes  reference pin                                                  arrival
+=====  ======  =====  =============================================================  ============
+clk    SS      all    ``u_rob.tail[3]$_SDFF_PP0_/CLK``                               421.9 ps
+clk    TT      all    ``u_egress_hash.bucket_part_q[64]$_DFF_P_/CLK``                321.8 ps
+clk    FF      all    ``u_rob.slot_done[12]$_SDFFE_PP0P_/CLK``                       267.8 ps
+tck    SS      all    ``u_tap.u_sync_done.q$_DFF_P_/CLK``                            268.8 ps
+tck    TT      all    ``u_tap.ir_shift[3]$_DFFE_PN0P_/CLK``                          219.8 ps
+tck    FF      all    ``u_tap.ir_shift[3]$_DFFE_PN0P_/CLK``                          195.2 ps
+=====  ======  =====  =============================================================  ============
+
+In shift mode at FF the flat check picks ``u_epoch.cycle[16]$_SDFF_PP0_/CLK``
+(267.8 ps), which arrives within 0.1 ps of the functional pin. With these
+pins the flat check passes every port path in every mode at SS and FF:
++10.3 ps of setup at SS (``egr_key[110]``), +22.9 ps of hold at FF
+(``scan_out[8]``), and +92.2 ps at the worst input in shift at SS
+(``scan_in[71]`` through a shard's lockup latch).
+
 Release 1.2
 -----------
 
@@ -23,8 +95,7 @@ with release 1.1's monitor mode folded into the RTL and a clock gate in
 front of every SRAM macro (runs, Power recovery; design review, Release
 1.2: macro clock gates). Its figures come from the whole sign-off runs of
 its release run and, where named, the own checks on the same layouts.
-Everything else in this document holds for release 1.2 unless a figure is
-marked as release 1.0's or 1.1's. For the chip the changes are these:
+Its changes against release 1.1 are kept here for reference. For the chip the changes are these:
 
 =================================  ================================  ==========================================
 item                               release 1.1                       release 1.2
@@ -56,36 +127,8 @@ each 256x128 macro counted at 3.0 mW and each 2048x39 at 4.0 mW on top of
 its view, and the four shards included in the block's figure. In shift and capture the gates' test enable clocks every macro, so shift
 power is almost unchanged.
 
-Port reference pins
-~~~~~~~~~~~~~~~~~~~
-
-The port delays of every mode are tied to the register nearest the mean
-clock arrival over the top's own registers at each corner, as sign-off
-picks it on the final layout of release 1.2. The chip balances its
-parsers' and traffic manager's clocks to these pins. The mean arrival is
-sign-off's, from its clocks check. The pin arrival is the flat timing
-check's at SS and FF, over 8,043 registers on ``clk`` and 55 on ``tck``;
-the flat check does not run at TT, so the pin's own arrival there was not
-read.
-
-=====  ======  =====  =============================================================  ===========  ============
-clock  corner  modes  reference pin                                                  pin arrival  mean arrival
-=====  ======  =====  =============================================================  ===========  ============
-clk    SS      all    ``u_egress_dispatch.unsent_select[10]$_SDFF_PP0_/CLK``         590.5 ps     590.5 ps
-clk    TT      all    ``u_rob.g_slot[60].kind_q[0]$_DFF_P_/CLK``                     not read     431.6 ps
-clk    FF      all    ``u_egress_dispatch.hub_class[1]$_DFF_P_/CLK``                 340.5 ps     340.4 ps
-tck    SS      all    ``u_tap.dr_shift[22]$_DFFE_PN0P_/CLK``                         312.3 ps     312.2 ps
-tck    TT      all    ``u_tap.dr_shift[23]$_DFFE_PN0P_/CLK``                         not read     240.4 ps
-tck    FF      all    ``u_tap.dr_shift[13]$_DFFE_PN0P_/CLK``                         198.0 ps     198.0 ps
-=====  ======  =====  =============================================================  ===========  ============
-
-The reference at SS stands 39.7 ps later than in release 1.1, since the
-top's tree is balanced to the shards' registers and the shards' own
-insertion grew behind the macro gates. With these pins the flat check
-passes every port path in every mode at SS and FF: +6.3 ps of setup at SS
-(``egr_key[62]``), +18.3 ps of hold at FF (``egr_key[127]``), and +30.0 ps
-at the worst input in shift at SS (``scan_in[53]`` through a shard's
-lockup latch), so ``scan_en`` into the shards has at least as much.
+Release 1.2's reference pins stood at 590.5 ps (SS) and 340.5 ps (FF) on
+``clk``, the SS pin ``u_egress_dispatch.unsent_select[10]$_SDFF_PP0_/CLK``.
 
 Release 1.1
 -----------
@@ -167,7 +210,7 @@ Clocks and modes
 ==========  =======  ==============  =================================  ===============================
 clock       port     modes           period                             drives
 ==========  =======  ==============  =================================  ===============================
-core        ``clk``  func, bist      672 ps (1.488 GHz)                 every core register, both levels
+core        ``clk``  func, bist      625 ps (1.6 GHz)                   every core register, both levels
 core        ``clk``  shift           5.0 ns (200 MHz)                   every core register, both levels
 test        ``tck``  all             20 ns (50 MHz), asynchronous to    the TAP only
                                      ``clk``
@@ -177,21 +220,22 @@ Clock uncertainty is 20 ps for setup and 8 ps for hold on both clocks in
 every mode. ``clk`` enters on the south edge at the inner corner and
 drives one tree at the top, which also feeds the four shards' own trees.
 At the slow corner the top's registers see a mean insertion delay of
-550 ps from the ``clk`` pin with 41 ps of skew, and each shard's registers
-306 ps from the shard's own pin with 25 ps. Each shard pin is fed by a
-trunk of its own, so that the shards' registers stand 15.9 to 27.3 ps
-after the top's mean (plan, section Clocking). The Liberty models carry these delays as their clock
+421.9 ps from the ``clk`` pin with 24.4 ps of skew, and each shard's
+registers 234.4 ps from the shard's own pin with 24.8 ps (release 1.3).
+Each shard pin is fed by a trunk of its own, so that the shards' registers
+stand 9.7 to 15.6 ps after the top's mean (plan, section Clocking). Every
+clock cell is SLVT. The Liberty models carry these delays as their clock
 tree paths, with no source latency.
 
 ===========  ==============================================  =============================================
 mode         entered by                                      timed
 ===========  ==============================================  =============================================
-func         SCAN_CFG and BIST_CTRL clear (after ``trst_n``  traffic at 672 ps
+func         SCAN_CFG and BIST_CTRL clear (after ``trst_n``  traffic at 625 ps
              or in Test-Logic-Reset), ``scan_en`` low
 shift        SCAN_CFG test mode set through the TAP,          scan shift (``scan_en`` high) and capture
              ``clk`` at 5 ns                                  (``scan_en`` low) at 5 ns
 bist         BIST_CTRL run set through the TAP, with test     the March C- engines into every SRAM at
-             mode clear                                       672 ps
+             mode clear                                       625 ps
 ===========  ==============================================  =============================================
 
 Test mode and the chain selection reach the core through two-flop
@@ -296,15 +340,15 @@ this path, and the miss is open.
 ====================================  =====  ============  ================  ===========================
 ports                                 clock  func, bist    shift             note
 ====================================  =====  ============  ================  ===========================
-``ing_valid``, ``ing_key``,           clk    270 ps        270 ps
+``ing_valid``, ``ing_key``,           clk    251 ps        251 ps
 ``ing_handle`` in, ``ing_ready`` out
-``egr_valid``, ``egr_key`` in,        clk    335 ps        335 ps            farther parser
+``egr_valid``, ``egr_key`` in,        clk    312 ps        312 ps            farther parser
 ``egr_ready`` out
-``vrd_ready`` in, ``vrd_valid``,      clk    300 ps        300 ps
+``vrd_ready`` in, ``vrd_valid``,      clk    279 ps        279 ps
 ``vrd_data`` out
-``scan_en``, ``scan_in`` in,          clk    268.8 ps      2.0 ns            40% of the period
+``scan_en``, ``scan_in`` in,          clk    250 ps        2.0 ns            40% of the period
 ``scan_out`` out
-``rst_n`` in                          clk    268.8 ps      2.0 ns            from the clock's source
+``rst_n`` in                          clk    250 ps        2.0 ns            from the clock's source
                                                                              edge, bounded by one
                                                                              period, no hold check
 ``tms``, ``tdi`` in, ``tdo`` out      tck    8.0 ns        8.0 ns            40% of 20 ns
@@ -322,12 +366,12 @@ which the top's corner registers and wires use.
 ====================================================  ============  =============
 shard ports                                           func, bist    shift
 ====================================================  ============  =============
-``rst_n``, ``ins_*``, ``lkp_*``, ``epoch``,           403.2 ps      3.0 ns
+``rst_n``, ``ins_*``, ``lkp_*``, ``epoch``,           375 ps        3.0 ns
 ``sweep_interval``, ``bist_run`` in
-``res_*``, ``ins_credit``, ``lkp_credit``,            403.2 ps      3.0 ns
+``res_*``, ``ins_credit``, ``lkp_credit``,            375 ps        3.0 ns
 ``evict``, ``bist_done``, ``bist_fail`` out
-``scan_in``, ``scan_en``, ``test_mode`` in            268.8 ps      2.0 ns
-``scan_out`` out, from lockup latches                 168 ps        2.0 ns
+``scan_in``, ``scan_en``, ``test_mode`` in            250 ps        2.0 ns
+``scan_out`` out, from lockup latches                 156.25 ps     2.0 ns
 ====================================================  ============  =============
 
 Supply
@@ -414,7 +458,7 @@ which the scan shift run derives from the layout netlists.
 BIST
 ----
 
-BIST runs March C- on all 44 SRAMs at once, on ``clk`` at 672 ps, and the
+BIST runs March C- on all 44 SRAMs at once, on ``clk`` at 625 ps, and the
 2048-word policy SRAMs set its length. The chip's test controller runs it
 from the TAP:
 
@@ -433,17 +477,17 @@ from the TAP:
 ==============================================  ===========  ======================================
 figure                                          core cycles  run
 ==============================================  ===========  ======================================
-BIST_CTRL update to done, RTL                   21,577       bench, tap_reset
-done first seen at a BIST_STATUS capture on     21,979       gate-level BIST, untimed and with SDF
+BIST_CTRL update to done, RTL                   21,693       bench, tap_reset
+done first seen at a BIST_STATUS capture on     22,061       gate-level BIST, untimed and with SDF
 the final netlists, all 44 SRAMs passing                     at SS and FF
 limit from the update                           30,000
 ==============================================  ===========  ======================================
 
-On the final netlists done was not yet set at the capture 20,462 cycles
-after the update.
+On the final netlists of release 1.3 done was not yet set at the capture
+20,464 cycles after the update.
 
-One ``tck`` period is 29.8 core cycles, so the whole sequence from TAP
-reset to the status read takes about 23,000 core cycles (plan, section
+One ``tck`` period is 32 core cycles, so the whole sequence from TAP
+reset to the status read takes about 23,200 core cycles (plan, section
 BIST time).
 
 Hand-off views
@@ -519,30 +563,32 @@ Margins at hand-off
 
 No release has anything open in its sign-off configuration. The smallest
 margins that the chip should know are these (SS for setup and FF for
-hold). Release 1.0's come from its release run, release 1.1's from the
-ECO's whole sign-off run, and release 1.2's from its whole sign-off run,
-with the input buses read by ``make port-margins`` on that run and the
-``scan_en`` line from the flat check.
+hold). Release 1.1's come from the ECO's whole sign-off run, and releases
+1.2's and 1.3's from their whole sign-off runs, with the input buses read
+by ``make port-margins`` on that run and the ``scan_en`` line from the
+flat check. Release 1.0's are in the release history.
 
-=====================================================  ==================  ==================  ===================
-item                                                   release 1.0         release 1.1         release 1.2
-=====================================================  ==================  ==================  ===================
-setup at the egress key inputs (``egr_key``)           +3.1 ps             +8.2 ps             +6.3 ps (``[62]``)
-setup at any input                                     +3.1 ps             +6.8 ps             +6.3 ps
-setup at the ingress key inputs                        +12.6 ps            not read            +24.2 ps
-setup at the ingress handle inputs                     +12.6 ps            +9.7 ps             +35.3 ps
-hold, every mode                                       +10.9 ps            +10.9 ps            +16.9 ps
-hold at any input                                      not read            +10.9 ps            +18.3 ps
-``scan_en`` into the shards in shift (flat check)      -310.8 ps           met                 met (+30.0 ps at
-                                                                                               the worst input)
-top static IR drop at the workload's power             1.07% and 1.00%     1.07% and 1.00%     0.87% and 0.85%
-minimum period in the top's slow Liberty               657.9 ps            659.4 ps            653.2 ps
-=====================================================  ==================  ==================  ===================
+=====================================================  ==================  ===================  ===================
+item                                                   release 1.1         release 1.2          release 1.3
+                                                       (672 ps)            (672 ps)             (625 ps)
+=====================================================  ==================  ===================  ===================
+setup at the egress key inputs (``egr_key``)           +8.2 ps             +6.3 ps (``[62]``)   +10.2 ps (``[95]``)
+setup at any input                                     +6.8 ps             +6.3 ps              +10.2 ps
+setup at the ingress key inputs                        not read            +24.2 ps             +12.9 ps
+setup at the ingress handle inputs                     +9.7 ps             +35.3 ps             +12.8 ps
+hold, every mode                                       +10.9 ps            +16.9 ps             +17.2 ps
+hold at any input                                      +10.9 ps            +18.3 ps             +23.9 ps
+``scan_en`` into the shards in shift (flat check)      met                 met (+30.0 ps at     met (+92.2 ps at
+                                                                           the worst input)     the worst input)
+top static IR drop at the workload's power             1.07% and 1.00%     0.87% and 0.85%      1.09% and 0.98%
+minimum period in the top's slow Liberty               659.4 ps            653.2 ps             not read
+=====================================================  ==================  ===================  ===================
 
 IR drop is given for VDD and VSS against the top's share of 1.8%.
-``scan_en`` was not listed as open in release 1.0, whose sign-off could
-not see the path. It is met in release 1.1 by at least the +8.9 ps of the
-worst shift input, and in release 1.2 by at least +30.0 ps.
+``scan_en`` is met in release 1.1 by at least the +8.9 ps of the worst
+shift input, in release 1.2 by at least +30.0 ps and in release 1.3 by at
+least +92.2 ps. The minimum period of release 1.3's top Liberty was not
+read; the top's sign-off run gives 605.8 ps at the shard clock pins at SS.
 
 The top's Liberty models are timed per arc, as sign-off does. The shard's
 models keep the place-and-route tool's default of taking the inputs of a

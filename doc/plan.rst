@@ -9,7 +9,7 @@ its customer and that matches no live request gets the customer's miss
 action. The behaviour at the ports and registers is specified in the
 interface specification (Valdivia-RRM interface) and is not repeated here.
 
-The design is built in ASAP7 at 1.488 GHz (672 ps) as a top level ``rrm``
+The design is built in ASAP7 at 1.6 GHz (625 ps) as a top level ``rrm``
 holding four copies of one hardened partition ``rrm_shard``. It has 44 SRAM
 macros and, at the first synthesis, about 159,000 cells.
 
@@ -33,7 +33,7 @@ Clocks and modes
 =========  ======  ==========================================  ===============
 clock      port    period                                      level
 =========  ======  ==========================================  ===============
-core       clk     672 ps in functional and BIST modes         top and shard
+core       clk     625 ps in functional and BIST modes         top and shard
 core       clk     5.0 ns in shift mode                        top and shard
 test       tck     20 ns, asynchronous to clk                  top (TAP only)
 =========  ======  ==========================================  ===============
@@ -43,9 +43,9 @@ Each mode is timed separately. The values below are held by case analysis.
 =======  =================================================  ==========================
 mode     case analysis                                      timed at
 =======  =================================================  ==========================
-func     scan_en = 0, test mode = 0, BIST active = 0        672 ps, traffic paths
+func     scan_en = 0, test mode = 0, BIST active = 0        625 ps, traffic paths
 shift    test mode = 1, scan_en timed as a port             5.0 ns, chains and capture
-bist     scan_en = 0, BIST active = 1                       672 ps, BIST into every SRAM
+bist     scan_en = 0, BIST active = 1                       625 ps, BIST into every SRAM
 =======  =================================================  ==========================
 
 Every mode is closed for setup at SS (0.63 V, 100 C) and for hold at SS and
@@ -491,26 +491,37 @@ Clocking
 --------
 
 ``clk`` enters on the south edge near the inner corner. In functional and
-BIST modes it runs at 672 ps, and scan shift runs on the same port at 5.0 ns.
+BIST modes it runs at 625 ps, and scan shift runs on the same port at 5.0 ns.
 ``tck`` runs at 20 ns, asynchronous to ``clk``, and clocks only the TAP.
 
 Each shard builds a clock tree from its ``clk`` pin, and its insertion
-delay is budgeted. The top builds one tree for its own sinks, and each
-shard pin gets a trunk of its own from behind the tree's root, padded so
-that the pin's arrival plus the shard's mean insertion delay (the mean of
-the minimum and maximum clock tree paths of its view) meets the mean
-arrival at the top's registers. Port registers on both sides of a shard
-boundary then see the same latency.
+delay is budgeted. The top builds one tree for its own sinks, with the
+shard pins taken off the net so that the tree builder does not balance the
+top's registers to the shards over a route of its own. Each shard pin then
+gets a trunk of its own from behind the tree's root, and the top's root or
+each trunk's head is padded until the pin's arrival plus the shard's mean
+insertion delay (the mean of the minimum and maximum clock tree paths of its
+view) meets the mean arrival at the top's registers. Port registers on both
+sides of a shard boundary then see the same latency, and the top's insertion
+delay is that of the slowest trunk plus the shard's.
+
+Every clock cell of both levels is SLVT: the trees' buffers, the trunks'
+inverters, and the pads and trim cells. With one threshold voltage the
+branches of a tree scale alike between corners, and the insertion delay is
+about a quarter shorter than with the mixed cells of release 1.2. This
+matters at the top, because each port path pays about a tenth of the
+insertion delay to the derates at SS and again at FF (Port budgets). The
+clock gates stay RVT ``ICGx1``, as the wrapper names them.
 
 =======  ==================================  ==============================  ==========================
 level    root                                insertion delay at SS           measured (release run,
                                                                              slow corner)
 =======  ==================================  ==============================  ==========================
-shard    ``clk`` pin, south edge             300 ps budget                   mean 306 ps, skew 25 ps
-top      ``clk`` pin, south edge, inner      shard pin delay + shard         mean 550 ps, skew 41 ps,
-         corner                              insertion delay                 shard registers 15.9 to
-                                                                             27.3 ps after the top's
-                                                                             mean
+shard    ``clk`` pin, south edge             300 ps budget                   mean 234.4 ps, skew 24.8 ps
+top      ``clk`` pin, south edge, inner      shard pin delay + shard         mean 421.9 ps, skew
+         corner                              insertion delay                 24.4 ps, shard registers
+                                                                             +9.7 to +15.6 ps after
+                                                                             the top's mean
 =======  ==================================  ==============================  ==========================
 
 The shard budget was 150 ps until the first shard tree, which needed
@@ -518,9 +529,12 @@ The shard budget was 150 ps until the first shard tree, which needed
 shard timing view, so the budget moves the insertion delay of the top
 rather than a margin. The stock tree balanced each shard pin to the
 earliest path of the view and left the shards' registers 39 to 50 ps after
-the top's mean (first full pass run 7), so the trunks were added. The tree
-is built on the kit's extraction rules, because the platform's clock wire
-values misjudge deep and shallow branches by different amounts.
+the top's mean (first full pass run 7), so the trunks were added. At
+625 ps the top's insertion of 590 ps (release 1.2) left the egress keys no
+window between setup at SS and hold at FF, and the SLVT clock cells of
+release 1.3 shortened it (runs, Speed grade at 1.6 GHz). The tree is built
+on the kit's extraction rules, because the platform's clock wire values
+misjudge deep and shallow branches by different amounts.
 
 Clock gates (``rrm_clock_gate``) serve large register groups with a common
 enable, such as queue entries, reorder-buffer slots and row registers, and
@@ -616,24 +630,26 @@ limit                                              16
 spare                                              1
 =================================================  =======  =================
 
+At 625 ps the 15 cycles of a hit take 9.4 ns (10.1 ns at 672 ps).
+
 Timing per cycle
 ~~~~~~~~~~~~~~~~
 
 =========================================  ======
 item                                       ps
 =========================================  ======
-period                                     672
+period                                     625
 setup uncertainty                          -20
 clock to Q                                 -50
 setup                                      -25
 scan multiplexer                           -18
-remaining                                  559
-OCV derate, 5% of 559                      -28
-logic and wire                             531
+remaining                                  512
+OCV derate, 5% of 512                      -26
+logic and wire                             486
 =========================================  ======
 
 After an SRAM the clock-to-output of 240 ps replaces clock to Q, which leaves
-672 - 20 - 240 - 25 - 18 = 369 ps, or 351 ps after the derate. That is why
+625 - 20 - 240 - 25 - 18 = 322 ps, or 306 ps after the derate. That is why
 SRAM data is registered before decode and compare.
 
 Port budgets
@@ -642,19 +658,26 @@ Port budgets
 ===============================  =========  =================  ===================
 ports                            outside    inside             measured slack
 ===============================  =========  =================  ===================
-ingress inputs, ``ing_ready``    270 ps     672 - 270 - 20     +12.6 ps inputs,
-                                            = 382 ps           +135.2 ps ready
-egress inputs, ``egr_ready``     335 ps     317 ps             +3.1 ps inputs,
-                                                               +103.0 ps ready
-verdict outputs, ``vrd_ready``   300 ps     352 ps             +94.9 ps outputs,
-                                                               +24.8 ps ready
-TAP ports (tck)                  8.0 ns     11.98 ns           +1.67 ns
-scan ports (shift)               2.0 ns     2.98 ns            +1.06 ns
+ingress inputs, ``ing_ready``    251 ps     625 - 251 - 20     +12.9 ps inputs
+                                            = 354 ps
+egress inputs, ``egr_ready``     312 ps     293 ps             +10.2 ps inputs
+verdict outputs, ``vrd_ready``   279 ps     326 ps             +15.3 ps ``vrd_ready``
+TAP ports (tck)                  8.0 ns     11.98 ns           +11.31 ns inputs
+scan ports (shift)               2.0 ns     2.98 ns            +0.09 ns inputs
 ===============================  =========  =================  ===================
 
+The key and verdict budgets keep the shares of the period that the
+statement of work gives at 672 ps (270, 335 and 300 ps), so each is 7% less
+at 625 ps. An input path pays about a tenth of the clock insertion delay to
+the derates, since its delay counts from a reference register at the mean
+arrival and the clock path to the capture register gets no credit for the
+part that the two share. The insertion delay is therefore a budget item of
+every port path (Clocking).
+
 Every top port is registered at the edge. The measured slack is the
-sign-off setup slack at SS of the release run's layout, in functional mode
-for the core ports and the TAP, and in shift for the scan ports.
+setup slack at SS of release 1.3's release run from ``make port-margins``,
+which reads sign-off's timing, in functional mode for the core ports and
+the TAP inputs, and in shift for the scan inputs.
 
 Partition ports take about 60% of the period outside the shard on each side,
 because the top side carries the wire between a corner register and the
@@ -663,9 +686,9 @@ shard pin, and the shard side only reaches its edge register.
 ==================================  ===============================  ===============================
 path                                outside the shard                inside the shard
 ==================================  ===============================  ===============================
-shard input                         0.6 x 672 = 403 ps for clock to  672 - 403 - 20 = 249 ps to the
+shard input                         0.6 x 625 = 375 ps for clock to  625 - 375 - 20 = 230 ps to the
                                     Q, wire and buffers on the top   input register
-shard output                        403 ps for wire, buffers and     249 ps from the output register
+shard output                        375 ps for wire, buffers and     230 ps from the output register
                                     setup on the top                 clock to the pin
 longest top wire per stage          half the route from the hub to   to be measured (top
                                     shard 3's farthest pin           placement)
@@ -839,20 +862,20 @@ largest window                                                         6 epochs
 BIST time
 ~~~~~~~~~
 
-One ``tck`` period is 20 / 0.672 = 29.8 core cycles.
+One ``tck`` period is 20 / 0.625 = 32 core cycles.
 
 =========================================================  ======  ==================
 step                                                       tck     core cycles
 =========================================================  ======  ==================
-TAP reset and Run-Test-Idle                                6       179
-instruction BIST_CTRL                                      10      298
-data register, run = 1                                     6       179
+TAP reset and Run-Test-Idle                                6       192
+instruction BIST_CTRL                                      10      320
+data register, run = 1                                     6       192
 request into ``clk`` and to the shards                             about 10
 March C- on 2,048 words, 10 x 2,048                                20,480
-done back through registers and its synchronizer           3       89
-instruction BIST_STATUS                                    10      298
-data register, 45 bits                                     50      1,488
-total                                                      85      about 23,000
+done back through registers and its synchronizer           3       96
+instruction BIST_STATUS                                    10      320
+data register, 45 bits                                     50      1,600
+total                                                      85      about 23,200
 limit                                                              30,000
 done after the BIST_CTRL update, RTL                               21,577 (tap_reset
                                                                    run)
@@ -875,7 +898,10 @@ the shard's own run. In release 1.1 the macros' clock pins drew 4.0 mW each,
 enables a bank in 12.7% of cycles and the high policy macro of each pipe
 only during the init walk. Release 1.2 gates each macro's clock (see
 Memories), and its release run reads 50.4 mW a shard and 235.8 mW for the
-block, four shards included, against limits of 77.0 and 353.9 mW. The
+block, four shards included, against limits of 77.0 and 353.9 mW. At
+625 ps (release 1.3) the goals are 53.0 and 248.7 mW, and the release run
+reads 51.9 mW a shard and 243.1 mW for the block on the same workload
+cycles (22,888 ns). The
 breakdown by category, unit and register group, and the
 causes left for later, are in the power recovery record (runs, Power
 recovery).

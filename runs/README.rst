@@ -3,7 +3,7 @@ Runs
 
 The table has one row for each run that decided something. Timing is at SS
 (0.63 V, 100 C) with 5% derates and 20 ps setup and 8 ps hold uncertainty,
-at 672 ps. Before the clock tree the clocks are ideal. Every figure rests on
+at 672 ps, and from run S 1 on at 625 ps. Before the clock tree the clocks are ideal. Every figure rests on
 the typical-only SRAM views and is an estimate. The record named in the last
 column gives the paths and the diagnosis.
 
@@ -40,6 +40,11 @@ top        P base     final     -1.7       -1.8      +17.2     0         0      
 top        P 1        final     -3.8       -3.8      n/a       0         0            power recovery
 shard      P 2        final     +5.1       0         +6.8      0         0            power recovery
 top        P 2        final     +6.3       0         +16.9     0         0            power recovery
+shard      S 1        final     +15.8      0         +5.3      0         0            speed grade
+top        S 1        final     -7.2       -29.3     -10.9     0         0            speed grade
+top        S 2a       final     -4.5       -4.5      +8.8      0         0            speed grade
+shard      S 2        final     +16.3      0         +6.5      0         0            speed grade
+top        S 2        final     +10.2      0         +17.2     0         0            speed grade
 =========  =========  ========  =========  ========  ========  ========  ===========  ===================
 
 Shard runs 1 to 4 at BANKS = 8 had 29,897 placed cells at 62.75%
@@ -75,9 +80,17 @@ is the same layout, and P 2 is release 1.2: the clean-checkout release run
 of commit ``025c1f0`` rebuilt it with the same figures in its whole
 sign-off runs.
 
+S 1, S 2a and S 2 are the runs of release 1.3's speed grade at 625 ps,
+with the figures of sign-off's slack check; their TNS is the sum of the
+negative setup slacks at SS in functional mode. S 1 is release 1.2's flow
+with the new constraints, S 2a takes the shard pins off the net before the
+top's tree, and S 2 also builds every clock cell in SLVT. The layouts of
+S 2 are release 1.3's, which its clean-checkout release run rebuilt.
+
 The records are First synthesis, Shard floorplan and placement, Top
 floorplan and placement, Floorplan check on a bad layout, First full
-pass, Closure, Release 1.0, Monitor-mode ECO and Power recovery.
+pass, Closure, Release 1.0, Monitor-mode ECO, Power recovery and Speed grade
+at 1.6 GHz.
 ``runs/signoff/`` holds excerpts of the release runs of release 1.2
 (``rrm.txt``, ``rrm_shard.txt``) and of the ECO of release 1.1
 (``rrm_eco.txt``); the excerpts that earlier records name are in the

@@ -119,4 +119,90 @@ M5 to M7, and it was dropped. Two trials of the shard's tree alone with a
 slew aim of 50 and 55 ps at the registers gave 309 to 352 ps at 41 ps of
 skew and were not taken further.
 
-Attempt 2 is release 1.3's flow (commit ``5e2af6b``).
+Attempt 2 is release 1.3's flow (commit ``5e2af6b``). It closed at the
+first try, so no third attempt was needed.
+
+Release run
+-----------
+
+A clean checkout of ``5e2af6b`` with an empty build folder ran ``make
+signoff SIGNOFF_ARGS=--record`` in one piece in 1 h 40 min 23 s, and gave
+``SIGNOFF PASS rrm_shard: 28 passed`` and ``SIGNOFF PASS rrm: 29 passed``
+at 625 ps, with the shift configurations, the own checks and the
+gate-level runs passing and each failing on its bad inputs. Its layouts
+repeat attempt 2's figures.
+
+=====================================  ===================  ===================
+figure                                 release 1.2          release 1.3
+=====================================  ===================  ===================
+period                                 672 ps               625 ps
+top setup, hold                        +6.3 ps, +16.9 ps    +10.2 ps, +17.2 ps
+shard setup, hold                      +5.1 ps, +6.8 ps     +16.3 ps, +6.5 ps
+egress keys, setup at SS               +6.3 ps              +10.2 ps
+ingress keys, handle, setup at SS      +24.2 ps, +35.3 ps   +12.9 ps, +12.8 ps
+flat check, registers setup, hold      +19.0 ps, +6.8 ps    +28.1 ps, +6.5 ps
+flat check, port paths setup, hold     +6.3 ps, +18.3 ps    +10.3 ps, +22.9 ps
+top insertion at SS                    590.0 ps             421.9 ps
+shard insertion at SS                  324.5 ps             234.4 ps
+hold buffers, shard and top            2.8%, 5.8%           2.3%, 4.5%
+SLVT share, shard and top              5.6%, 9.0%           12.7%, 13.3%
+power, shard and block                 50.385, 235.808 mW   51.863, 243.075 mW
+static IR drop, shard and top (VDD)    0.38%, 0.87%         0.31%, 1.09%
+verdict latency                        15 cycles, 10.1 ns   15 cycles, 9.4 ns
+=====================================  ===================  ===================
+
+Costs of the change. The SLVT share rose by 7.1 points in the shard and
+4.3 at the top, against a limit of 32%. Power rose by 2.9% a shard and
+3.1% for the block, from the shorter period and the SLVT clock cells, and
+both stay under the goals of 53.0 and 248.7 mW. The latency in cycles and
+the pipeline are unchanged, so a verdict takes 0.7 ns less. The shard's
+utilization is 63.8% and its cell area within the frozen outline, and the
+hold buffers fell at both levels, by 1.3 points at the top.
+
+Static IR drop. The shard's peak of 0.31% (VDD) and 0.28% (VSS) lies at
+the supply pins of the leaf clock buffers, first ``clkbuf_leaf_13_clk`` at
+(151.1, 104.5) um, whose M1 rail segment carries a large buffer that
+switches every cycle. The mean drop over any 20 um tile of the shard stays
+under 0.14 mV (0.02%), so the peak is local to the rail beside such a
+buffer and not a weakness of the grid. The headroom to the shard's 0.6%
+share is 0.29 points. Release 1.2's shard peak of 0.38% was of the same
+kind, a tree buffer (``clkbuf_2_3__f_clk``) at a row end beside a bank
+macro. The top's peak rose from 0.87% to 1.09% at a tree buffer of its
+SLVT clock tree (``clkbuf_4_1__f_clk``), inside its 1.8% share.
+
+Mutant survivors of the locked bench, with the reason that none is caught:
+
+* top, an inverted clock on the gate of one lookup queue entry (shard 2,
+  bank 9, entry 5): the entry takes the same data half a cycle early, and
+  no entry is read in the cycle it is written, so no port sees it;
+* top, ``shard_bist_done_q[2]`` stuck at 1: every shard starts its march
+  from one registered ``bist_run`` and ends about 18,000 cycles before the
+  policy march, and a bench may not reach inside the design to delay one
+  shard;
+* top, a constant bit of the ingress dispatch's credit threshold: an
+  exhaustive search of one bank's credit counter found no sequence that
+  overflows it, and the change moves only the cycle in which ``ing_ready``
+  falls, which the interface does not fix;
+* top, two inverted chain heads (shard 3 chain 12, shard 1 chain 2): the
+  interface allows either polarity of a chain, and both configurations
+  show the same inversion;
+* shard, bank 4's ``sweep_gap[2]`` stuck at 1 in the term that opens the
+  macro's clock gate for a sweep step: it changes power alone;
+* shard, the sweep-slot condition of bank 5 inverted: it moves an idle
+  walk step by one cycle, inside the 16-cycle verdict bound;
+* shard, bank 8's result buffer count: the locked bench's pile-up runs
+  overlap an aging walk, which spreads the results. A bench beside the
+  locked one, ``tests/bench/rrm_pileup_tb.sv`` (added after ``5e2af6b``,
+  as an extra bench that the release bars do not count), fills two banks'
+  result buffers at once between walks and catches it: sign-off's shard
+  mutant run with it marks the mutant caught, and the bench fails on a
+  copy of the RTL with that count stuck.
+
+Unchecked or weak. The trunks are padded on the slow view and slow
+arrivals alone (design review, case S2), and the clock gates stay RVT in
+SLVT trees (case S3). Both are covered by sign-off hold at FF and the flat
+check at FF, which pass, but the hold between registers in the flat check
+(+6.5 ps at FF) is 0.3 ps under release 1.2's. The placed figures of the
+first layout come from the flow's own timing with ideal clocks, and the
+flat check of the placed netlists ran without wires. The top's mutant
+check was not rerun with the new bench.
