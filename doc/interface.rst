@@ -21,7 +21,7 @@ Ports of ``rrm``
 =================  =====  =====  ==============================================
 port               dir    width  function
 =================  =====  =====  ==============================================
-``clk``            in     1      core clock, 1.488 GHz (672 ps)
+``clk``            in     1      core clock, up to 1.6 GHz (625 ps)
 ``rst_n``          in     1      core reset, active low, asynchronous
 ``egr_valid``      in     1      egress key valid
 ``egr_ready``      out    1      egress key ready, from a register
