@@ -129,8 +129,9 @@ A clean checkout of ``5e2af6b`` with an empty build folder ran ``make
 signoff SIGNOFF_ARGS=--record`` in one piece in 1 h 40 min 23 s, and gave
 ``SIGNOFF PASS rrm_shard: 28 passed`` and ``SIGNOFF PASS rrm: 29 passed``
 at 625 ps, with the shift configurations, the own checks and the
-gate-level runs passing and each failing on its bad inputs. Its layouts
-repeat attempt 2's figures.
+gate-level runs passing and each failing on its bad inputs. The release
+bars on that build give ``SIGNOFF PASS rrm_shard: 29 passed`` and
+``SIGNOFF PASS rrm: 30 passed``. Its layouts repeat attempt 2's figures.
 
 =====================================  ===================  ===================
 figure                                 release 1.2          release 1.3
