@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 8 [get_clocks tck]
 # BIST mode
 # scan_en low outside shift mode
 set_case_analysis 0 [get_ports scan_en]
-# BIST select set, through QN
-set_case_analysis 0 [get_pins {u_bist.active*/QN}]
+# The BIST select register is left free, so that its paths into the policy macros' selects and
+# clock-gate enables, and into the march and init-walk starts, are timed here.
 # test mode clear, through QN
 set_case_analysis 1 [get_pins {u_scan_cfg.u_sync_test_mode.q*/QN}]
 
