@@ -407,7 +407,12 @@ bank queue is fixed.
 
 With ``vrd_ready`` held at 1, both pipes sustain four keys in every five
 cycles with uniform keys and the sweep running. An ingress key accepted in
-cycle ``t`` on an uncontended bank gives its verdict by cycle ``t + 16``.
+cycle ``t`` gives its verdict by cycle ``t + 16`` when its bank is
+uncontended and the packet ahead of it has its verdict by cycle ``t + 15``,
+whatever the other banks of its shard hold. Its bank is uncontended when no
+other request of that bank is queued, in the bank's pipeline or in its
+result buffer as the key reaches the bank. Verdicts leave in packet order,
+so a key behind a later verdict leaves in the cycle after it.
 
 Resets
 ------

@@ -94,9 +94,13 @@ Configuration packets and keys of other kinds are not charged, and a key
 that the decode stage finds unprotected returns its credit in the same
 cycle.
 
-The measured verdict latency from acceptance, without contention, is 15
-cycles for a hit, 14 for a miss and 5 for a bypass (latency run), against a
-limit of 16.
+A lookup alone on its bank gives its verdict 14 cycles after acceptance,
+hit or miss, and 15 when a sweep write-back or a forced sweep step takes
+the bank's first issue cycle. A bypass takes 5. The shard output can add
+one more cycle (see Shard), so a key on an uncontended bank is answered by
+cycle 16, the limit. The latency run measures 15 at most for single keys,
+and the bank-latency run 16 at most for keys on idle banks beside busy
+banks of the same shard.
 
 Shard
 ~~~~~
@@ -151,7 +155,17 @@ bank queues), ``BANKS`` copies of ``rrm_bank``, ``rrm_shard_out`` and
 each pipe may fill eight, an issue stage, the read-modify-write insert, the
 lookup compare and the aging sweep. ``rrm_shard_out`` sends one result a
 cycle to the top. It holds four result slots for each bank, and a bank
-issues a lookup only while one of its slots is free. A slot is always freed,
+issues a lookup only while one of its slots is free. A bank marks a result
+as prompt when its lookup issued in the first or second cycle after it
+entered the queue. A prompt result that finds its bank's slots empty goes
+ahead of the round robin, and one that lost its first cycle to another
+prompt result goes first in the next cycle. The other results take turns.
+Lookups enter a shard at most one a cycle at a fixed delay after
+acceptance and wait at most one cycle in the queue to be prompt, so at most
+two prompt results arrive in one cycle and at most ``n + 1`` in ``n``
+cycles. A prompt result therefore waits at most one cycle at the output,
+whatever the other banks hold, and a lookup alone on its bank, which waits
+at most one cycle in its queue, reaches the top two cycles late at most. A slot is always freed,
 because the top takes a result in every cycle. The same unit returns credit
 pulses and counts pending replacements, which leave as one ``evict`` pulse a
 cycle.
@@ -622,15 +636,15 @@ Latency
 =================================================  =======  =================
 item                                               cycles   source
 =================================================  =======  =================
-ingress accept to verdict, hit, no contention      15       latency run
-miss                                               14       latency run
+ingress accept to verdict, hit or miss, alone       14       pipeline stages
+behind one sweep write-back in its bank            15       latency run
+and one cycle at the shard output                  16       bank-latency run
 bypass                                             5        latency run
-hit, before one idle-slot sweep step at a time     17       latency run
 limit                                              16
-spare                                              1
 =================================================  =======  =================
 
-At 625 ps the 15 cycles of a hit take 9.4 ns (10.1 ns at 672 ps).
+At 625 ps the 16 cycles of the bound take 10.0 ns, and the 15 cycles that
+the latency run measures take 9.4 ns.
 
 Timing per cycle
 ~~~~~~~~~~~~~~~~

@@ -23,6 +23,7 @@ module rrm_bank
   output logic                      result_valid,
   output logic [TAG_BITS-1:0]       result_tag,
   output logic                      result_hit,
+  output logic                      result_prompt,
   input  logic                      result_pop,
   output logic                      replaced,
 
@@ -102,6 +103,9 @@ module rrm_bank
   logic [ORDER_BITS-1:0]     order_tail;
   logic [ORDER_BITS-1:0]     lookup_slot;
   logic [ORDER_BITS:0]       queued;
+  logic [1:0]                lookup_recent;
+  logic [QUEUE_BITS-1:0]     recent_slot [2];
+  logic                      head_prompt;
 
   logic                      head_lookup;
   logic [ROW_INDEX_BITS-1:0] head_row;
@@ -135,6 +139,7 @@ module rrm_bank
   logic [CLASS_BITS-1:0]     read_class;
   logic [WINDOW_BITS-1:0]    read_window;
   logic [TAG_BITS-1:0]       read_tag;
+  logic                      read_prompt;
 
   logic                      merge_valid;
   op_t                       merge_op;
@@ -143,6 +148,7 @@ module rrm_bank
   logic [CLASS_BITS-1:0]     merge_class;
   logic [WINDOW_BITS-1:0]    merge_window;
   logic [TAG_BITS-1:0]       merge_tag;
+  logic                      merge_prompt;
   logic                      forward_near;
   logic                      forward_far;
   row_t                      row_early;
@@ -254,6 +260,25 @@ module rrm_bank
     end
   end
 
+  // lookups pushed at the last two edges, by slot
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      lookup_recent <= '0;
+    end else begin
+      lookup_recent <= {lookup_recent[0], lookup_push};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    recent_slot[0] <= lookup_tail;
+    recent_slot[1] <= recent_slot[0];
+  end
+
+  // A lookup that issues in one of the two cycles after its push is prompt, and the shard
+  // output serves it ahead of the others. Its slot cannot be refilled within two cycles, so a
+  // match means that the head is that push.
+  assign head_prompt = (lookup_recent[0] && recent_slot[0] == lookup_head) || (lookup_recent[1] && recent_slot[1] == lookup_head);
+
   // queue head
   assign head_lookup = order[order_head];
   assign insert_next = insert_entries[insert_head];
@@ -364,6 +389,7 @@ module rrm_bank
     read_class <= head_lookup ? lookup_next.port_class : insert_next.port_class;
     read_window <= lookup_next.window;
     read_tag <= lookup_next.tag;
+    read_prompt <= head_prompt;
   end
 
   // merge stage
@@ -382,6 +408,7 @@ module rrm_bank
     merge_class <= read_class;
     merge_window <= read_window;
     merge_tag <= read_tag;
+    merge_prompt <= read_prompt;
   end
 
   // a row whose earlier read-modify-write is not yet written when the array returns it is
@@ -491,6 +518,7 @@ module rrm_bank
     write_op <= merge_op;
     write_row <= merge_row;
     result_tag <= merge_tag;
+    result_prompt <= merge_prompt;
     result_hit <= hit;
   end
 

@@ -67,6 +67,7 @@ module rrm_shard
   logic [BANKS-1:0]               result_valid;
   logic [BANKS-1:0][TAG_BITS-1:0] result_tag;
   logic [BANKS-1:0]               result_hit;
+  logic [BANKS-1:0]               result_prompt;
   logic [BANKS-1:0]               result_pop;
   logic [BANKS-1:0]               replaced;
   logic [BANKS-1:0][ROW_BITS-1:0] read_data;
@@ -144,6 +145,7 @@ module rrm_shard
       .result_valid   (result_valid[b]),
       .result_tag     (result_tag[b]),
       .result_hit     (result_hit[b]),
+      .result_prompt  (result_prompt[b]),
       .result_pop     (result_pop[b]),
       .replaced       (replaced[b]),
       .ram_test       (ram_test),
@@ -156,21 +158,22 @@ module rrm_shard
   end
 
   rrm_shard_out u_out (
-    .clk          (clk),
-    .clear        (bank_clear),
-    .insert_issue (insert_issue),
-    .lookup_issue (lookup_issue),
-    .result_valid (result_valid),
-    .result_tag   (result_tag),
-    .result_hit   (result_hit),
-    .replaced     (replaced),
-    .result_pop   (result_pop),
-    .ins_credit   (ins_credit),
-    .lkp_credit   (lkp_credit),
-    .res_valid    (res_valid),
-    .res_tag      (res_tag),
-    .res_hit      (res_hit),
-    .evict        (evict)
+    .clk           (clk),
+    .clear         (bank_clear),
+    .insert_issue  (insert_issue),
+    .lookup_issue  (lookup_issue),
+    .result_valid  (result_valid),
+    .result_tag    (result_tag),
+    .result_hit    (result_hit),
+    .result_prompt (result_prompt),
+    .replaced      (replaced),
+    .result_pop    (result_pop),
+    .ins_credit    (ins_credit),
+    .lkp_credit    (lkp_credit),
+    .res_valid     (res_valid),
+    .res_tag       (res_tag),
+    .res_hit       (res_hit),
+    .evict         (evict)
   );
 
   // each chain is empty here, and scan stitching later places the shard flops in front of

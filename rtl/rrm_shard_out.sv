@@ -8,6 +8,7 @@ module rrm_shard_out
   input  logic [BANKS-1:0]               result_valid,
   input  logic [BANKS-1:0][TAG_BITS-1:0] result_tag,
   input  logic [BANKS-1:0]               result_hit,
+  input  logic [BANKS-1:0]               result_prompt,
   input  logic [BANKS-1:0]               replaced,
   output logic [BANKS-1:0]               result_pop,
 
@@ -40,8 +41,11 @@ module rrm_shard_out
   endfunction
 
   logic [BANKS-1:0]     request;
+  logic [BANKS-1:0]     held;
+  logic [BANKS-1:0]     fresh;
   result_t              candidate [BANKS];
   logic [BANKS-1:0]     above_last;
+  logic [BANKS-1:0]     rotated;
   logic [BANKS-1:0]     grant;
   logic [BANK_BITS-1:0] last_grant;
   logic [BANK_BITS-1:0] granted;
@@ -69,11 +73,14 @@ module rrm_shard_out
     logic                  waiting;
     logic                  push;
     logic                  take;
+    logic                  head_prompt;
     result_t               incoming;
 
     assign incoming = '{tag: result_tag[b], hit: result_hit[b]};
     assign waiting = count != '0;
     assign request[b] = waiting || result_valid[b];
+    assign held[b] = waiting && head_prompt;
+    assign fresh[b] = !waiting && result_valid[b] && result_prompt[b];
     assign candidate[b] = waiting ? slots[head] : incoming;
     assign push = result_valid[b] && (waiting || !grant[b]);
     assign take = grant[b] && waiting;
@@ -99,6 +106,17 @@ module rrm_shard_out
         count <= count + (SLOT_BITS + 1)'(push) - (SLOT_BITS + 1)'(take);
       end
     end
+
+    // a prompt result that lost its first cycle waits at the head
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        head_prompt <= 1'b0;
+      end else if (push && !waiting) begin
+        head_prompt <= result_prompt[b];
+      end else if (take) begin
+        head_prompt <= 1'b0;
+      end
+    end
   end
 
   // round robin
@@ -110,9 +128,23 @@ module rrm_shard_out
 
   always_comb begin
     if ((request & above_last) != '0) begin
-      grant = lowest(request & above_last);
+      rotated = lowest(request & above_last);
     end else begin
-      grant = lowest(request);
+      rotated = lowest(request);
+    end
+  end
+
+  // Prompt results, whose lookups waited at most one cycle in the bank queue, go ahead of the
+  // round robin, and one held from the last cycle goes first. The ingress pipe brings at most
+  // one lookup a cycle to the shard, so no more than two prompt results meet, and none waits
+  // more than one cycle here whatever the other banks hold.
+  always_comb begin
+    if (held != '0) begin
+      grant = lowest(held);
+    end else if (fresh != '0) begin
+      grant = lowest(fresh);
+    end else begin
+      grant = rotated;
     end
   end
 
@@ -135,7 +167,7 @@ module rrm_shard_out
       last_grant <= '0;
     end else begin
       res_valid <= request != '0;
-      if (request != '0) begin
+      if (request != '0 && held == '0 && fresh == '0) begin
         last_grant <= granted;
       end
     end
