@@ -75,7 +75,9 @@
       "+test=core_reset",
       "+test=tap_reset",
       "+test=scan",
-      "+test=monitor"
+      "+test=monitor",
+      "+test=class_changes",
+      "+test=bank_latency"
     ]
   },
   "spec": "doc/interface.rst",

@@ -93,7 +93,9 @@ Port classes
 Each pipe holds a copy of a 16-entry class table. An entry holds a server
 port (16 bits) and a class (4 bits). The class of a key is the class of the
 lowest-numbered entry whose class is not 0 and whose port equals the key's
-server port, else 0. Class 0 is not protected.
+server port, else 0. Class 0 is not protected. In the ingress pipe a key
+whose server port is held by a pending class change (see Protection
+changes) has class 0, whatever the ingress copy holds.
 
 Policy words
 ~~~~~~~~~~~~
@@ -291,26 +293,68 @@ against verdicts.
 Protection changes
 ~~~~~~~~~~~~~~~~~~
 
-A change that widens protection (a class-mask bit set, a class entry given
-a class) takes effect in the egress copy at once and in the ingress copy
+A change that widens protection (a class-mask bit set, a port given a
+class) takes effect in the egress pipe at once and in the ingress pipe
 after seven epoch advances. A change that narrows protection takes effect
-in the ingress copy first and in the egress copy after it. A class entry
-rewritten with another port or class is a narrowing followed by a
-widening. In detail, a write of value ``V`` to an entry:
+in the ingress pipe first and in the egress pipe after it. Changes that
+wait for their advances are kept in a pending-change queue of four entries.
+A queued change matures at the seventh advance after it was queued, and
+then leaves the queue.
+
+A write of value ``V`` to the policy word of a customer:
 
 * sets the ingress copy at once to ``V`` with only the class-mask bits that
-  were already set there (for a class entry: to ``V`` if the entry is
-  unchanged, else to class 0);
+  were already set there;
 * then sets the egress copy to ``V``;
-* if some part of ``V`` is still held back from the ingress copy, places
-  ``(entry, V)`` in the pending-change queue, replacing and restarting any
-  earlier pending change of that entry. After seven advances the ingress
-  copy is set to ``V``.
+* if some class-mask bit of ``V`` is still held back from the ingress copy,
+  places ``(customer, V)`` in the queue, replacing and restarting any
+  queued change of that customer, and the ingress copy is set to ``V``
+  when the change matures;
+* otherwise cancels any queued change of that customer.
 
-A write that would need a new queue entry while the queue holds four
-others is answered busy and changes nothing. No other write answers busy,
-and writes of targets 2, 3 and 5 never do. The init walk empties the
-queue. Window, action and reserved bits are not held back.
+Window, action and reserved bits are not held back.
+
+The class tables follow a stricter rule, because a write of one entry can
+change the class of a port that another entry names. A key can have a
+class other than 0 in the ingress pipe only where the egress pipe has given
+its server port that same class for at least the last seven advances. A
+write of value ``V`` (port ``V[15:0]``, class ``V[19:16]``) to class entry
+``e`` is compared on all 20 bits with both copies of entry ``e``. If it
+equals both, the write changes nothing. Otherwise it is a class change,
+which:
+
+* sets the ingress copy of entry ``e`` at once to port ``V[15:0]`` with
+  class 0;
+* then sets the egress copy of entry ``e`` to ``V``;
+* places ``(e, V)`` in the queue as a new entry, together with the value
+  ``O`` that the egress copy of entry ``e`` held before the write. Any
+  earlier queued change of entry ``e`` stays in the queue and is marked
+  superseded.
+
+A queued class change holds port ``O[15:0]`` if ``O[19:16]`` is not 0, and
+port ``V[15:0]`` if ``V[19:16]`` is not 0. A change holds its ports until it
+matures, whether or not it has been superseded. Any write that changes the
+class that the egress pipe gives a port names that port with a class other
+than 0, before or after the write, so the port has class 0 in the ingress
+pipe until the write's change matures. When a class change matures it
+releases its ports, and unless it is superseded the ingress copy of entry
+``e`` is set to ``V`` in the same cycle. A superseded change writes nothing.
+A read of a class entry returns the ingress copy, so it returns port
+``V[15:0]`` with class 0 from a class change until the newest queued change
+of that entry matures.
+
+For example, with entry 0 at port 80 class 3 and entry 1 at port 80 class
+5, a write of port 81 class 3 to entry 0 gives port 80 class 5 and port 81
+class 3 in the egress pipe at once. In the ingress pipe both ports have
+class 0, so their keys get bypass verdicts, until the change matures. From
+then on they have classes 5 and 3 there too.
+
+A write that needs a new queue entry while the queue holds four entries is
+answered busy and changes nothing. A policy write needs one when it holds
+something back and no change of its customer is queued, and every class
+change needs one. No other write answers busy, and writes of targets 2, 3
+and 5 never do. The init walk empties the queue, which releases every held
+port.
 
 Ordering
 --------
@@ -393,7 +437,8 @@ Ready rules
 ``egr_ready`` and ``ing_ready`` are 0 during a core reset, the init walk
 and BIST. ``ing_ready`` is also 0 while a configuration write is applied
 (every write packet, whatever its target and index), in the cycle that a
-maturing pending change steals to write the ingress copy,
+maturing pending change steals to write the ingress copy (a superseded
+change takes it too, and writes nothing),
 two cycles after the reorder buffer holds more than 60 of its 64 slots,
 and while some bank of some shard has fewer than five of the ingress
 pipe's eight queue credits free. Because ``ing_ready`` follows the

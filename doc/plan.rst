@@ -278,13 +278,29 @@ busy answer follow the interface specification, section "Protection
 changes". A held-back change waits in a 4-entry queue as its entry number,
 its value and a 3-bit count of epoch advances. After seven advances the
 ingress copy is written in a stolen slot and the queue entry is freed. A new
-write of an entry that has a pending change replaces that queue entry and
-restarts its count. A delayed widening then cannot land after a later
-narrowing of the same entry. The init walk clears the whole queue, because
-it also clears the words that the queued changes were computed from. Seven
-advances are enough because no window exceeds six epochs. A request that
-passed the egress pipe before the widening, and so was not recorded, is
-older than any window when lookups of its class start.
+write of a policy word that has a pending change replaces that queue entry
+and restarts its count. A delayed widening then cannot land after a later
+narrowing of the same word. A class write is compared with both copies of
+its entry, and every class change takes a new queue entry, which also
+keeps the port that the entry had and a flag for each of the two ports that
+the change holds. Earlier changes of the same entry are marked superseded,
+and they leave the queue at their own maturity without a write. A port that
+no queued change holds has had the same egress class for seven advances, and
+both copies agree on every entry that names it with a class other than 0, so
+the lowest-entry rule gives it the same class in both pipes. The ingress
+hash compares the key's server port with the eight held ports in its first
+stage, beside the 16 table entries, and registers one held bit with the
+matched classes, which sets the key's class to 0 in the second stage. A
+maturing change writes the table and releases its ports on the same clock
+edge, so a key sees both or neither. The egress entry is read one stage
+before the decision, which keeps the egress table off the decision path. The
+init walk clears the whole queue, because it also clears the words that the
+queued changes were computed from. A class entry left at class 0 in the
+ingress copy by a change that the walk removed takes its value again from a
+new write of the same value, which differs from that copy. Seven advances are enough because no
+window exceeds six epochs. A request that passed the egress pipe before the
+widening, and so was not recorded, is older than any window when lookups of
+its class start.
 
 Resets
 ------

@@ -46,9 +46,12 @@ package rrm_model_pkg;
     bit   loose_before;
   } insert_log_t;
 
+  // a class change also keeps its old egress entry, whose port it holds
   typedef struct packed {
     int        entry;
     bit [31:0] value;
+    bit [19:0] prior;
+    bit        superseded;
     int        first;
     int        last;
   } pending_t;
@@ -176,7 +179,6 @@ package rrm_model_pkg;
     int        flips[CUSTOMERS];
     bit [19:0] class_ingress[CLASS_ENTRIES];
     bit [19:0] class_egress[CLASS_ENTRIES];
-    bit        class_port_unknown[CLASS_ENTRIES];
     bit [27:0] epoch_length;
     bit [2:0]  sweep_interval;
     bit        monitor;
@@ -226,7 +228,6 @@ package rrm_model_pkg;
     function void reset(int t);
       foreach (class_ingress[i]) class_ingress[i] = 0;
       foreach (class_egress[i]) class_egress[i] = 0;
-      foreach (class_port_unknown[i]) class_port_unknown[i] = 0;
       epoch_length = 28'(DEFAULT_EPOCH_LENGTH);
       sweep_interval = 0;
       monitor = 0;
@@ -366,7 +367,7 @@ package rrm_model_pkg;
       for (int i = 0; i < pending.size(); i++) begin
         void'(pending_window(pending[i], start, stop));
         if (t > stop) begin
-          apply_ingress(pending[i].entry, pending[i].value);
+          if (!pending[i].superseded) apply_ingress(pending[i].entry, pending[i].value);
           pending.delete(i);
           i--;
         end
@@ -374,12 +375,14 @@ package rrm_model_pkg;
     endfunction
 
     function void apply_ingress(int entry, bit [31:0] value);
-      if (entry < CUSTOMERS) begin
-        policy_ingress[entry] = value;
-      end else begin
-        class_ingress[entry - CUSTOMERS] = value[19:0];
-        class_port_unknown[entry - CUSTOMERS] = 0;
-      end
+      if (entry < CUSTOMERS) policy_ingress[entry] = value;
+      else class_ingress[entry - CUSTOMERS] = value[19:0];
+    endfunction
+
+    // old and new ports of a class change, each while it has a class
+    function bit holds_port(pending_t p, bit [15:0] port);
+      if (p.entry < CUSTOMERS) return 0;
+      return (p.prior[19:16] != 0 && p.prior[15:0] == port) || (p.value[19:16] != 0 && p.value[15:0] == port);
     endfunction
 
     // pending changes that may or may not be applied at cycle t
@@ -419,19 +422,29 @@ package rrm_model_pkg;
                                output bit [2:0] window, output bit [1:0] action);
       bit [19:0] table_[CLASS_ENTRIES];
       bit [31:0] word;
+      bit applied[$];
+      bit held;
       int customer;
       customer = int'(key[171:160]);
       table_ = class_ingress;
       word = effective_policy(policy_ingress[customer], flips[customer]);
+      foreach (pending[i]) applied.push_back(0);
       foreach (open[i]) begin
         if (subset[i]) begin
           pending_t p;
           p = pending[open[i]];
+          applied[open[i]] = 1;
           if (p.entry == customer) word = p.value;
-          else if (p.entry >= CUSTOMERS) table_[p.entry - CUSTOMERS] = p.value[19:0];
+          else if (p.entry >= CUSTOMERS && !p.superseded) table_[p.entry - CUSTOMERS] = p.value[19:0];
         end
       end
-      cls = class_in(table_, key[143:128]);
+
+      // a port held by a class change still queued is not protected
+      held = 0;
+      foreach (pending[i]) begin
+        if (!applied[i] && holds_port(pending[i], key[143:128])) held = 1;
+      end
+      cls = held ? 4'd0 : class_in(table_, key[143:128]);
       prot = (cls != 0) && word[cls];
       window = (word[18:16] == 3'd7) ? 3'd6 : word[18:16];
       action = word[20:19];
@@ -845,21 +858,12 @@ package rrm_model_pkg;
           end
         end
         1: begin
-          bit [19:0] entry;
-          entry = class_ingress[index];
-          if (class_port_unknown[index]) begin
-            // a remapped entry reads as class 0, with either port
-            e.mask = 32'hFFFF_0000;
-            e.allow({2'd1, 10'd0, 4'd0, 16'd0});
-          end else begin
-            e.allow({2'd1, 10'd0, entry});
-          end
+          e.allow({2'd1, 10'd0, class_ingress[index]});
           open_pending(t, open);
           foreach (open[i]) begin
-            if (pending[open[i]].entry == CUSTOMERS + index) begin
-              e.mask = 32'hC000_0000;
-              e.allow({2'd1, 30'd0});
-            end
+            pending_t p;
+            p = pending[open[i]];
+            if (p.entry == CUSTOMERS + index && !p.superseded) e.allow({2'd1, 10'd0, p.value[19:0]});
           end
         end
         2: e.allow({2'd1, 2'd0, epoch_length});
@@ -878,66 +882,90 @@ package rrm_model_pkg;
     // write of one policy word or class entry, with the widening rules
     function void write_entry(rrm_expect e, int entry, bit [31:0] value,
                               bit [31:0] flip_data, bit [6:0] flip_check, int t);
+      if (entry < CUSTOMERS) write_policy(e, entry, value, flip_data, flip_check, t);
+      else write_class(e, entry - CUSTOMERS, value[19:0], t);
+    endfunction
+
+    // the busy answer, when every queue entry may still be in use
+    function bit queue_full(rrm_expect e, int t);
+      int lo;
+      int hi;
+      pending_count_range(t, lo, hi);
+      if (lo != hi && hi >= 4) ambiguous_writes++;
+      if (hi < 4) return 0;
+      e.mask = 32'hC000_0000;
+      e.allow({2'd2, 30'd0});
+      return 1;
+    endfunction
+
+    function void record_egress_change(int entry, bit [31:0] prior, bit [31:0] after, int t);
+      egress_change_t change;
+      change.t = t;
+      change.entry = entry;
+      change.prior = prior;
+      change.after = after;
+      egress_changes.push_back(change);
+    endfunction
+
+    function void queue_change(int entry, bit [31:0] value, bit [19:0] prior, int t);
+      pending_t p;
+      p.entry = entry;
+      p.value = value;
+      p.prior = prior;
+      p.superseded = 0;
+      p.first = advances_sure(t) + 7;
+      p.last = advances_possible(t + EGRESS_WRITE_CYCLES) + 7;
+      pending.push_back(p);
+    endfunction
+
+    // Policy word: the ingress copy keeps only the class-mask bits it had. A held-back write
+    // replaces and restarts a queued change of the customer, and a write that holds nothing
+    // back cancels it.
+    function void write_policy(rrm_expect e, int customer, bit [31:0] value,
+                               bit [31:0] flip_data, bit [6:0] flip_check, int t);
       bit [31:0] old_ingress;
       bit [31:0] new_ingress;
       bit held;
       int same;
-      int lo;
-      int hi;
-      egress_change_t change;
-      pending_t p;
-
-      if (entry < CUSTOMERS) begin
-        old_ingress = effective_policy(policy_ingress[entry], flips[entry]);
-        if (flips[entry] > 0) ecc_events.push_back('{t, 1'b0});
-        new_ingress = value;
-        new_ingress[15:0] = value[15:0] & old_ingress[15:0];
-      end else begin
-        old_ingress = {12'd0, class_ingress[entry - CUSTOMERS]};
-        if (old_ingress[19:0] == value[19:0]) new_ingress = value;
-        else new_ingress = {12'd0, 4'd0, value[15:0]};
-      end
-      held = (entry < CUSTOMERS) ? (new_ingress[15:0] != value[15:0])
-                                 : (value[19:16] != 0 && new_ingress[19:16] != value[19:16]);
-
-      // queue room: an entry of the same target is replaced
+      old_ingress = effective_policy(policy_ingress[customer], flips[customer]);
+      if (flips[customer] > 0) ecc_events.push_back('{t, 1'b0});
+      new_ingress = value;
+      new_ingress[15:0] = value[15:0] & old_ingress[15:0];
+      held = new_ingress[15:0] != value[15:0];
       same = -1;
       foreach (pending[i]) begin
-        if (pending[i].entry == entry) same = i;
+        if (pending[i].entry == customer) same = i;
       end
-      if (held && same < 0) begin
-        pending_count_range(t, lo, hi);
-        if (lo != hi && hi >= 4) ambiguous_writes++;
-        if (hi >= 4) begin
-          e.mask = 32'hC000_0000;
-          e.allow({2'd2, 30'd0});
-          return;
-        end
-      end
+      if (held && same < 0 && queue_full(e, t)) return;
 
-      if (entry < CUSTOMERS) begin
-        policy_ingress[entry] = new_ingress;
-        flips[entry] = popcount({flip_check, flip_data});
-      end else begin
-        class_ingress[entry - CUSTOMERS] = new_ingress[19:0];
-        class_port_unknown[entry - CUSTOMERS] = (new_ingress[19:0] != value[19:0]);
-      end
-      change.t = t;
-      change.entry = entry;
-      change.prior = (entry < CUSTOMERS) ? policy_egress[entry] : {12'd0, class_egress[entry - CUSTOMERS]};
-      change.after = value;
-      egress_changes.push_back(change);
-      if (entry < CUSTOMERS) policy_egress[entry] = value;
-      else class_egress[entry - CUSTOMERS] = value[19:0];
-
+      policy_ingress[customer] = new_ingress;
+      flips[customer] = popcount({flip_check, flip_data});
+      record_egress_change(customer, policy_egress[customer], value, t);
+      policy_egress[customer] = value;
       if (same >= 0) pending.delete(same);
-      if (held) begin
-        p.entry = entry;
-        p.value = value;
-        p.first = advances_sure(t) + 7;
-        p.last = advances_possible(t + EGRESS_WRITE_CYCLES) + 7;
-        pending.push_back(p);
+      if (held) queue_change(customer, value, 20'd0, t);
+      e.allow({2'd1, 30'd0});
+    endfunction
+
+    // Class entry: compared with both copies. Every change takes a queue entry of its own
+    // and supersedes an earlier change of the entry. The ingress copy takes the new port at
+    // class 0 until the change matures.
+    function void write_class(rrm_expect e, int index, bit [19:0] value, int t);
+      bit [19:0] prior;
+      prior = class_egress[index];
+      if (value == prior && value == class_ingress[index]) begin
+        e.allow({2'd1, 30'd0});
+        return;
       end
+      if (queue_full(e, t)) return;
+
+      class_ingress[index] = {4'd0, value[15:0]};
+      record_egress_change(CUSTOMERS + index, {12'd0, prior}, {12'd0, value}, t);
+      class_egress[index] = value;
+      foreach (pending[i]) begin
+        if (pending[i].entry == CUSTOMERS + index) pending[i].superseded = 1;
+      end
+      queue_change(CUSTOMERS + index, {12'd0, value}, prior, t);
       e.allow({2'd1, 30'd0});
     endfunction
 

@@ -81,10 +81,9 @@ module rrm
   logic [1:0][38:0]                     egr_ram_rdata;
   logic                                 egr_credits_ok;
 
-  // the egress pipe has no class read, no answers and no lookup fields
+  // the egress pipe has no answers and no lookup fields
   // verilator lint_off UNUSEDSIGNAL
   logic [29:0]                          egr_policy_word;
-  logic [19:0]                          egr_class_entry;
   logic                                 egr_policy_double;
   logic                                 egr_decide_valid;
   logic                                 egr_decide_lookup;
@@ -102,6 +101,10 @@ module rrm
   // configuration
   logic [3:0]                           class_read_index;
   logic [19:0]                          class_read_entry;
+  logic [3:0]                           egr_class_index;
+  logic [19:0]                          egr_class_entry;
+  logic [7:0]                           held_valid;
+  logic [7:0][15:0]                     held_port;
   logic                                 answer_valid;
   logic                                 answer_counter;
   logic [31:0]                          answer_word;
@@ -200,7 +203,9 @@ module rrm
   assign ing_port_kind = ing_port_key[KEY_KIND_LSB +: 4];
   assign ing_port_target = ing_port_key[KEY_PORT_LSB +: 16];
 
-  rrm_hash u_ingress_hash (
+  rrm_hash #(
+    .HOLD_PORTS (1)
+  ) u_ingress_hash (
     .clk               (clk),
     .reset             (logic_reset),
     .clear             (clear),
@@ -213,6 +218,8 @@ module rrm
     .class_write_class (ing_class_class),
     .class_read_index  (class_read_index),
     .class_read_entry  (class_read_entry),
+    .held_valid        (held_valid),
+    .held_port         (held_port),
     .hash_valid        (ing_hash_valid),
     .hash_select       (ing_hash_select),
     .hash_row          (ing_hash_row),
@@ -301,8 +308,10 @@ module rrm
     .class_write_index (class_write_index),
     .class_write_port  (egr_class_port),
     .class_write_class (egr_class_class),
-    .class_read_index  (4'd0),
+    .class_read_index  (egr_class_index),
     .class_read_entry  (egr_class_entry),
+    .held_valid        ('0),
+    .held_port         ('0),
     .hash_valid        (egr_hash_valid),
     .hash_select       (egr_hash_select),
     .hash_row          (egr_hash_row),
@@ -380,6 +389,10 @@ module rrm
     .policy_double          (ing_policy_double),
     .class_read_index       (class_read_index),
     .class_read_entry       (class_read_entry),
+    .egress_read_index      (egr_class_index),
+    .egress_read_entry      (egr_class_entry),
+    .held_valid             (held_valid),
+    .held_port              (held_port),
     .answer_valid           (answer_valid),
     .answer_counter         (answer_counter),
     .answer_word            (answer_word),

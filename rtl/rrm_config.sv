@@ -16,6 +16,10 @@ module rrm_config
   input  logic                  policy_double,
   output logic [3:0]            class_read_index,
   input  logic [19:0]           class_read_entry,
+  output logic [3:0]            egress_read_index,
+  input  logic [19:0]           egress_read_entry,
+  output logic [7:0]            held_valid,
+  output logic [7:0][15:0]      held_port,
   output logic                  answer_valid,
   output logic                  answer_counter,
   output logic [31:0]           answer_word,
@@ -105,11 +109,13 @@ module rrm_config
   logic                          write_class;
   logic [31:0]                   ingress_value;
   logic                          held_back;
+  logic [19:0]                   egress_entry_q;
   logic [12:0]                   change_key;
   logic [QUEUE-1:0]              queue_valid;
   logic [QUEUE-1:0][12:0]        queue_key;
   logic [QUEUE-1:0][31:0]        queue_value;
   logic [QUEUE-1:0][38:0]        queue_flip;
+  logic [QUEUE-1:0]              queue_superseded;
   logic [QUEUE-1:0]              queue_match;
   logic [QUEUE-1:0]              queue_free;
   logic [1:0]                    match_slot;
@@ -127,6 +133,9 @@ module rrm_config
   logic                          act_pend;
   logic                          act_cancel;
   logic [1:0]                    act_slot;
+  logic [QUEUE-1:0]              act_supersede;
+  logic [15:0]                   act_old_port;
+  logic [1:0]                    act_held;
   logic [11:0]                   act_index;
   logic [31:0]                   act_ingress_value;
   logic [31:0]                   act_egress_value;
@@ -229,16 +238,19 @@ module rrm_config
   assign write_policy = is_write & (stage5_target == TARGET_POLICY);
   assign write_class = is_write & (stage5_target == TARGET_CLASS);
 
+  // The egress entry is read a stage early to keep the egress table off the decision path.
+  // Both copies are written before the port takes the next packet, so it cannot go stale.
+  assign egress_read_index = stage4_index[3:0];
+
+  always_ff @(posedge clk) begin
+    egress_entry_q <= egress_read_entry;
+  end
+
   // ingress copy keeps only protection it already had
   always_comb begin
     if (write_class) begin
-      if (stage5_data[19:0] == class_read_entry) begin
-        ingress_value = {12'd0, stage5_data[19:0]};
-        held_back = 1'b0;
-      end else begin
-        ingress_value = {16'd0, stage5_data[15:0]};
-        held_back = stage5_data[19:16] != 4'd0;
-      end
+      ingress_value = {16'd0, stage5_data[15:0]};
+      held_back = (stage5_data[19:0] != egress_entry_q) | (stage5_data[19:0] != class_read_entry);
     end else begin
       ingress_value = {stage5_data[31:16], stage5_data[15:0] & word_q[15:0]};
       held_back = (stage5_data[15:0] & ~word_q[15:0]) != 16'd0;
@@ -269,7 +281,8 @@ module rrm_config
     end
   end
 
-  assign busy = (write_policy | write_class) & held_back & !(|queue_match) & !(|queue_free);
+  // a class change never reuses the entry of an earlier one
+  assign busy = held_back & !(|queue_free) & (write_class | (write_policy & !(|queue_match)));
   assign act_load = stage5_valid & is_write & !request_error & !busy;
 
   // answer
@@ -329,12 +342,16 @@ module rrm_config
 
   always_ff @(posedge act_clk) begin
     act_policy <= write_policy;
-    act_class <= write_class;
+    act_class <= write_class & held_back;
     act_epoch <= stage5_target == TARGET_EPOCH;
     act_sweep <= stage5_target == TARGET_SWEEP;
     act_pend <= (write_policy | write_class) & held_back;
-    act_cancel <= (write_policy | write_class) & !held_back & (|queue_match);
-    act_slot <= (|queue_match) ? match_slot : free_slot;
+    act_cancel <= write_policy & !held_back & (|queue_match);
+    act_slot <= (write_policy & (|queue_match)) ? match_slot : free_slot;
+    act_supersede <= queue_match;
+    act_old_port <= egress_entry_q[15:0];
+    act_held[0] <= write_class & (egress_entry_q[19:16] != 4'd0);
+    act_held[1] <= write_class & (stage5_data[19:16] != 4'd0);
     act_index <= stage5_index;
     act_ingress_value <= ingress_value;
     act_egress_value <= stage5_data;
@@ -384,7 +401,7 @@ module rrm_config
   assign egress_write_customer = act_index;
   assign egress_write_code = egress_code_q;
 
-  assign ingress_class_write = (ingress_turn & act_class) | (mature_write & queue_key[mature_slot][12]);
+  assign ingress_class_write = (ingress_turn & act_class) | (mature_write & queue_key[mature_slot][12] & !queue_superseded[mature_slot]);
   assign egress_class_write = egress_turn & act_class;
   assign class_write_index = mature_write ? queue_key[mature_slot][3:0] : act_index[3:0];
   assign ingress_class_port = mature_write ? queue_value[mature_slot][15:0] : act_ingress_value[15:0];
@@ -440,6 +457,9 @@ module rrm_config
     logic [12:0] key_q;
     logic [31:0] value_q;
     logic [38:0] flip_q;
+    logic [15:0] old_port_q;
+    logic [1:0]  held_q;
+    logic        superseded_q;
 
     assign entry_load = act_valid & act_pend & (act_slot == 2'(i));
     assign slot_restart[i] = entry_load;
@@ -455,11 +475,30 @@ module rrm_config
       key_q <= {act_class, act_index};
       value_q <= act_egress_value;
       flip_q <= act_flip;
+      old_port_q <= act_old_port;
+      held_q <= act_held;
     end
 
     assign queue_key[i] = key_q;
     assign queue_value[i] = value_q;
     assign queue_flip[i] = flip_q;
+
+    // a later change of the same class entry makes this one write nothing
+    always_ff @(posedge clk) begin
+      if (entry_load) begin
+        superseded_q <= 1'b0;
+      end else if (act_valid && act_class && act_supersede[i]) begin
+        superseded_q <= 1'b1;
+      end
+    end
+
+    assign queue_superseded[i] = superseded_q;
+
+    // old and new ports of a class change, held at class 0 until it leaves the queue
+    assign held_valid[2*i] = queue_valid[i] & held_q[0];
+    assign held_valid[2*i+1] = queue_valid[i] & held_q[1];
+    assign held_port[2*i] = old_port_q;
+    assign held_port[2*i+1] = value_q[15:0];
 
     // the init walk empties the queue
     always_ff @(posedge clk) begin

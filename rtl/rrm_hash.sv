@@ -1,6 +1,8 @@
 module rrm_hash
   import rrm_pkg::*;
-(
+#(
+  parameter bit HOLD_PORTS = 0
+) (
   input  logic                   clk,
   input  logic                   reset,
   input  logic                   clear,
@@ -13,6 +15,8 @@ module rrm_hash
   input  logic [CLASS_BITS-1:0]  class_write_class,
   input  logic [3:0]             class_read_index,
   output logic [19:0]            class_read_entry,
+  input  logic [7:0]             held_valid,
+  input  logic [7:0][15:0]       held_port,
   output logic                   hash_valid,
   output logic [SHARDS-1:0][BANKS-1:0] hash_select,
   output logic [7:0]             hash_row,
@@ -89,6 +93,7 @@ module rrm_hash
   logic [CLASS_ENTRIES-1:0][CLASS_BITS-1:0] match_class_q;
   logic [CLASS_ENTRIES-1:0]                 match_found;
   logic [CLASS_ENTRIES-1:0]                 lowest_match;
+  logic                                     held_q;
   logic [CLASS_BITS-1:0]                    key_class;
   logic                                     part_valid;
   logic [BUCKET_USED-1:0]                   bucket;
@@ -137,6 +142,23 @@ module rrm_hash
     end
   end
 
+  // ports held by pending class changes, compared beside the table and registered with it
+  if (HOLD_PORTS) begin : g_hold
+    logic [7:0] held_match;
+
+    always_comb begin
+      for (int h = 0; h < 8; h++) begin
+        held_match[h] = held_valid[h] & (held_port[h] == key[KEY_PORT_LSB +: 16]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      held_q <= |held_match;
+    end
+  end else begin : g_no_hold
+    assign held_q = 1'b0;
+  end
+
   always_comb begin
     for (int e = 0; e < CLASS_ENTRIES; e++) begin
       match_found[e] = match_class_q[e] != '0;
@@ -149,6 +171,9 @@ module rrm_hash
     key_class = '0;
     for (int e = 0; e < CLASS_ENTRIES; e++) begin
       key_class = key_class | (lowest_match[e] ? match_class_q[e] : '0);
+    end
+    if (held_q) begin
+      key_class = '0;
     end
   end
 

@@ -120,6 +120,11 @@ module rrm_tb;
   int        backpressure_pct;
   bit        scan_active;
 
+  // egress keys in acceptance order, while a test logs them
+  bit         egress_logging;
+  int         egress_log_cycle[$];
+  bit [191:0] egress_log_key[$];
+
   // counter answers in arrival order: {counter, high, half}
   bit [19:0] counter_log[$];
 
@@ -222,6 +227,10 @@ module rrm_tb;
       egress_accepted++;
       if (trace > 0 && cycle >= trace) $display("%0d egress %h", cycle, egr_key);
       model.egress(egr_key, cycle);
+      if (egress_logging) begin
+        egress_log_cycle.push_back(cycle);
+        egress_log_key.push_back(egr_key);
+      end
     end else if (egr_valid && rst_n && release_edges > INIT_WALK_CYCLES && !expect_ready_low) begin
       saw_egress_stall = 1;
     end
@@ -798,6 +807,7 @@ module rrm_tb;
     customer_count = 64;
     next_handle = 16'h1000;
     tally_from = 0;
+    egress_logging = 0;
     tap_shifting = 0;
     tap_checked = 0;
     cycle_limit = 200000;
@@ -823,6 +833,8 @@ module rrm_tb;
       "scan": test_scan();
       "shift": test_shift();
       "monitor": test_monitor();
+      "class_changes": test_class_changes();
+      "bank_latency": test_bank_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     traffic(MODE_OFF, 0, 0);

@@ -637,9 +637,7 @@
     read_config(TARGET_SWEEP, 12'd0);
     write_config(TARGET_SWEEP, 12'd0, 32'd0);
     write_config(TARGET_POLICY, 12'd7, policy_word(16'h0000, 6, 1, 11'h5A5));
-    write_class(3, 16'd4444, 4'd0);
     read_config(TARGET_POLICY, 12'd7);
-    read_config(TARGET_CLASS, 12'd3);
     wait_quiet();
 
     // ECC: one flip corrected, two flips read as an error
@@ -742,6 +740,13 @@
     wait_cycles(40);
     read_counter(7, 0);
     read_counter(7, 1);
+    wait_quiet();
+
+    // A class write takes a queue entry even at class 0, so it comes after the queue checks
+    // above. It reads back at once.
+    write_class(3, 16'd4444, 4'd0);
+    read_config(TARGET_CLASS, 12'd3);
+    read_config(TARGET_PENDING, 12'd0);
     wait_quiet();
   endtask
 
@@ -2104,3 +2109,267 @@
     read_config(TARGET_POLICY, 12'd1);
     wait_quiet();
   endtask
+
+  // Class entry 0 leaves port 80 for port 81, takes port 80 back from entry 1 and then clears
+  // its class. Each change holds port 80 at class 0 in the ingress pipe until it has matured,
+  // so a response to a request recorded in the old class is never dropped.
+  localparam bit [15:0] PORT_SHARED = 16'd80;
+  localparam bit [11:0] CUSTOMER_SHARED = 12'd40;
+
+  task automatic test_class_changes();
+    cycle_limit = 100000;
+    write_config(TARGET_EPOCH, 12'd0, 32'd4096);
+    write_config(TARGET_CLASS, 12'd0, 32'h0003_0050);
+    write_config(TARGET_CLASS, 12'd1, 32'h0005_0050);
+    write_config(TARGET_POLICY, CUSTOMER_SHARED, policy_word(16'h0028, 6, 1));
+    wait_quiet();
+    wait_settled();
+    class_settled("before the changes", PORT_SHARED, 4'd3, 4'd3);
+
+    class_change("entry 0 leaves port 80", 32'h0003_0051);
+    wait_settled();
+    class_settled("port 80 uncovered to entry 1", 16'd81, 4'd3, 4'd5);
+    class_change("entry 0 takes port 80", 32'h0003_0050);
+    wait_settled();
+    class_settled("port 80 taken by entry 0", PORT_SHARED, 4'd3, 4'd3);
+    class_change("entry 0 clears its class", 32'h0000_0050);
+  endtask
+
+  // Ten requests before the write and ten after it, all answered after it
+  task automatic class_change(string what, bit [31:0] value);
+    bit [191:0] keys[$];
+    bit [15:0] handles[$];
+    int dropped;
+    int bypassed;
+    int judged;
+    egress_log_cycle.delete();
+    egress_log_key.delete();
+    egress_logging = 1;
+    for (int i = 0; i < 10; i++) begin
+      keys.push_back(make_key(PORT_SHARED, CUSTOMER_SHARED));
+      send_egress(keys[i]);
+      wait_cycles(2);
+    end
+    wait_quiet();
+
+    write_config(TARGET_CLASS, 12'd0, value);
+    read_config(TARGET_CLASS, 12'd0);
+    read_config(TARGET_PENDING, 12'd0);
+    wait_ingress_empty();
+    for (int i = 0; i < 10; i++) begin
+      keys.push_back(make_key(PORT_SHARED, CUSTOMER_SHARED));
+      send_egress(keys[keys.size() - 1]);
+      wait_cycles(2);
+    end
+    while (egress_queue.size() > 0) @(posedge clk);
+    wait_cycles(40);
+
+    foreach (keys[i]) begin
+      handles.push_back(offer(keys[i]));
+      wait_cycles(3);
+    end
+    wait_quiet();
+    egress_logging = 0;
+
+    // every request is matched to its own response
+    dropped = 0;
+    bypassed = 0;
+    judged = 0;
+    foreach (keys[i]) begin
+      bit [31:0] word;
+      int requested;
+      requested = -1;
+      foreach (egress_log_key[j]) if (egress_log_key[j] == keys[i]) requested = egress_log_cycle[j];
+      if (requested < 0 || !answer_of.exists(handles[i])) begin
+        fail($sformatf("%s: request or response %0d not seen", what, i));
+        continue;
+      end
+      word = answer_of[handles[i]];
+      if (!word[23] && word[21:18] == 4'd0) bypassed++;
+      if (accepted_at[handles[i]] - requested >= 30) begin
+        judged++;
+        if (word[23:22] == 2'b10 && word[17:16] == 2'd1) dropped++;
+      end
+    end
+    $display("%s: %0d of %0d responses bypassed at class 0, %0d of %0d dropped 30 or more cycles after their requests",
+             what, bypassed, keys.size(), dropped, judged);
+    if (judged != keys.size()) fail($sformatf("%s: %0d of %0d responses came 30 or more cycles after their requests",
+                                              what, judged, keys.size()));
+    if (dropped != 0) fail($sformatf("%s: %0d responses dropped 30 or more cycles after their requests", what, dropped));
+    if (bypassed != keys.size()) fail($sformatf("%s: %0d of %0d responses of port 80 were not bypassed at class 0 while the change was queued",
+                                                what, keys.size() - bypassed, keys.size()));
+  endtask
+
+  // after seven advances the ports take their new class in the ingress pipe
+  task automatic class_settled(string what, bit [15:0] port, bit [3:0] port_class, bit [3:0] shared_class);
+    bit [191:0] keys[$];
+    int hits;
+    for (int i = 0; i < 10; i++) keys.push_back(make_key(PORT_SHARED, CUSTOMER_SHARED));
+    if (port != PORT_SHARED) for (int i = 0; i < 4; i++) keys.push_back(make_key(port, CUSTOMER_SHARED));
+    foreach (keys[i]) send_egress(keys[i]);
+    wait_quiet();
+    tally_clear(cycle);
+    hits = model.observed[2];
+    foreach (keys[i]) send_ingress(keys[i]);
+    wait_quiet();
+    hits = model.observed[2] - hits;
+    if (hits != keys.size() || tally_class[tally_key(int'(CUSTOMER_SHARED), PORT_SHARED)] != shared_class
+        || (port != PORT_SHARED && tally_class[tally_key(int'(CUSTOMER_SHARED), port)] != port_class))
+      fail($sformatf("%s: %0d of %0d keys hit, port 80 in class %0d, expected %0d", what, hits, keys.size(),
+                     tally_class[tally_key(int'(CUSTOMER_SHARED), PORT_SHARED)], shared_class));
+  endtask
+
+  // Both pipes keep banks 0 to 2 of shard 0 busy on four rows each, while bursts of lookups of
+  // single keys go to banks 3 to 9 of the same shard in neighbouring cycles. A key whose own
+  // bank sees no other key of either pipe from 24 cycles before its acceptance to 16 after must
+  // give its verdict within 16 cycles, unless the packet before it was answered at t + 16 or
+  // later: verdicts leave in packet order, so such a key cannot be on time. Those are counted
+  // apart.
+  localparam int BUSY_BANKS = 3;
+  localparam int BUSY_ROWS = 4;
+  localparam int BEFORE_WINDOW = 24;
+  localparam int AFTER_WINDOW = 16;
+
+  task automatic test_bank_latency();
+    bit [191:0] busy_rows[$];
+    bit [191:0] idle_recorded[$];
+    bit [15:0] handles[$];
+    int banks[$];
+    int burst[$];
+    int last_idle[int];
+    int keys_at[int];
+    int next_burst;
+    int worst;
+    int worst_own;
+    int judged;
+    int late;
+    int behind;
+    int hits;
+    int misses;
+    cycle_limit = 50000;
+    setup_protection(2);
+    wait_settled();
+
+    // rows of the busy banks, and eight recorded keys of every idle bank
+    for (int b = 0; b < BUSY_BANKS; b++) begin
+      for (int r = 0; r < BUSY_ROWS; r++) begin
+        bit [191:0] k;
+        do k = key_in_bank(0, b, 0, 255, (r % 2) ? PORT_NTP : PORT_DNS, 12'(r % 2));
+        while (!bucket_empty(bucket_of(k)));
+        busy_rows.push_back(k);
+        send_egress(k);
+      end
+    end
+    for (int b = BUSY_BANKS; b < BANKS; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        idle_recorded.push_back(key_in_bank(0, b, 0, 255, (i % 2) ? PORT_NTP : PORT_DNS, 12'(i % 2)));
+        send_egress(idle_recorded[idle_recorded.size() - 1]);
+      end
+      last_idle[b] = -100;
+    end
+    wait_quiet();
+
+    // two epochs, clear of the walks that start at each advance
+    egress_log_cycle.delete();
+    egress_log_key.delete();
+    egress_logging = 1;
+    for (int step = 0; step < 6400; step++) begin
+      if (step % 3200 == 0) begin
+        wait_after_advance(600);
+        next_burst = step;
+      end
+      @(posedge clk);
+
+      // busy banks: new keys of their rows, and lookups of which half were recorded
+      if (egress_queue.size() < 2 && $urandom_range(99) < 40)
+        send_egress(row_key(busy_rows[$urandom_range(busy_rows.size() - 1)]));
+      if (ingress_queue.size() >= 2) continue;
+
+      // every 28 to 36 cycles, three to seven idle banks each left alone for 26 cycles
+      if (step >= next_burst && burst.size() == 0) begin
+        int size;
+        for (int b = BUSY_BANKS; b < BANKS; b++) if (step - last_idle[b] > BEFORE_WINDOW + 2) burst.push_back(b);
+        burst.shuffle();
+        size = $urandom_range(3, 7);
+        while (burst.size() > size) void'(burst.pop_back());
+        next_burst = step + $urandom_range(28, 36);
+      end
+      if (burst.size() > 0) begin
+        int b;
+        b = burst.pop_front();
+        last_idle[b] = step;
+        if ($urandom_range(1)) handles.push_back(offer(idle_recorded[8 * (b - BUSY_BANKS) + $urandom_range(7)]));
+        else handles.push_back(offer(key_in_bank(0, b, 0, 255, $urandom_range(1) ? PORT_NTP : PORT_DNS, 12'($urandom_range(1)))));
+        banks.push_back(b);
+      end else if ($urandom_range(99) < 55) begin
+        bit [191:0] k;
+        k = busy_rows[$urandom_range(busy_rows.size() - 1)];
+        handles.push_back(offer($urandom_range(1) ? k : row_key(k)));
+        banks.push_back(bucket_of(k) / 256);
+      end
+    end
+    wait_quiet();
+    egress_logging = 0;
+
+    // keys of each bank by acceptance cycle
+    foreach (egress_log_key[i]) begin
+      int at;
+      at = egress_log_cycle[i] * 64 + bucket_of(egress_log_key[i]) / 256;
+      keys_at[at] = keys_at.exists(at) ? keys_at[at] + 1 : 1;
+    end
+    foreach (handles[i]) begin
+      int at;
+      at = accepted_at[handles[i]] * 64 + banks[i];
+      keys_at[at] = keys_at.exists(at) ? keys_at[at] + 1 : 1;
+    end
+
+    worst = 0;
+    worst_own = 0;
+    judged = 0;
+    late = 0;
+    behind = 0;
+    hits = 0;
+    misses = 0;
+    foreach (handles[i]) begin
+      int t;
+      int others;
+      int latency;
+      int previous;
+      bit [31:0] word;
+      t = accepted_at[handles[i]];
+      others = -1;
+      for (int c = t - BEFORE_WINDOW; c <= t + AFTER_WINDOW; c++)
+        if (keys_at.exists(c * 64 + banks[i])) others += keys_at[c * 64 + banks[i]];
+      if (others > 0) continue;
+      word = answer_of[handles[i]];
+      latency = answered_at[handles[i]] - t;
+      previous = (i > 0) ? answered_at[handles[i - 1]] - t : 0;
+      judged++;
+      if (word[22]) hits++;
+      else misses++;
+      if (latency > worst) worst = latency;
+      if (previous < 16 && latency > worst_own) worst_own = latency;
+      if (latency <= 16) continue;
+      late++;
+      if (previous >= 16) behind++;
+      else if (late - behind <= 5)
+        fail($sformatf("key of shard 0 bank %0d accepted in cycle %0d, alone on its bank, verdict %08h after %0d cycles (the packet before it after %0d), limit 16",
+                       banks[i], t, word, latency, previous));
+    end
+    $display("uncontended lookups: %0d judged (%0d hits, %0d misses), worst verdict latency %0d cycles, %0d over 16, %0d of them behind a packet answered at t + 16 or later",
+             judged, hits, misses, worst, late, behind);
+    $display("uncontended lookups not behind a late packet: worst verdict latency %0d cycles", worst_own);
+    $display("FIGURE uncontended_latency_cycles %0d", worst_own);
+    if (judged < 600 || hits == 0 || misses == 0)
+      fail($sformatf("only %0d uncontended lookups judged, %0d hits and %0d misses", judged, hits, misses));
+    if (late - behind > 5) fail($sformatf("%0d uncontended lookups over 16 cycles on their own account", late - behind));
+  endtask
+
+  // a new key of the bucket of k
+  function automatic bit [191:0] row_key(bit [191:0] k);
+    bit [127:0] delta;
+    if (bucket_deltas.size() == 0) find_bucket_deltas();
+    delta = '0;
+    foreach (bucket_deltas[i]) if ($urandom_range(1)) delta ^= bucket_deltas[i];
+    return k ^ {64'd0, delta};
+  endfunction
