@@ -1,7 +1,8 @@
 # testbench runs: the project simulator and Verilator, as the sign-off runs it
 
 SIM_TOP := rrm_tb
-SIM_RUNS := workload latency aging protection counters core_reset tap_reset scan
+SIM_RUNS := workload latency aging protection counters core_reset tap_reset scan monitor class_changes \
+  bank_latency
 SIM_RTL := rtl/rrm_pkg.sv $(filter-out rtl/rrm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := $(wildcard tb/models/*.sv)
 SIM_BENCH := model/rrm_model.sv tb/rrm_tb.sv
@@ -33,6 +34,24 @@ sim-poppy: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 	  $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) +test=$(RUN) +period_ns=$(SIM_PERIOD) \
 	  > $(SIM_DIR)/poppy/$(RUN).log 2>&1; \
 	  status=$$?; echo "$(RUN): $$(tail -n 1 $(SIM_DIR)/poppy/$(RUN).log)"; exit $$status
+
+# BIST status reads through core resets, with the faulted bucket macro model in place of the
+# locked one, so that bank 3 of shard 1 fails BIST
+BIST_STATUS_TOP := rrm_bist_status_tb
+BIST_STATUS_MODELS := $(filter-out %/fakeram_256x128.sv,$(SIM_MODELS)) tests/bench/fakeram_256x128_fault.sv
+BIST_STATUS_BENCH := tests/bench/rrm_bist_status_tb.sv
+BIST_STATUS_DIR ?= $(SIM_DIR)/bist_status
+BIST_STATUS_THREADS := 2
+
+.PHONY: bist-status-bench
+
+bist-status-bench: $(SIM_RTL) $(BIST_STATUS_MODELS) $(BIST_STATUS_BENCH)
+	@mkdir -p $(BIST_STATUS_DIR)
+	@poppy sim --top $(BIST_STATUS_TOP) --threads $(BIST_STATUS_THREADS) --build-threads $(BIST_STATUS_THREADS) \
+	  --timescale 1ns/1ps $(SIM_RTL) $(BIST_STATUS_MODELS) $(BIST_STATUS_BENCH) > $(BIST_STATUS_DIR)/bench.log 2>&1; \
+	  status=$$?; grep -E '^(failing capture|error) ' $(BIST_STATUS_DIR)/bench.log | head -n 60; \
+	  grep -E '^([0-9]+ status captures|BENCH)' $(BIST_STATUS_DIR)/bench.log || tail -n 20 $(BIST_STATUS_DIR)/bench.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(BIST_STATUS_DIR)/bench.log
 
 # gate-level checks on the layout netlists, in four states from an unknown start, with the
 # kit's cell models (renamed for each threshold voltage) and without specify blocks
