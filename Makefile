@@ -215,7 +215,8 @@ own-checks:
 	$(MAKE) checks check-cases
 	$(MAKE) gate gate-bad gate-sdf gate-sdf-bad
 
-# continuous integration: the bench with coverage and mutants, both levels at full size through
+# continuous integration: the bench with coverage and mutants, the BIST status reads through
+# core resets with a failing bucket SRAM, both levels at full size through
 # routing to GDS, equivalence of the last netlists, the floorplan and scan checks and early
 # sign-off; the layout's decks, power, IR drop and the gate-level runs belong to make signoff
 CI_CHECKS := lock,design,bench,coverage,mutants
@@ -227,11 +228,12 @@ ci:
 	@mkdir -p $(BUILD)
 	$(MAKE) ci-bench-rrm > $(BUILD)/ci-bench-rrm.log 2>&1 & top=$$!; \
 	  $(MAKE) ci-bench-rrm_shard > $(BUILD)/ci-bench-rrm_shard.log 2>&1 & shard=$$!; \
+	  $(MAKE) bist-status-bench > $(BUILD)/ci-bist-status.log 2>&1 & status=$$!; \
 	  $(MAKE) ci-flow; flow=$$?; \
-	  wait $$top; bench_top=$$?; wait $$shard; bench_shard=$$?; \
-	  cat $(BUILD)/ci-bench-rrm.log $(BUILD)/ci-bench-rrm_shard.log; \
-	  echo "ci: flow exit $$flow, bench exit $$bench_top (rrm) and $$bench_shard (rrm_shard)"; \
-	  test $$flow -eq 0 -a $$bench_top -eq 0 -a $$bench_shard -eq 0
+	  wait $$top; bench_top=$$?; wait $$shard; bench_shard=$$?; wait $$status; bist_status=$$?; \
+	  cat $(BUILD)/ci-bench-rrm.log $(BUILD)/ci-bench-rrm_shard.log $(BUILD)/ci-bist-status.log; \
+	  echo "ci: flow exit $$flow, bench exit $$bench_top (rrm) and $$bench_shard (rrm_shard), BIST status bench exit $$bist_status"; \
+	  test $$flow -eq 0 -a $$bench_top -eq 0 -a $$bench_shard -eq 0 -a $$bist_status -eq 0
 
 define ci_bench
 .PHONY: ci-bench-$(1)

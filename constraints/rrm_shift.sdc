@@ -79,9 +79,10 @@ set_false_path -hold -from [get_ports trst_n]
 
 # crossings between tck and clk
 # Each crossing keeps a bound of one core period, which holds the bits of a word within one
-# sampling cycle. Test mode, serial chains and BIST run enter the core through two-flop
-# synchronizers, and BIST done returns through one. The fail bits are read only once the
-# synchronized done is set.
+# sampling cycle. Test mode, serial chains, BIST run and the TAP's tck phase enter the core
+# through two-flop synchronizers, and BIST done returns through one. The fail bits are held
+# from the rise of done until the core has counted four tck edges after its fall, so every
+# capture that the synchronized done lets through sees them stable.
 set_max_delay -ignore_clock_latency $period -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to [get_clocks tck]

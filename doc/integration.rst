@@ -260,7 +260,8 @@ reset       domain      rule
                         without a verdict. After release the init walk clears every bank row
                         (256 cycles) and every policy word (2,048 cycles), and both ready
                         outputs rise when it ends. The TAP keeps its state, and BIST restarts
-                        first if BIST_CTRL still requests it.
+                        first if BIST_CTRL still requests it, once four ``tck`` edges have
+                        passed since a finished run's done fell.
 ``trst_n``  test (TAP)  May fall at any time, and must rise with ``tms`` held at 1. It puts the
                         TAP in Test-Logic-Reset with IDCODE selected and clears SCAN_CFG and
                         BIST_CTRL, so the core leaves test mode or stops BIST (which starts the
@@ -466,8 +467,9 @@ from the TAP:
    after the init walk.
 2. With both key ports idle, every verdict taken and SCAN_CFG test mode
    clear, load BIST_CTRL with run set. BIST starts at the Update-DR.
-3. Load BIST_STATUS and read its 45 bits until done (bit 0) is 1. The
-   fail bits are valid while done is 1. Fail bits 1 to 4 are the policy
+3. Load BIST_STATUS and read its 45 bits until done (bit 0) is 1. A read
+   gives either done 0, or done 1 with the fail bits of the run that
+   finished, also when a core reset clears done. Fail bits 1 to 4 are the policy
    SRAMs (ingress low and high customers, egress low and high), and bit
    ``5 + 10 s + b`` is bank ``b`` of shard ``s``.
 4. Load BIST_CTRL with run clear. Done falls by the third rising edge of

@@ -473,15 +473,19 @@ cleared, so ``monitor`` is 0 from the first ready cycle. The TAP keeps its
 state, including SCAN_CFG and BIST_CTRL. When the reset ends, the init walk clears
 every bank row (256 cycles) and every policy word (2,048 cycles), empties
 the pending-change queue, and then both ready outputs rise. If BIST_CTRL
-still requests BIST, BIST restarts first.
+still requests BIST, BIST restarts first. If a run had finished before
+the reset, its fail bits are kept and the restart waits until four ``tck``
+edges have passed after the reset (see BIST), with both ready outputs
+still 0.
 
 ``trst_n`` resets the TAP alone. The controller goes to Test-Logic-Reset,
 the instruction becomes IDCODE, and SCAN_CFG and BIST_CTRL clear. The core
 then leaves test mode, and a BIST run stops. Leaving BIST starts the init
 walk. Traffic that is running with BIST off is not disturbed, and the
 mode register keeps its value through ``trst_n``, BIST and the init walk
-that follows BIST. ``trst_n``
-may fall at any time, and must rise with ``tms`` held at 1, so that the
+that follows BIST. Rising edges of ``tck`` in Test-Logic-Reset do not
+count toward the four edges that release the fail bits. ``trst_n`` may
+fall at any time, and must rise with ``tms`` held at 1, so that the
 controller stays in Test-Logic-Reset at the first ``tck`` edge after it.
 
 Test access port
@@ -512,9 +516,19 @@ once: ``up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)`` with
 whole-word backgrounds of all zeros and all ones. A 2048-word macro takes
 20,480 cycles, and BIST ends within 30,000 core cycles of the update. Done
 rises when every engine has finished, stays while run is set, and falls
-by the third rising edge of ``clk`` after the Update-DR that clears run.
-Fail bit ``i`` is set if macro ``i`` returned a wrong word, and is valid
-while done is 1. Fail bits 0 to 3 are the policy macros (ingress low and
+by the third rising edge of ``clk`` after the Update-DR that clears run, or
+at the first rising edge of ``clk`` at which a core reset reaches the
+logic. Fail bit ``i`` is set if macro ``i`` returned a wrong word. The fail
+bits keep the finished run's values from the rise of done until the core
+has seen four rising edges of ``tck`` outside Test-Logic-Reset after done
+falls. BIST_STATUS takes done through a two-flop synchronizer on ``tck``,
+so a read can give done 1 up to three ``tck`` edges after done fell, and
+every read gives either done 0 or done 1 with the fail bits of the run
+that finished. A run starts when run is set, or after a core reset while
+run is still set, once the fail bits of an earlier run are no longer
+held. It can wait up to four ``tck`` periods and three ``clk`` cycles
+after done fell (131 core cycles at a 20 ns ``tck``), and it waits while
+``tck`` is stopped. Fail bits 0 to 3 are the policy macros (ingress low and
 high customers, egress low and high), and bit ``4 + BANKS * s + b`` is bank
 ``b`` of shard ``s``. BIST is started with both key ports idle, every
 verdict taken and SCAN_CFG test mode clear, and test mode stays clear

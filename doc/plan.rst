@@ -581,13 +581,19 @@ test mode       tck     clk     ``rrm_sync``                         ``rrm_scan_
 serial chains   tck     clk     ``rrm_sync``                         ``rrm_scan_cfg``
 BIST run        tck     clk     ``rrm_sync``                         ``rrm_bist``
 BIST done       clk     tck     ``rrm_sync``                         ``rrm_tap``
-BIST fail       clk     tck     none, read only while done is set    ``rrm_tap``
+BIST fail       clk     tck     none, held while reads see done      ``rrm_tap``
+tck phase       tck     clk     ``rrm_sync``                         ``rrm_bist``
 ==============  ======  ======  ===================================  ===================
 
-The two clocks are asynchronous groups. The fail bits are stable while done
-is set, which the synchronized done qualifies. The synchronizer flops are
-plain flops outside the scan chains. Test mode therefore holds while the
-chains shift.
+The two clocks are asynchronous groups. The TAP's copy of done lags the
+core's by up to three ``tck`` edges, and a core reset can clear done at any
+time. The fail bits are therefore held from the rise of done until the core
+has counted four ``tck`` edges after its fall, through a flop of the TAP
+that toggles at every ``tck`` edge outside Test-Logic-Reset. Every capture
+that the synchronized done lets through sees the finished run's bits, and
+a BIST start waits for the count. The test-mode and serial-chain
+synchronizer flops are plain flops outside the scan chains, so the chain
+configuration holds while the chains shift.
 
 Test
 ----

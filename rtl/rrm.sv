@@ -33,6 +33,7 @@ module rrm
   logic                                 logic_reset;
   logic [SHARDS-1:0]                    shard_rst_n;
   logic                                 bist_active;
+  logic                                 bist_running;
   logic                                 walk_active;
   logic                                 clear;
   logic                                 test_mode;
@@ -161,6 +162,7 @@ module rrm
   logic                                 test_mode_tck;
   logic                                 serial_tck;
   logic                                 bist_run_tck;
+  logic                                 tck_phase;
   logic                                 bist_done;
   logic [MACROS-1:0]                    bist_fail;
   logic                                 ram_bist_sel;
@@ -481,7 +483,7 @@ module rrm
       bist_corner <= '0;
     end else begin
       sweep_hub <= sweep_interval;
-      bist_hub <= bist_active;
+      bist_hub <= bist_running;
       for (int s = 0; s < SHARDS; s++) begin
         sweep_corner[s] <= sweep_hub;
         bist_corner[s] <= bist_hub;
@@ -639,6 +641,7 @@ module rrm
     .test_mode_tck (test_mode_tck),
     .serial_tck    (serial_tck),
     .bist_run_tck  (bist_run_tck),
+    .tck_phase     (tck_phase),
     .bist_done     (bist_done),
     .bist_fail     (bist_fail)
   );
@@ -649,7 +652,9 @@ module rrm
     .clk             (clk),
     .rst             (logic_reset),
     .bist_run_tck    (bist_run_tck),
+    .tck_phase       (tck_phase),
     .bist_active     (bist_active),
+    .bist_running    (bist_running),
     .ram_bist_sel    (ram_bist_sel),
     .ram_bist_ce     (ram_bist_ce),
     .ram_bist_we     (ram_bist_we),

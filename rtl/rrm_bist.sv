@@ -4,7 +4,9 @@ module rrm_bist
   input  logic                         clk,
   input  logic                         rst,
   input  logic                         bist_run_tck,
+  input  logic                         tck_phase,
   output logic                         bist_active,
+  output logic                         bist_running,
   output logic                         ram_bist_sel,
   output logic [3:0]                   ram_bist_ce,
   output logic [3:0]                   ram_bist_we,
@@ -17,9 +19,18 @@ module rrm_bist
   output logic [MACROS-1:0]            bist_fail
 );
 
+  localparam int FLUSH_EDGES = 4;
+
   logic run_sync;
+  logic phase_sync;
+  logic phase_last;
+  logic tck_edge;
+  logic [FLUSH_EDGES-1:0] flush;
+  logic held;
   logic active;
+  logic running;
   logic start;
+  logic clear_fail;
   logic ram_ce;
   logic ram_we;
   logic [10:0] ram_addr;
@@ -43,6 +54,33 @@ module rrm_bist
     .q(run_sync)
   );
 
+  rrm_sync u_sync_phase (
+    .clk(clk),
+    .d(tck_phase),
+    .q(phase_sync)
+  );
+
+  // tck edges since done fell
+  // The TAP samples done through two tck flops and can capture the fail bits at any tck edge up
+  // to the third after done falls, and a core reset can clear done at any time. The fail bits and
+  // the next start therefore wait until four tck edges have been seen here. The count has no
+  // reset, because a reset must not release the fail bits, and it settles after four edges.
+  always_ff @(posedge clk) begin
+    phase_last <= phase_sync;
+  end
+
+  assign tck_edge = phase_sync ^ phase_last;
+
+  always_ff @(posedge clk) begin
+    if (bist_done) begin
+      flush <= '1;
+    end else if (tck_edge) begin
+      flush <= {flush[FLUSH_EDGES-2:0], 1'b0};
+    end
+  end
+
+  assign held = |flush;
+
   // bist mode, also the select of every policy macro mux
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -52,8 +90,19 @@ module rrm_bist
     end
   end
 
-  assign start = run_sync && !active;
+  // a run starts once the fail bits of the last one are no longer held
+  always_ff @(posedge clk) begin
+    if (rst || !run_sync) begin
+      running <= 1'b0;
+    end else if (start) begin
+      running <= 1'b1;
+    end
+  end
+
+  assign start = run_sync && !running && !held;
+  assign clear_fail = !held && (rst || start);
   assign bist_active = active;
+  assign bist_running = running;
   assign ram_bist_sel = active;
 
   // one sequencer drives all four policy macros
@@ -112,12 +161,12 @@ module rrm_bist
       bist_done <= 1'b0;
     end else begin
       done_delay <= {done_delay[0], march_done};
-      bist_done <= active && done_delay[1] && (&shard_bist_done);
+      bist_done <= running && done_delay[1] && (&shard_bist_done);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || start) begin
+    if (clear_fail) begin
       policy_fail <= '0;
     end else if (compare) begin
       policy_fail <= policy_fail | mismatch;
@@ -126,9 +175,9 @@ module rrm_bist
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SHARDS; s++) begin
-      if (rst || start) begin
+      if (clear_fail) begin
         shard_fail[s] <= '0;
-      end else if (active && shard_bist_done[s]) begin
+      end else if (running && shard_bist_done[s]) begin
         shard_fail[s] <= shard_bist_fail[s];
       end
     end

@@ -9,6 +9,7 @@ module rrm_tap
   output logic              test_mode_tck,
   output logic              serial_tck,
   output logic              bist_run_tck,
+  output logic              tck_phase,
   input  logic              bist_done,
   input  logic [MACROS-1:0] bist_fail
 );
@@ -113,6 +114,15 @@ module rrm_tap
     .d(bist_done),
     .q(done_sync)
   );
+
+  // toggles on every tck edge outside Test-Logic-Reset, so the core can count tck edges
+  always_ff @(posedge tck) begin
+    if (state == TEST_LOGIC_RESET) begin
+      tck_phase <= 1'b0;
+    end else begin
+      tck_phase <= !tck_phase;
+    end
+  end
 
   // data register length and capture value
   always_comb begin

@@ -71,7 +71,12 @@ reason = "BIST done into a two-flop synchronizer of the test clock"
 scheme = "qualified"
 from = ["u_bist.policy_fail", "u_bist.shard_fail"]
 to = ["u_tap.dr_shift"]
-reason = "the fail bits are stable once done is set, and the TAP reads them only while its synchronized copy of done is 1"
+reason = "the fail bits keep the finished run's values from the rise of done until the core has counted four tck edges after its fall through the synchronized tck phase, so they are stable at every capture whose synchronized copy of done is 1, and that copy masks them at every other capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.tck_phase"]
+reason = "toggles at every tck edge outside Test-Logic-Reset and holds each value for a tck period, into a two-flop synchronizer of the core clock that counts tck edges for the BIST fail bits"
 
 [[crossing]]
 scheme = "other"
