@@ -506,3 +506,102 @@ shard, inside the 53.0 mW goal. Clock slew can only fall with stronger
 cells. Shift and BIST keep their lockup latches and bounded crossings, and
 the shard's partition budgets leave the shard view's minimum period at
 611.7 ps, so they stay at 60% of the period.
+
+Release 1.4: repairs of protection changes, latency and BIST status
+-------------------------------------------------------------------
+
+Release 1.4 changes the rule for class-table writes, the shard output's
+arbitration, the hold of the BIST fail bits, the timing of the top's BIST
+select and the top's bump map (runs, Repairs of release 1.4). The changed
+plan and interface specification were reviewed by one reader who had no
+part in them and who was given only the requirements, the plan and the
+interface specification. F1 to F7 come from that review. The plan and the
+RTL were fixed where a fix is named, before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 47 8 25 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Entry 0 at port 80 class 0 and entry 1 at port 80 class 5. A write
+       of port 80 class 3 to entry 0 leaves the ingress entry at class 0
+       while its change is queued. BIST then runs, and the init walk
+       empties the queue, so the ingress entry stays at class 0 for good
+       and the ingress pipe gives port 80 class 5 from entry 1 while the
+       egress pipe records class 3. Every response of port 80 misses.
+     - high
+     - The init walk copies the egress class table into the ingress copy
+       in its first 16 cycles. Every policy word is cleared by the same
+       walk, so nothing is protected early.
+     - tap_reset (class entries read back after the walk)
+   * - F2
+     - A change counted an advance that fell between its queueing and the
+       cycle from which every egress key uses the new egress copy, and it
+       matured at the advance itself, while the shards may age a lookup
+       accepted up to 4 cycles later with the old epoch. An unrecorded
+       request could then be six epochs old, inside a window of 6, when
+       lookups of its class start, and its response was dropped.
+     - high
+     - A change counts only advances from 16 cycles after it is queued,
+       and matures 16 cycles after its seventh advance. The same holds
+       for policy words.
+     - protection and class_changes against the model's windows; the
+       race itself has no directed run
+   * - F3
+     - Every class change needs a queue entry, so a pure narrowing (a
+       class set to 0) is answered busy while four changes are queued,
+       where a policy narrowing never is.
+     - medium
+     - None. A narrowing of one entry can change the class of a port that
+       another entry names, which the held ports must cover. The busy
+       answer is stated in the interface specification, and nothing
+       changes, so the write can be sent again.
+     - counters (busy answers)
+   * - F4
+     - An insert and a lookup of one bank accepted a cycle apart reach the
+       queue together, with the insert ahead. The lookup then issues in
+       its third cycle, is not prompt, and can leave the shard late,
+       although its bank looked idle.
+     - medium
+     - The interface specification counts an insert that reaches the
+       queue in the same cycle as contention.
+     - bank_latency (judges only keys with no other key of their bank
+       from 24 cycles before to 16 after)
+   * - F5
+     - If the core reset cleared the hold of the fail bits, a restarted
+       run could rewrite them while the TAP's copy of done is still 1.
+     - medium
+     - None needed. The hold register has no reset. A core reset leaves
+       it set and it drains on ``tck`` edges. At power-up it is unknown
+       until four ``tck`` edges outside Test-Logic-Reset, and no start
+       depends on it while run is 0.
+     - bist-status bench (117 reset offsets); gate-level X-check
+   * - F6
+     - The plan's mode table held the BIST select at 1 in BIST mode at
+       both levels, so the select's paths into the 40 bank macros looked
+       untimed.
+     - medium
+     - The shard's BIST mode already leaves its sequencer free. The table
+       now says so for both levels.
+     - sign-off slack in BIST mode at both levels
+   * - F7
+     - One bump array with alternating rails halves each rail's bumps (55
+       against 115 and 110), and nothing measured the top's drop on it.
+     - medium
+     - Measured. On release 1.3's layout the new map gives 1.20% (VDD)
+       and 1.09% (VSS) at the workload, against 1.09% and 0.98% on the old
+       one. The integration notes give the map as built.
+     - sign-off ir at both levels, at the workload and in shift
+
+The reader found the rest sound: the held ports for two entries of one
+port, chains of writes to one entry, uncovering a higher entry, a moved
+port and a cleared class; the one-edge release of a maturing change; the
+bound of one cycle at the shard output for prompt results, the throughput
+and the absence of starvation; the fail-bit hold for core resets at any
+phase, ``trst_n``, run cleared and set again and a stopped ``tck``; and
+single-cycle timing of the top's BIST select.

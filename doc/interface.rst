@@ -298,8 +298,10 @@ class) takes effect in the egress pipe at once and in the ingress pipe
 after seven epoch advances. A change that narrows protection takes effect
 in the ingress pipe first and in the egress pipe after it. Changes that
 wait for their advances are kept in a pending-change queue of four entries.
-A queued change matures at the seventh advance after it was queued, and
-then leaves the queue.
+A queued change counts the advances that come 16 or more cycles after it
+was queued, by when every later egress key uses the new egress copy. It
+matures 16 cycles after the seventh of them, by when every shard ages
+lookups with the new epoch, and then leaves the queue.
 
 A write of value ``V`` to the policy word of a customer:
 
@@ -354,7 +356,9 @@ answered busy and changes nothing. A policy write needs one when it holds
 something back and no change of its customer is queued, and every class
 change needs one. No other write answers busy, and writes of targets 2, 3
 and 5 never do. The init walk empties the queue, which releases every held
-port.
+port, and copies the egress class table into the ingress copy. The walk
+also clears every policy word, so no class is protected in either pipe
+until a new class-mask bit has waited its seven advances.
 
 Ordering
 --------
@@ -455,8 +459,10 @@ cycles with uniform keys and the sweep running. An ingress key accepted in
 cycle ``t`` gives its verdict by cycle ``t + 16`` when its bank is
 uncontended and the packet ahead of it has its verdict by cycle ``t + 15``,
 whatever the other banks of its shard hold. Its bank is uncontended when no
-other request of that bank is queued, in the bank's pipeline or in its
-result buffer as the key reaches the bank. Verdicts leave in packet order,
+other request of that bank is queued ahead of the key, in the bank's
+pipeline or in its result buffer as the key reaches the bank. An insert
+that reaches the bank's queue in the same cycle counts, since it is queued
+ahead. Verdicts leave in packet order,
 so a key behind a later verdict leaves in the cycle after it.
 
 Resets

@@ -45,7 +45,7 @@ mode     case analysis                                      timed at
 =======  =================================================  ==========================
 func     scan_en = 0, test mode = 0, BIST active = 0        625 ps, traffic paths
 shift    test mode = 1, scan_en timed as a port             5.0 ns, chains and capture
-bist     scan_en = 0, BIST active = 1                       625 ps, BIST into every SRAM
+bist     scan_en = 0, test mode = 0; BIST select free       625 ps, BIST into every SRAM
 =======  =================================================  ==========================
 
 Every mode is closed for setup at SS (0.63 V, 100 C) and for hold at SS and
@@ -295,12 +295,20 @@ maturing change writes the table and releases its ports on the same clock
 edge, so a key sees both or neither. The egress entry is read one stage
 before the decision, which keeps the egress table off the decision path. The
 init walk clears the whole queue, because it also clears the words that the
-queued changes were computed from. A class entry left at class 0 in the
-ingress copy by a change that the walk removed takes its value again from a
-new write of the same value, which differs from that copy. Seven advances are enough because no
-window exceeds six epochs. A request that passed the egress pipe before the
-widening, and so was not recorded, is older than any window when lookups of
-its class start.
+queued changes were computed from, and in its first 16 cycles it copies the
+egress class table into the ingress copy through the egress read port and
+the ingress write port. Without the copy, an entry that a removed change had
+left at class 0 in the ingress copy would uncover a higher entry of its port
+there for good. No class is protected after the walk until a new mask bit
+has matured, so the copy widens nothing early.
+
+A change counts only the advances that come 16 or more cycles after it is
+queued, by when every egress key accepted later uses the new egress copy,
+and it matures 16 cycles after its seventh advance, by when every shard
+ages lookups with the new epoch (the shards see the counter within 4 cycles
+of the acceptance cycle). A request that passed the egress pipe before the
+widening, and so was not recorded, is then at least seven epochs old when
+lookups of its class start, older than any window, which is six at most.
 
 Resets
 ------

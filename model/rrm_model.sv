@@ -22,6 +22,9 @@ package rrm_model_pkg;
   // the egress copy is written within 16 cycles of the write's acceptance
   localparam int EGRESS_WRITE_CYCLES = 16;
 
+  // a queued change counts the advances from 16 cycles after it is queued
+  localparam int COUNT_START_CYCLES = 32;
+
   localparam int REPLACEMENT_DELAY = 32;
   localparam int DEFAULT_EPOCH_LENGTH = 28'h0100000;
 
@@ -253,6 +256,7 @@ package rrm_model_pkg;
       foreach (policy_egress[i]) policy_egress[i] = 0;
       foreach (flips[i]) flips[i] = 0;
       pending.delete();
+      class_ingress = class_egress;
       egress_changes.delete();
       foreach (rows[i]) rows[i] = '0;
       foreach (loose[i]) loose[i] = 0;
@@ -914,7 +918,7 @@ package rrm_model_pkg;
       p.prior = prior;
       p.superseded = 0;
       p.first = advances_sure(t) + 7;
-      p.last = advances_possible(t + EGRESS_WRITE_CYCLES) + 7;
+      p.last = advances_possible(t + COUNT_START_CYCLES) + 7;
       pending.push_back(p);
     endfunction
 

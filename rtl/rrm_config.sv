@@ -110,6 +110,8 @@ module rrm_config
   logic [31:0]                   ingress_value;
   logic                          held_back;
   logic [19:0]                   egress_entry_q;
+  logic                          copy_valid;
+  logic [3:0]                    copy_index;
   logic [12:0]                   change_key;
   logic [QUEUE-1:0]              queue_valid;
   logic [QUEUE-1:0][12:0]        queue_key;
@@ -240,7 +242,7 @@ module rrm_config
 
   // The egress entry is read a stage early to keep the egress table off the decision path.
   // Both copies are written before the port takes the next packet, so it cannot go stale.
-  assign egress_read_index = stage4_index[3:0];
+  assign egress_read_index = walk_active ? walk_addr[3:0] : stage4_index[3:0];
 
   always_ff @(posedge clk) begin
     egress_entry_q <= egress_read_entry;
@@ -401,11 +403,23 @@ module rrm_config
   assign egress_write_customer = act_index;
   assign egress_write_code = egress_code_q;
 
-  assign ingress_class_write = (ingress_turn & act_class) | (mature_write & queue_key[mature_slot][12] & !queue_superseded[mature_slot]);
+  assign ingress_class_write = (ingress_turn & act_class) | (mature_write & queue_key[mature_slot][12] & !queue_superseded[mature_slot]) | copy_valid;
   assign egress_class_write = egress_turn & act_class;
-  assign class_write_index = mature_write ? queue_key[mature_slot][3:0] : act_index[3:0];
-  assign ingress_class_port = mature_write ? queue_value[mature_slot][15:0] : act_ingress_value[15:0];
-  assign ingress_class_class = mature_write ? queue_value[mature_slot][19:16] : act_ingress_value[19:16];
+  always_comb begin
+    if (copy_valid) begin
+      class_write_index = copy_index;
+      ingress_class_port = egress_entry_q[15:0];
+      ingress_class_class = egress_entry_q[19:16];
+    end else if (mature_write) begin
+      class_write_index = queue_key[mature_slot][3:0];
+      ingress_class_port = queue_value[mature_slot][15:0];
+      ingress_class_class = queue_value[mature_slot][19:16];
+    end else begin
+      class_write_index = act_index[3:0];
+      ingress_class_port = act_ingress_value[15:0];
+      ingress_class_class = act_ingress_value[19:16];
+    end
+  end
   assign egress_class_port = act_egress_value[15:0];
   assign egress_class_class = act_egress_value[19:16];
 
@@ -570,6 +584,14 @@ module rrm_config
   end
 
   assign walk_write = walk_active & !reset & !bist_active;
+
+  // The walk empties the pending-change queue, so its first 16 cycles copy the egress class
+  // table into the ingress copy. Every policy word is cleared meanwhile, so no class is
+  // protected until a new mask bit has waited its seven advances.
+  always_ff @(posedge clk) begin
+    copy_valid <= walk_write & (walk_addr[10:4] == '0);
+    copy_index <= walk_addr[3:0];
+  end
 
   // a write accepted in the cycle before the start is caught in the encode state, so the start
   // takes registers only

@@ -14,6 +14,7 @@ module rrm_epoch
 
   localparam logic [27:0] SHORTEST = 28'd4096;
   localparam int TICKS = 7;
+  localparam int SETTLE = 16;
 
   logic [27:0]                       cycle;
   logic [27:0]                       last_cycle;
@@ -21,6 +22,8 @@ module rrm_epoch
   logic [EPOCH_BITS-1:0]             epoch;
   logic [DELAY-2:0][EPOCH_BITS-1:0]  delay_line;
   logic [3:0][2:0]                   ticks;
+  logic [3:0][4:0]                   settle;
+  logic [4:0]                        since_advance;
 
   // last cycle of an epoch, taken from the length register one cycle late
   always_ff @(posedge clk) begin
@@ -67,12 +70,33 @@ module rrm_epoch
     end
   end
 
-  // advances seen by each pending change
+  // Advances seen by each pending change. An advance counts only from 16 cycles after the
+  // change is queued, when every later egress key uses the new egress copy, and a change
+  // matures 16 cycles after its seventh advance, when every shard ages lookups with the new
+  // epoch. A request that the egress pipe did not record is then older than any window.
+  always_ff @(posedge clk) begin
+    if (reset || advance) begin
+      since_advance <= '0;
+    end else if (since_advance != 5'(SETTLE)) begin
+      since_advance <= since_advance + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (reset || slot_restart[i]) begin
+        settle[i] <= 5'(SETTLE);
+      end else if (settle[i] != '0) begin
+        settle[i] <= settle[i] - 5'd1;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (reset || slot_restart[i]) begin
         ticks[i] <= '0;
-      end else if (advance && (ticks[i] != 3'(TICKS))) begin
+      end else if (advance && (settle[i] == '0) && (ticks[i] != 3'(TICKS))) begin
         ticks[i] <= ticks[i] + 3'd1;
       end
     end
@@ -80,7 +104,7 @@ module rrm_epoch
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      slot_mature[i] = ticks[i] == 3'(TICKS);
+      slot_mature[i] = (ticks[i] == 3'(TICKS)) && (since_advance == 5'(SETTLE));
     end
   end
 
