@@ -381,10 +381,12 @@ Supply
 The block has one supply domain, ``VDD`` and ``VSS``, at 0.63 V (SS,
 100 C), 0.70 V (TT, 25 C) and 0.77 V (FF, 0 C). The top's grid is a mesh of
 rails and M5 to M9 straps, and its supply pins are the pieces of its M9
-straps under the bump pads. Bumps are 16 um pads at 50 um pitch for each
-rail, with ``VSS`` offset by half a pitch in both directions, over the L
-only, 115 for ``VDD`` and 110 for ``VSS``. A shard's supply pins are its
-M6 straps, which the top joins from M7.
+straps under the bump pads. The bumps form one array of 16 um pads at
+50 um pitch over the L only, centred 25 um in from the outline's south and
+west edges, with ``VDD`` and ``VSS`` alternating along every row and
+column, 55 for each rail. Neighbouring bumps of one rail stand 70.7 um
+apart on the diagonal. A shard's supply pins are its M6 straps, which the
+top joins from M7.
 
 The static drop limit is 3% of the supply at 1.25 times full-rate power,
 which is 2.4% at full-rate power because static drop scales with current

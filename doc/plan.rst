@@ -842,7 +842,8 @@ sum                2.4%           3.0%             3.0%
 The same shares hold in shift. Macros are counted at 3.0 mW for each
 256x128 (30 mW a shard at ``BANKS`` = 10) and 4.0 mW for each 2048x39 (16 mW
 at the top). Cell power comes from the activity of the testbench workload
-run. The bumps stand at 50 um pitch over the L only. Measured in shift,
+run. The bumps form one array at 50 um pitch over the L only, with ``VDD``
+and ``VSS`` alternating along every row and column. Measured in shift,
 the drop is 0.049% in a shard and 0.66% (VDD) and 0.61% (VSS) at the top
 (release run). Over each shard the top's grid has M7 straps every 2.7 um,
 two of them beside the shard's centre line where its current enters, and

@@ -6,14 +6,14 @@ set notch_x [expr {[$die xMin] + [$die dx] / 2}]
 set notch_y [expr {[$die yMin] + [$die dy] / 2}]
 set m9 [$tech findLayer M9]
 
-# each rail's bumps 50 um apart, VSS offset by half a pitch both ways, over the L only
+# one bump array at 50 um pitch over the L only, VDD and VSS alternating in both directions
 set bump_pitch [expr {50 * $dbu}]
 set pad_half [expr {8 * $dbu}]
-set offsets {VDD 0.25 VSS 0.75}
+set parities {VDD 0 VSS 1}
 
 # supply pins under each pad, on the M9 straps of its net, where sign-off feeds the grid
 set sources [open $::env(RESULTS_DIR)/power_sources.toml w]
-dict for {net_name fraction} $offsets {
+dict for {net_name parity} $parities {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if { $bterm eq "NULL" } {
@@ -33,8 +33,13 @@ dict for {net_name fraction} $offsets {
 
   set points {}
   set bumps 0
-  for {set y [expr {[$die yMin] + round($fraction * $bump_pitch)}]} {$y < [$die yMax]} {incr y $bump_pitch} {
-    for {set x [expr {[$die xMin] + round($fraction * $bump_pitch)}]} {$x < [$die xMax]} {incr x $bump_pitch} {
+  for {set row 0} {[$die yMin] + ($row + 0.5) * $bump_pitch < [$die yMax]} {incr row} {
+    for {set column 0} {[$die xMin] + ($column + 0.5) * $bump_pitch < [$die xMax]} {incr column} {
+      if { ($row + $column) % 2 != $parity } {
+        continue
+      }
+      set x [expr {[$die xMin] + round(($column + 0.5) * $bump_pitch)}]
+      set y [expr {[$die yMin] + round(($row + 0.5) * $bump_pitch)}]
       set x1 [expr {$x - $pad_half}]
       set y1 [expr {$y - $pad_half}]
       set x2 [expr {$x + $pad_half}]
