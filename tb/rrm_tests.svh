@@ -823,7 +823,8 @@
     int release_cycle;
     bit [63:0] value;
     int capture_cycle;
-    cycle_limit = 80000;
+    bit [15:0] entry_read;
+    cycle_limit = 140000;
     setup_protection(4);
     tap_ir(IR_SCAN_CFG);
     tap_dr(2, 64'd2, value, capture_cycle, update_cycle);
@@ -844,6 +845,20 @@
     if (longest_ready_low > 64) fail($sformatf("ready low for %0d cycles around a TAP reset", longest_ready_low));
 
     bist();
+
+    // Port 80 is named by entry 0 at class 0 and entry 1 at class 5 in both copies, and entry 0
+    // takes class 3 just before BIST, so its change is still queued when the walk starts.
+    protected_ports = '{PORT_SHARED};
+    write_class(0, PORT_SHARED, 4'd0);
+    write_class(1, PORT_SHARED, 4'd5);
+    wait_quiet();
+    wait_settled();
+    read_config(TARGET_CLASS, 12'd0);
+    read_config(TARGET_CLASS, 12'd1);
+    write_class(0, PORT_SHARED, 4'd3);
+    read_config(TARGET_CLASS, 12'd0);
+    read_config(TARGET_PENDING, 12'd0);
+    wait_quiet();
 
     // BIST started under traffic, whose packets in flight are lost, then
     // stopped by a TAP reset: the init walk follows and traffic resumes
@@ -869,10 +884,22 @@
     // class entries and counters stay, policies were cleared
     read_config(TARGET_CLASS, 12'd1);
     read_config(TARGET_POLICY, 12'd0);
+
+    // the walk copied the egress class table and emptied the queue
+    entry_read = offer(config_packet(4'd2, TARGET_CLASS, 12'd0, $urandom));
+    for (int entry = 1; entry < CLASS_ENTRIES; entry++) read_config(TARGET_CLASS, 12'(entry));
+    read_config(TARGET_PENDING, 12'd0);
+    write_config(TARGET_POLICY, CUSTOMER_SHARED, policy_word(16'h0028, 6, 1));
     standard_policies(4);
     wait_cycles(1500);
     traffic(MODE_OFF, 0, 0);
     wait_quiet();
+    if (!answer_of.exists(entry_read) || answer_of[entry_read] !== {2'd1, 10'd0, 4'd3, PORT_SHARED})
+      fail($sformatf("class entry 0 read %08h after the walk, expected port 80 class 3", answer_of[entry_read]));
+
+    // port 80 hits in class 3 once customer 40 protects classes 3 and 5
+    wait_settled();
+    class_settled("after the walk that ended BIST", PORT_SHARED, 4'd3, 4'd3);
   endtask
 
   // release trst_n with tms at 1, so the first TCK edge keeps Test-Logic-Reset, then leave it
