@@ -226,10 +226,11 @@ if {[file readable $::env(FLAT_PENDING)]} {
 }
 
 # reference of the port budgets
-# The sign-off pin must stand within 1 ps of the mean arrival over the top's own registers in the
-# flat timing. An offset of the reference moves every port budget of its clock by as much, and
-# 1 ps is about 3% of the skew limit of 5% of the period. The check also fails where a partition register is
-# counted, because then the helper no longer takes its registers from the command above.
+# The sign-off pin must stand near the mean arrival over the top's own registers in the flat
+# timing. An offset of the reference moves every port budget of its clock by as much, so the
+# limit is 3% of the clock's skew limit of 5% of its period, and at least 1 ps: 1 ps for the core
+# clock, 30 ps for the test clock. The check also fails where a partition register is counted,
+# because then the helper no longer takes its registers from the command above.
 if {$::env(FLAT_CLOCKED)} {
   if {[info commands ::clock_arrival::sinks] eq ""} {
     result reference/$mode/$corner 0 "the arrival helper of the constraints has no sink list to read"
@@ -255,9 +256,10 @@ if {$::env(FLAT_CLOCKED)} {
     set arrival [dict get $arrivals $pin]
     set mean [::clock_arrival::mean $arrivals]
     set offset [expr {abs($arrival - $mean)}]
-    result reference/$mode/$corner [expr {$inside == 0 && $offset <= 1.0}] \
-      [format "%s %s, arrival %.2f ps, mean %.2f ps over %d registers of the top (%d in partitions), %.2f ps apart" \
-        $clock [get_full_name $pin] $arrival $mean [dict size $arrivals] $inside $offset]
+    set offset_limit [expr {max(1.0, 0.0015 * [get_property [get_clocks $clock] period])}]
+    result reference/$mode/$corner [expr {$inside == 0 && $offset <= $offset_limit}] \
+      [format "%s %s, arrival %.2f ps, mean %.2f ps over %d registers of the top (%d in partitions), %.2f ps apart, limit %.1f ps" \
+        $clock [get_full_name $pin] $arrival $mean [dict size $arrivals] $inside $offset $offset_limit]
   }
   set sign_off_pin_only 1
 }
