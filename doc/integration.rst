@@ -15,6 +15,74 @@ Figures come from the layouts of release 1.0 (runs, Release 1.0) unless
 another run is named. The limits that the chip must keep, and what is
 left open, are listed at the end of this document.
 
+Release 1.4
+-----------
+
+Release 1.4 is a new full implementation of both levels from the RTL at
+625 ps, with repairs of three faults of release 1.3 and two sign-off checks
+made as strict as the requirements (runs, Repairs of release 1.4; design
+review, Release 1.4). Outline, pins, pin order, ports, registers, modes,
+test and budgets are release 1.3's. Its figures come from the whole
+sign-off runs of its release run and, where named, the own checks on the
+same layouts. Everything else in this document holds for release 1.4
+unless a figure is marked as an earlier release's. For the chip the
+changes are these:
+
+=================================  ================================  ==========================================
+item                               release 1.3                       release 1.4
+=================================  ================================  ==========================================
+class-table writes                 the written entry alone held      every class change holds its old and new
+                                   back                              port at class 0 in the ingress pipe until
+                                                                     it matures, takes a pending-change queue
+                                                                     entry and is answered busy when the queue
+                                                                     is full (interface, Protection changes)
+BIST_STATUS after a core reset     could read done 1 with the fail   done 0, or done 1 with the finished run's
+                                   bits cleared                      fail bits; a restart waits up to 131 core
+                                                                     cycles for four ``tck`` edges
+verdict latency, uncontended bank  17 cycles seen beside busy banks  16 cycles at most when the packet ahead
+                                                                     leaves by ``t + 15``
+bumps                              one 50 um array a rail, 115       one 50 um array, rails alternating, 55
+                                   ``VDD`` and 110 ``VSS``           each (see Supply)
+power at TT on the workload,       243.1 mW                          244.2 mW
+one block
+power, four blocks                 972.3 mW                          976.7 mW
+power of one shard (included)      51.9 mW                           52.2 mW
+power in scan shift, one block     231.1 mW (924.5 mW for four)      232.0 mW (927.8 mW for four)
+mean clock insertion at SS         top 421.9 ps, shard 234.4 ps      top 423.7 ps, shard 241.2 ps
+shard registers against the top's  +9.7 to +15.6 ps                  +13.1 to +23.0 ps
+mean at SS
+static IR drop at the workload     top 1.09% (VDD) and 0.98% (VSS)   top 0.98% and 0.97%; shard 0.31% and
+                                                                     0.30%
+=================================  ================================  ==========================================
+
+Port reference pins
+~~~~~~~~~~~~~~~~~~~
+
+The port delays of every mode are tied to the register nearest the mean
+clock arrival over the top's own registers at each corner, as sign-off
+picks it on the final layout of release 1.4. The chip balances its
+parsers' and traffic manager's clocks to these pins. The arrival is
+sign-off's mean arrival, and the flat timing check reads the pins within
+0.6 ps of its own mean for ``clk`` and within 2.0 ps for ``tck`` (limit
+30 ps), over 8,200 registers on ``clk`` and 56 on ``tck``.
+
+=====  ======  =====  =============================================================  ============
+clock  corner  modes  reference pin                                                  arrival
+=====  ======  =====  =============================================================  ============
+clk    SS      all    ``u_config.stage5_index[8]$_DFF_P_/CLK``                       423.7 ps
+clk    TT      all    ``u_egress_dispatch.refund[33]$_SDFF_PP0_/CLK``                322.5 ps
+clk    FF      all    ``u_rob.slot_hit[6]$_SDFFE_PP0P_/CLK``                         268.1 ps
+tck    SS      all    ``u_tap.dr_shift[44]$_DFFE_PN0P_/CLK``                         245.9 ps
+tck    TT      all    ``u_tap.dr_shift[11]$_DFFE_PN0P_/CLK``                         200.7 ps
+tck    FF      all    ``u_tap.dr_shift[15]$_DFFE_PN0P_/CLK``                         177.1 ps
+=====  ======  =====  =============================================================  ============
+
+In shift mode at FF sign-off picks ``u_rob.head_for_low[11]$_SDFFE_PP0P_/CLK``
+(268.1 ps). With these pins the flat check passes every port path in every
+mode at SS and FF: +12.5 ps of setup at SS (``egr_key[170]``), +19.9 ps of
+hold at FF (``egr_key[140]``), and +129.0 ps at the worst input in shift at
+SS (``scan_in[64]`` through a shard's lockup latch).
+
 Release 1.3
 -----------
 
@@ -24,9 +92,7 @@ design review, Release 1.3: clock structure at 625 ps). It is a drop-in
 faster part: outline, pins, pin order, ports, function, registers, modes
 and test are release 1.2's, and a block that closes at 625 ps also serves
 at 672 ps. Its figures come from the whole sign-off runs of its release
-run and, where named, the own checks on the same layouts. Everything else
-in this document holds for release 1.3 unless a figure is marked as an
-earlier release's. For the chip the changes are these:
+run and, where named, the own checks on the same layouts. For the chip the changes of release 1.3 were these:
 
 =================================  ================================  ==========================================
 item                               release 1.2                       release 1.3
@@ -398,16 +464,17 @@ budgeted apart from it.
 =====================  ===================  =============================  =====================================
 grid                   share at full rate   share at 1.25 times full rate  measured (sign-off, release run)
 =====================  ===================  =============================  =====================================
-top, bumps to shards   1.8%                 2.25%                          1.07% (VDD), 1.00% (VSS)
-each shard             0.6%                 0.75%                          0.24%
+top, bumps to shards   1.8%                 2.25%                          0.98% (VDD), 0.97% (VSS)
+each shard             0.6%                 0.75%                          0.31% (VDD), 0.30% (VSS)
 =====================  ===================  =============================  =====================================
 
-The drops are taken at the power of the testbench workload, 372.5 mW for
-the whole block at TT (sign-off power, release run), with each 256x128
-SRAM counted at 3.0 mW and each 2048x39 at 4.0 mW. The same shares hold in
-scan shift, where sign-off's shift configurations read 0.049% in a shard
-and 0.66% (VDD) and 0.61% (VSS) at the top, at 49.9 mW a shard and
-228.3 mW for the block with every chain toggling at 5 ns.
+The drops are taken at the power of the testbench workload, 244.2 mW for
+the whole block at TT (sign-off power, release run of release 1.4), with
+each 256x128 SRAM counted at 3.0 mW and each 2048x39 at 4.0 mW. The same
+shares hold in scan shift, where sign-off's shift configurations read
+0.073% (VDD) and 0.062% (VSS) in a shard and 0.87% and 0.83% at the top, at
+50.7 mW a shard and 232.0 mW for the block with every chain toggling at
+5 ns.
 
 Test access port
 ----------------

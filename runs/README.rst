@@ -45,6 +45,8 @@ top        S 1        final     -7.2       -29.3     -10.9     0         0      
 top        S 2a       final     -4.5       -4.5      +8.8      0         0            speed grade
 shard      S 2        final     +16.3      0         +6.5      0         0            speed grade
 top        S 2        final     +10.2      0         +17.2     0         0            speed grade
+shard      R 1        final     +10.8      0         +4.9      0         0            repairs
+top        R 1        final     +12.4      0         +17.1     0         0            repairs
 =========  =========  ========  =========  ========  ========  ========  ===========  ===================
 
 Shard runs 1 to 4 at BANKS = 8 had 29,897 placed cells at 62.75%
@@ -87,13 +89,19 @@ with the new constraints, S 2a takes the shard pins off the net before the
 top's tree, and S 2 also builds every clock cell in SLVT. The layouts of
 S 2 are release 1.3's, which its clean-checkout release run rebuilt.
 
+R 1 is release 1.4, the RTL of the repairs (class-table changes, verdict
+latency, BIST status) with the BIST select timed and one bump array, with
+the figures of sign-off's slack check in the clean-checkout release run of
+commit ``e472a2a``. A trial layout of the same RTL gave the same figures at
+the top.
+
 The records are First synthesis, Shard floorplan and placement, Top
 floorplan and placement, Floorplan check on a bad layout, First full
-pass, Closure, Release 1.0, Monitor-mode ECO, Power recovery and Speed grade
-at 1.6 GHz.
-``runs/signoff/`` holds excerpts of the release runs of release 1.2
+pass, Closure, Release 1.0, Monitor-mode ECO, Power recovery, Speed grade at 1.6 GHz and
+Repairs of release 1.4.
+``runs/signoff/`` holds excerpts of the release run of release 1.4
 (``rrm.txt``, ``rrm_shard.txt``) and of the ECO of release 1.1
 (``rrm_eco.txt``); the excerpts that earlier records name are in the
-history at their commits and at tags ``v1.0`` and ``v1.1``.
+history at their commits and tags.
 ``runs/signoff.csv`` holds the recorded figures, and ``runs/power/`` the
 power breakdowns of release 1.2.
