@@ -60,8 +60,9 @@ the release bars.
      - checkout
      - what ``make signoff`` builds
    * - 1.4
-     - ``git checkout e472a2a`` (the build commit; tag ``v1.4`` where the
-       tags are present)
+     - ``git checkout v1.4``, the commit that adds its records (the README
+       names it), since the build commit ``e472a2a`` still has the flat
+       check's former reference limit
      - both levels from the RTL at 625 ps, with the shift configurations,
        the own checks, the gate-level runs and the views
    * - 1.3

@@ -73,7 +73,7 @@ and from `make port-margins` and the own checks on the same build.
 | mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 and 18, shard 28 and 19 | top 26 and 18, shard 29 and 19 | sign-off mutants |
 | coverage, lines and branches | 90% | top 99.6%, shard 100% | top 99.7% and 99.6%, shard 100% and 100% | sign-off coverage |
 | bench run time | under 40 s | top 35.9 s, shard 45.3 s | top 25.2 s, shard 25.9 s in the whole runs | sign-off bench |
-| CI | near 30 minutes | 19 min 44 s | see the closing line of this table's run below | `bash .ci/run` |
+| CI | near 30 minutes | 19 min 44 s | 17 min 30 s on a clean clone of `38c8463` with an empty HOME, passed | `bash .ci/run` |
 
 Every figure that touches an SRAM rests on the kit's typical-only SRAM
 views and is an estimate, and so are the power and IR figures, which
