@@ -116,7 +116,11 @@ Open items and weaknesses:
   one lookup queue entry; shard 2's BIST done stuck at 1) and two scan
   inversions; in the shard one sweep-gap bit and one sweep-open inversion.
   The shard's bank 8 result buffer count is caught by the bench beside the
-  locked one, `tests/bench/rrm_pileup_tb.sv`.
+  locked one, `tests/bench/rrm_pileup_tb.sv`. The two prompt-logic
+  survivors show only when a sweep write-back delays a lookup of an idle
+  bank while results of other banks arrive in the same cycle; lookups of
+  every bank of every shard beside busy banks were tried in the
+  bank_latency run and did not reach that case, so they have no test yet.
 - The top's sign-off rtl check rests 53 of 25,484 compare points of
   `u_egress_hash.bucket_part_q` on random cycles.
 - A partial top sign-off run counts the shards at 0 mW; only whole runs
