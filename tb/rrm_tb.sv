@@ -113,6 +113,9 @@ module rrm_tb;
   int        verdicts_taken;
   int        last_verdict_cycle;
   int        max_latency;
+  bit        latency_by_kind;
+  int        latency_low[3];
+  int        latency_high[3];
   bit        saw_egress_stall;
   bit        saw_ingress_stall;
   bit        expect_ready_low;
@@ -319,6 +322,13 @@ module rrm_tb;
     if (e.is_key) begin
       model.observe(word);
       tally(e, word);
+    end
+    // shortest and longest latency of hits, misses and bypasses
+    if (e.is_key && latency_by_kind) begin
+      int kind;
+      kind = word[23] ? (word[22] ? 0 : 1) : 2;
+      if (latency_high[kind] == 0 || cycle - e.t < latency_low[kind]) latency_low[kind] = cycle - e.t;
+      if (cycle - e.t > latency_high[kind]) latency_high[kind] = cycle - e.t;
     end
     if (e.is_key && cycle - e.t > max_latency) begin
       max_latency = cycle - e.t;
@@ -786,6 +796,9 @@ module rrm_tb;
     verdicts_taken = 0;
     last_verdict_cycle = 0;
     max_latency = 0;
+    latency_by_kind = 0;
+    latency_low = '{0, 0, 0};
+    latency_high = '{0, 0, 0};
     saw_egress_stall = 0;
     saw_ingress_stall = 0;
     expect_ready_low = 0;

@@ -80,6 +80,7 @@
     wait_quiet();
 
     max_latency = 0;
+    latency_by_kind = 1;
     for (int i = 0; i < 96; i++) begin
       case (i % 3)
         0: send_ingress(inserted[i / 3]);
@@ -88,7 +89,14 @@
       endcase
       wait_quiet();
     end
+    latency_by_kind = 0;
     $display("FIGURE verdict_latency_cycles %0d", max_latency);
+    foreach (latency_low[kind]) begin
+      string name;
+      name = (kind == 0) ? "hit" : (kind == 1) ? "miss" : "bypass";
+      $display("FIGURE verdict_latency_%s_shortest_cycles %0d", name, latency_low[kind]);
+      $display("FIGURE verdict_latency_%s_longest_cycles %0d", name, latency_high[kind]);
+    end
     if (max_latency > 16) fail($sformatf("verdict latency %0d cycles without contention, limit 16", max_latency));
     if (model.exact_verdicts < 96 || tally_hit.size() == 0) fail("latency keys were not looked up");
 
