@@ -60,9 +60,7 @@ Top
 ~~~
 
 The stages of the top are listed below in the order in which an ingress key
-passes them. Because the top pipeline is being reworked for timing closure,
-the table gives only the order of the stages, and the cycle of each stage is
-the one in the RTL.
+passes them, and the RTL sets the cycles that each stage takes.
 
 =====================  =====================================  =============================================
 stage                  unit                                   work ending in the stage register
@@ -96,11 +94,11 @@ cycle.
 
 A lookup alone on its bank gives its verdict 14 cycles after acceptance,
 hit or miss, and 15 when a sweep write-back or a forced sweep step takes
-the bank's first issue cycle. A bypass takes 5. The shard output can add
+the bank's first issue cycle. A bypass takes 8. The shard output can add
 one more cycle (see Shard), so a key on an uncontended bank is answered by
-cycle 16, the limit. The latency run measures 15 at most for single keys,
-and the bank-latency run 16 at most for keys on idle banks beside busy
-banks of the same shard.
+cycle 16, the limit. The latency run measures 14 to 15 cycles for single
+hits and misses and 8 for bypasses, and the bank-latency run 16 at most for
+keys on idle banks beside busy banks of the same shard.
 
 Shard
 ~~~~~
@@ -279,7 +277,8 @@ changes". A held-back change waits in a 4-entry queue as its entry number,
 its value and a 3-bit count of epoch advances. After seven advances the
 ingress copy is written in a stolen slot and the queue entry is freed. A new
 write of a policy word that has a pending change replaces that queue entry
-and restarts its count. A delayed widening then cannot land after a later
+and restarts its count if it holds something back, and removes the entry if
+it holds nothing back. A delayed widening then cannot land after a later
 narrowing of the same word. A class write is compared with both copies of
 its entry, and every class change takes a new queue entry, which also
 keeps the port that the entry had and a flag for each of the two ports that
@@ -666,10 +665,10 @@ Latency
 =================================================  =======  =================
 item                                               cycles   source
 =================================================  =======  =================
-ingress accept to verdict, hit or miss, alone       14       pipeline stages
+ingress accept to verdict, hit or miss, alone       14       latency run
 behind one sweep write-back in its bank            15       latency run
 and one cycle at the shard output                  16       bank-latency run
-bypass                                             5        latency run
+bypass                                             8        latency run
 limit                                              16
 =================================================  =======  =================
 
