@@ -9,8 +9,6 @@ that matches no live request, gets the customer's miss action. Everything
 in this document is seen at the ports of the top level ``rrm``, or at the
 ports of the hardened partition ``rrm_shard`` where stated. All ports are
 synchronous to ``clk`` except the TAP ports (``tck``) and the two resets.
-This document describes release 1.1, which adds monitor mode to release 1.0
-(see Changes in release 1.1).
 ``BANKS`` is the number of bucket banks in each shard and is a constant
 of the package ``rrm_pkg``. It is 10 in this implementation, which gives
 44 macros.
@@ -45,8 +43,9 @@ port               dir    width  function
 
 A transfer takes place on a rising edge of ``clk`` where valid and ready are
 both 1. ``egr_ready`` and ``ing_ready`` are register outputs and do not
-depend on ``egr_valid`` or ``ing_valid`` in the same cycle. ``vrd_valid``
-and ``vrd_data`` hold while ``vrd_ready`` is 0.
+depend on ``egr_valid`` or ``ing_valid`` in the same cycle. A source may
+withdraw valid or change its data while ready is 0. ``vrd_valid`` and
+``vrd_data`` hold while ``vrd_ready`` is 0.
 
 Key layout
 ----------
@@ -181,10 +180,12 @@ Epochs and aging
 ----------------
 
 The 3-bit epoch counter advances by one every epoch length (at least
-4,096 cycles). Each shard sees the counter through a fixed delay, chosen so
-that an uncontended insert is stamped, and an uncontended lookup aged, with
-the counter value of the cycle in which the key was accepted, except that
-within 4 cycles of an advance either value may be used. A key that waits in
+4,096 cycles). The counter and its cycle count start at 0 when the core
+reset ends, and run on through the init walk and BIST. Each shard sees the
+counter through a fixed delay, chosen so that an uncontended insert is
+stamped, and an uncontended lookup aged, with the counter value of the
+cycle in which the key was accepted, except that within 4 cycles of an
+advance either value may be used. A key that waits in
 a bank queue is stamped or aged with the epoch of the cycle in which the
 bank serves it.
 
@@ -216,20 +217,24 @@ bits          field
 ============  =============================================================
 
 Every configuration packet is answered on the verdict port in its slot of
-the packet order. The target is compared on all 16 bits and the index on
-all 12 bits, so a target above 5, or an index outside the range given in
-the Registers table, answers error and changes nothing (for example target
-``0x0105``, or target 5 with index ``0x010``).
+the packet order. Fields that the packet's kind does not use, and bits that
+no field names, are ignored (for example the target of a counter read). The
+target of a write or read is compared on all 16 bits, and the index on all
+12 bits, so a target above 5, or an index outside the range given above or
+in the Registers table, answers error and changes nothing (for example
+target ``0x0105``, target 5 with index ``0x010``, or a counter read with
+index ``0x010``).
 
 ==========  =======================================================
 [31:30]     answer
 ==========  =======================================================
 1           done; [29:0] holds read data, 0 after a write
-2           busy (a write that needs a new pending-change queue
-            entry while the queue holds four, see Protection
-            changes, and changed nothing)
-3           error (an unknown kind, target or index, a write to a
-            read-only target, or a read of a word with two flipped bits)
+2           busy, [29:0] = 0 (a write that needs a new
+            pending-change queue entry while the queue holds four,
+            see Protection changes, and changed nothing)
+3           error, [29:0] = 0 (an unknown kind, target or index, a
+            write to a read-only target, or a read of a word with
+            two flipped bits)
 ==========  =======================================================
 
 Registers
@@ -243,7 +248,8 @@ target         index   access  reset        content
 1 class entry  0-15    RW      0            [15:0] server port, [19:16] class,
                                             read from the ingress copy
 2 epoch        0       RW      0x0100000    [27:0] epoch length in cycles
-                                            (below 4,096 acts as 4,096)
+                                            (below 4,096 acts as 4,096,
+                                            and reads back as written)
 3 sweep        0       RW      0            [2:0] sweep interval (walk steps
                                             in idle cycles at most every
                                             value + 1 cycles)
@@ -281,14 +287,18 @@ counter  counts
 4        misses whose verdict has action 1 (drop)
 5        misses whose verdict has action 3 (pass-and-mark)
 6        bucket replacements reported by the shards
-7        policy words read with one or two flipped bits, both pipes
+7        policy words with one or two flipped bits read by keys of
+         kind 0 in either pipe, whatever their class, and by reads of
+         target 0
 =======  ==================================================================
 
 Counters 4 and 5 count by the action field of the verdict word as it
 leaves the port. With ``monitor`` set a drop miss is reported as action 3,
 so it counts in counter 5, and counter 4 counts nothing. Counter 6 counts a
 replacement within 32 cycles of the insert's acceptance, with no order
-against verdicts.
+against verdicts. Counter 7 counts a key's policy read in every counter read
+accepted in or after the key's cycle, on either port, and a counter read
+accepted before the key can count it too.
 
 Protection changes
 ~~~~~~~~~~~~~~~~~~
@@ -312,7 +322,7 @@ A write of value ``V`` to the policy word of a customer:
   places ``(customer, V)`` in the queue, replacing and restarting any
   queued change of that customer, and the ingress copy is set to ``V``
   when the change matures;
-* otherwise cancels any queued change of that customer.
+* otherwise removes any queued change of that customer.
 
 Window, action and reserved bits are not held back.
 
@@ -469,18 +479,28 @@ Resets
 ------
 
 ``rst_n`` resets the core domain alone. It must stay low for at least four
-``clk`` cycles with the clock running. It passes through a two-flop
-synchronizer, whose second stage clears the ready registers, and reaches the
-rest of the core through further registers. ``egr_ready`` and ``ing_ready``
-therefore fall before any logic enters reset. Every packet accepted before
-the reset is dropped, with no verdict, and ``vrd_valid`` is 0 from the cycle
-the reset reaches the logic until the next verdict. The mode register is
-cleared, so ``monitor`` is 0 from the first ready cycle. The TAP keeps its
-state, including SCAN_CFG and BIST_CTRL. When the reset ends, the init walk clears
-every bank row (256 cycles) and every policy word (2,048 cycles), empties
-the pending-change queue, and then both ready outputs rise. If BIST_CTRL
-still requests BIST, BIST restarts first. If a run had finished before
-the reset, its fail bits are kept and the restart waits until four ``tck``
+``clk`` cycles with the clock running, and it is sampled by a two-flop
+synchronizer. Below, edge 1 is the first rising edge of ``clk`` that
+samples ``rst_n`` low, or high after the reset.
+
+==============================  ==============================================
+edge after ``rst_n`` falls      ports
+==============================  ==============================================
+1 to 3                          key and packet transfers can still be taken
+4 and later                     no transfer on ``egr_*`` or ``ing_*``
+up to 6                         verdicts can still be taken
+7 and later                     ``vrd_valid`` is 0 until the next verdict
+==============================  ==============================================
+
+A packet that has no verdict by edge 6 is dropped, with no verdict. The mode
+register is cleared, so ``monitor`` is 0 from the first ready cycle. The TAP
+keeps its state, including SCAN_CFG and BIST_CTRL. When the reset ends, the
+init walk clears every bank row (256 cycles) and every policy word (2,048
+cycles) and empties the pending-change queue. Then ``egr_ready`` rises, so
+that the first egress transfer can be taken at edge 2,055 after ``rst_n``
+rises, and ``ing_ready`` one cycle later, for edge 2,056. If BIST_CTRL
+still requests BIST, BIST restarts first. If a run had finished before the
+reset, its fail bits are kept and the restart waits until four ``tck``
 edges have passed after the reset (see BIST), with both ready outputs
 still 0.
 
@@ -599,18 +619,3 @@ A shard accepts one insert and one lookup per cycle. The top does not send
 a bank more requests of one pipe than the eight credits of that pipe allow. A
 credit pulse returns one entry. The shard returns at most one result and
 one replacement per cycle, and holds the rest.
-
-Changes in release 1.1
-----------------------
-
-Release 1.1 adds the mode register (target 5) and monitor mode. The rest of
-the interface is as in release 1.0, with these differences:
-
-* A read of target 5 answers done with ``monitor`` in bit 0, and a write of
-  target 5 with index 0 answers done. In release 1.0 both answered error.
-* With ``monitor`` set, a drop miss is reported as action 3 and counts in
-  counter 5 instead of counter 4.
-* The busy answer is defined by the pending-change queue rule alone
-  (Protection changes). This states the release 1.0 behaviour more
-  exactly, and no write answers busy in release 1.1 that did not in
-  release 1.0.

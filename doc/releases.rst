@@ -571,6 +571,14 @@ bench, and the ECO runs as make stages on the routed top (``make
 eco-final``, ``runs/eco_monitor_mode.rst``), with its own sign-off
 configuration (``signoff/rrm_eco.toml``). The shard is release 1.0's.
 
+At the ports, release 1.1 differs from release 1.0 in three points. A read
+of target 5 answers done with ``monitor`` in bit 0, and a write of target 5
+with index 0 answers done, where release 1.0 answered both with error. With
+``monitor`` set, a drop miss is reported as action 3 and counts in counter
+5, not counter 4. The busy answer is defined by the pending-change queue
+rule alone, which states release 1.0's behaviour more exactly, so no write
+answers busy in release 1.1 that did not in release 1.0.
+
 Release 1.1 was built from commit ``02dad5f`` in a clean checkout with an
 empty build folder, and its tag ``v1.1`` is at commit ``bf4b248``. One
 ``make signoff SIGNOFF_ARGS=--record`` built release 1.0 (both levels) and
