@@ -322,12 +322,14 @@ reset       domain      rule
 ==========  ==========  =====================================================================
 ``rst_n``   core        Held low for at least four ``clk`` cycles with ``clk`` running. It
                         enters one two-flop synchronizer, so ``egr_ready`` and ``ing_ready``
-                        fall before any logic enters reset, and packets in flight are dropped
-                        without a verdict. After release the init walk clears every bank row
-                        (256 cycles) and every policy word (2,048 cycles), and both ready
-                        outputs rise when it ends. The TAP keeps its state, and BIST restarts
-                        first if BIST_CTRL still requests it, once four ``tck`` edges have
-                        passed since a finished run's done fell.
+                        fall before any logic enters reset, and packets without a verdict by
+                        the sixth edge are dropped. After release the init walk clears every
+                        bank row (256 cycles) and every policy word (2,048 cycles), and the
+                        ready outputs rise when it ends, egress one cycle before ingress
+                        (edges in the interface specification, section "Resets"). The TAP
+                        keeps its state, and BIST restarts first if BIST_CTRL still requests
+                        it, once four ``tck`` edges have passed since a finished run's done
+                        fell.
 ``trst_n``  test (TAP)  May fall at any time, and must rise with ``tms`` held at 1. It puts the
                         TAP in Test-Logic-Reset with IDCODE selected and clears SCAN_CFG and
                         BIST_CTRL, so the core leaves test mode or stops BIST (which starts the
