@@ -79,6 +79,19 @@ Every figure that touches an SRAM rests on the kit's typical-only SRAM
 views and is an estimate, and so are the power and IR figures, which
 count each SRAM at its stated power on top of its view.
 
+After release 1.4 the interface specification and the plan were corrected
+where they misstated the design or left a reader of the ports to guess:
+verdict latency by kind, the edges of a core reset, the epoch count after
+reset, counter 7, ignored fields and the answers' data bits. These are
+changes to documents, and the RTL and layouts are release 1.4's. The
+latency run now reports each verdict kind's range on an idle block: hits
+and misses 14 to 15 cycles (15 behind a sweep write-back) and bypasses 8
+(bench on commit `6b77cfe`, signoff `--only design,bench`, passed). The
+reset edges and the other port figures were measured with a port-level
+probe outside the bench on the same RTL. The bench checks the reset edges
+only within looser bounds (no ready from the fourth edge, no verdict after
+the twelfth, no ready before the init walk's length has passed).
+
 Open items and weaknesses:
 
 - The shard's utilization is 64.16% against the target of 63% within a
