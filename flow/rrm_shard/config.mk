@@ -62,6 +62,11 @@ export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired with a margin, because flat timing of the levels together reads a few ps worse.
 export HOLD_SLACK_MARGIN = 6
+# Most hold buffers sit on the bank write data, since the macro asks for 50 ps of hold at every
+# pin. The weak hold buffers fix these after the tree and in the routed ECO, and the repair on
+# global routes is left out, because it would fix them again with BUFx2 and BUFx4.
+export HOLD_BUFFER_CELLS = */HB*xp67_ASAP7_75t_*
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/common/post_cts.tcl
 
 # routing and ECO
