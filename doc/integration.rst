@@ -15,6 +15,32 @@ Figures come from the layouts of release 1.0 (runs, Release 1.0) unless
 another run is named. The limits that the chip must keep, and what is
 left open, are listed at the end of this document.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's RTL laid out again at both levels, with the
+shard's hold repaired by the kit's hold buffers (runs, Shard hold buffers).
+RTL, function, outline, pins, pin order, ports, registers, modes, test and
+budgets are release 1.4's. Its figures come from the whole sign-off runs of
+its release run and, where named, the own checks on the same layouts.
+Everything else in this document holds for release 1.5 unless a figure is
+marked as an earlier release's. For the chip the changes are these:
+
+=================================  ================================  ==========================================
+item                               release 1.4                       release 1.5
+=================================  ================================  ==========================================
+shard Liberty views                hold buffers BUFx2 and BUFx4      new timing, the same pins and outline
+power at TT on the workload,       244.2 mW                          244.4 mW
+one block
+power of one shard (included)      52.2 mW                           52.2 mW
+power in scan shift, one block     232.0 mW                          231.3 mW
+mean clock insertion at SS         top 423.7 ps, shard 241.2 ps      top 419.6 ps, shard 239.2 ps
+shard registers against the top's  +13.1 to +23.0 ps                 +12.5 to +25.5 ps
+mean at SS
+static IR drop at the workload     top 0.98% and 0.97%; shard 0.31%  top 1.14% (VDD) and 0.85% (VSS); shard
+                                   and 0.30%                         0.35% and 0.30%
+=================================  ================================  ==========================================
+
 Release 1.4
 -----------
 
@@ -22,11 +48,8 @@ Release 1.4 is a new full implementation of both levels from the RTL at
 625 ps, with repairs of three faults of release 1.3 and two sign-off checks
 made as strict as the requirements (runs, Repairs of release 1.4; design
 review, Release 1.4). Outline, pins, pin order, ports, registers, modes,
-test and budgets are release 1.3's. Its figures come from the whole
-sign-off runs of its release run and, where named, the own checks on the
-same layouts. Everything else in this document holds for release 1.4
-unless a figure is marked as an earlier release's. For the chip the
-changes are these:
+test and budgets are release 1.3's. For the chip the changes of release 1.4
+were these:
 
 =================================  ================================  ==========================================
 item                               release 1.3                       release 1.4
@@ -60,28 +83,27 @@ Port reference pins
 
 The port delays of every mode are tied to the register nearest the mean
 clock arrival over the top's own registers at each corner, as sign-off
-picks it on the final layout of release 1.4. The chip balances its
+picks it on the final layout of release 1.5. The chip balances its
 parsers' and traffic manager's clocks to these pins. The arrival is
 sign-off's mean arrival, and the flat timing check reads the pins within
-0.6 ps of its own mean for ``clk`` and within 2.0 ps for ``tck`` (limit
+0.5 ps of its own mean for ``clk`` and within 0.1 ps for ``tck`` (limit
 30 ps), over 8,200 registers on ``clk`` and 56 on ``tck``.
 
 =====  ======  =====  =============================================================  ============
 clock  corner  modes  reference pin                                                  arrival
 =====  ======  =====  =============================================================  ============
-clk    SS      all    ``u_config.stage5_index[8]$_DFF_P_/CLK``                       423.7 ps
-clk    TT      all    ``u_egress_dispatch.refund[33]$_SDFF_PP0_/CLK``                322.5 ps
-clk    FF      all    ``u_rob.slot_hit[6]$_SDFFE_PP0P_/CLK``                         268.1 ps
-tck    SS      all    ``u_tap.dr_shift[44]$_DFFE_PN0P_/CLK``                         245.9 ps
-tck    TT      all    ``u_tap.dr_shift[11]$_DFFE_PN0P_/CLK``                         200.7 ps
-tck    FF      all    ``u_tap.dr_shift[15]$_DFFE_PN0P_/CLK``                         177.1 ps
+clk    SS      all    ``u_config.g_queue[2].old_port_q[6]$_DFF_P_/CLK``              419.6 ps
+clk    TT      all    ``u_rob.g_slot[50].low_q[7]$_DFF_P_/CLK``                      319.4 ps
+clk    FF      all    ``u_rob.g_slot[26].high_q[2]$_DFF_P_/CLK``                     265.7 ps
+tck    SS      all    ``u_tap.dr_shift[22]$_DFFE_PN0P_/CLK``                         231.6 ps
+tck    TT      all    ``u_tap.dr_shift[15]$_DFFE_PN0P_/CLK``                         184.4 ps
+tck    FF      all    ``u_tap.tck_phase$_DFF_P_/CLK``                                160.1 ps
 =====  ======  =====  =============================================================  ============
 
-In shift mode at FF sign-off picks ``u_rob.head_for_low[11]$_SDFFE_PP0P_/CLK``
-(268.1 ps). With these pins the flat check passes every port path in every
-mode at SS and FF: +12.5 ps of setup at SS (``egr_key[170]``), +19.9 ps of
-hold at FF (``egr_key[140]``), and +129.0 ps at the worst input in shift at
-SS (``scan_in[64]`` through a shard's lockup latch).
+With these pins the flat check passes every port path in every mode at SS
+and FF: +11.1 ps of setup at SS (``egr_key[175]``), +14.7 ps of hold at FF
+(``egr_key[110]``), and +134.2 ps at the worst input in shift at SS
+(``scan_in[50]`` through a shard's lockup latch).
 
 Release 1.3
 -----------
@@ -466,16 +488,16 @@ budgeted apart from it.
 =====================  ===================  =============================  =====================================
 grid                   share at full rate   share at 1.25 times full rate  measured (sign-off, release run)
 =====================  ===================  =============================  =====================================
-top, bumps to shards   1.8%                 2.25%                          0.98% (VDD), 0.97% (VSS)
-each shard             0.6%                 0.75%                          0.31% (VDD), 0.30% (VSS)
+top, bumps to shards   1.8%                 2.25%                          1.14% (VDD), 0.85% (VSS)
+each shard             0.6%                 0.75%                          0.35% (VDD), 0.30% (VSS)
 =====================  ===================  =============================  =====================================
 
-The drops are taken at the power of the testbench workload, 244.2 mW for
-the whole block at TT (sign-off power, release run of release 1.4), with
+The drops are taken at the power of the testbench workload, 244.4 mW for
+the whole block at TT (sign-off power, release run of release 1.5), with
 each 256x128 SRAM counted at 3.0 mW and each 2048x39 at 4.0 mW. The same
 shares hold in scan shift, where sign-off's shift configurations read
-0.073% (VDD) and 0.062% (VSS) in a shard and 0.87% and 0.83% at the top, at
-50.7 mW a shard and 232.0 mW for the block with every chain toggling at
+0.066% (VDD) and 0.074% (VSS) in a shard and 0.86% and 0.82% at the top, at
+50.5 mW a shard and 231.3 mW for the block with every chain toggling at
 5 ns.
 
 Test access port

@@ -802,7 +802,7 @@ Utilization
 level              arithmetic                                      value   source
 =================  ==============================================  ======  ======================
 shard              synthesized area, scan swap and taps, with 5%   62.4%   first full pass run 7
-                   growth, divided by the core, as placed                  (63.8% final)
+                   growth, divided by the core, as placed                  (63.85% final)
 top                follows from the outline                                see the top placement
                                                                            record
 =================  ==============================================  ======  ======================
@@ -833,8 +833,8 @@ IR drop
 =================  =============  ===============  ==============  ===============
 level              full rate      1.25 times       limit           measured
 =================  =============  ===============  ==============  ===============
-shard              0.6%           0.75%                            0.31%
-top                1.8%           2.25%                            0.98%
+shard              0.6%           0.75%                            0.35%
+top                1.8%           2.25%                            1.14%
 sum                2.4%           3.0%             3.0%
 =================  =============  ===============  ==============  ===============
 
@@ -843,8 +843,8 @@ The same shares hold in shift. Macros are counted at 3.0 mW for each
 at the top). Cell power comes from the activity of the testbench workload
 run. The bumps form one array at 50 um pitch over the L only, with ``VDD``
 and ``VSS`` alternating along every row and column. Measured in shift,
-the drop is 0.073% in a shard and 0.87% (VDD) and 0.83% (VSS) at the top
-(release run of release 1.4), and at the workload the table gives the
+the drop is 0.074% in a shard and 0.86% (VDD) and 0.82% (VSS) at the top
+(release run of release 1.5), and at the workload the table gives the
 higher rail of each level. Over each shard the top's grid has M7 straps every 2.7 um,
 two of them beside the shard's centre line where its current enters, and
 M8 and M9 run at 5.4 um pitch.

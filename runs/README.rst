@@ -47,6 +47,11 @@ shard      S 2        final     +16.3      0         +6.5      0         0      
 top        S 2        final     +10.2      0         +17.2     0         0            speed grade
 shard      R 1        final     +10.8      0         +4.9      0         0            repairs
 top        R 1        final     +12.4      0         +17.1     0         0            repairs
+shard      H a        final     -104.6     -986.4    +6.7      0         0            hold buffers
+shard      H b        final     +9.4       0         +7.7      0         0            hold buffers
+shard      H c        final     +7.5       0         +8.3      0         0            hold buffers
+shard      H 1        final     +13.6      0         +2.0      0         0            hold buffers, release
+top        H 1        final     +11.1      0         +14.7     0         0            hold buffers, release
 =========  =========  ========  =========  ========  ========  ========  ===========  ===================
 
 Shard runs 1 to 4 at BANKS = 8 had 29,897 placed cells at 62.75%
@@ -95,11 +100,16 @@ the figures of sign-off's slack check in the clean-checkout release run of
 commit ``e472a2a``. A trial layout of the same RTL gave the same figures at
 the top.
 
+H a to H c are shard trials of the hold repair on release 1.4's netlist,
+with the flow's own figures after the routed ECO. H 1 is release 1.5, with
+the figures of sign-off's slack check in the clean-checkout release run of
+commit ``bbb52cc``.
+
 The records are First synthesis, Shard floorplan and placement, Top
 floorplan and placement, Floorplan check on a bad layout, First full
-pass, Closure, Release 1.0, Monitor-mode ECO, Power recovery, Speed grade at 1.6 GHz and
-Repairs of release 1.4.
-``runs/signoff/`` holds excerpts of the release run of release 1.4
+pass, Closure, Release 1.0, Monitor-mode ECO, Power recovery, Speed grade at 1.6 GHz,
+Repairs of release 1.4 and Shard hold buffers.
+``runs/signoff/`` holds excerpts of the release run of release 1.5
 (``rrm.txt``, ``rrm_shard.txt``) and of the ECO of release 1.1
 (``rrm_eco.txt``); the excerpts that earlier records name are in the
 history at their commits and tags.

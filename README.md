@@ -10,103 +10,90 @@ hardened `rrm_shard` partitions, each holding ten 256x128 bank SRAMs, and
 four 2048x39 policy SRAMs at the top (44 macros). It has full scan, March C-
 BIST on every macro and an IEEE 1149.1 TAP.
 
-![routed top, release 1.4](runs/pictures/rrm_final.png)
+![routed top, release 1.5](runs/pictures/rrm_final.png)
 
 ## Status
 
-Release 1.4 repairs three faults of release 1.3 and makes two sign-off
-checks as strict as the requirements, in a new layout of both levels from
-the RTL at 625 ps (the repairs record, `runs/repairs.rst`, and the design
-review, Release 1.4). A class-table write now holds every port whose class
-it changes at class 0 in the ingress pipe until the change matures, so no
-response to a live request is dropped. The shard output serves results of
-lookups that met no wait first, so a key on an uncontended bank gets its
-verdict by cycle 16. The BIST fail bits are held until the TAP can no longer
-read done as set, so a core reset cannot turn a failed status into a pass.
-The top's BIST select is timed in BIST mode, and the top is fed from one
-50 um bump array with the rails alternating. Outline, pins, ports and
-budgets are release 1.3's.
+Release 1.5 is release 1.4's RTL laid out again at both levels, with the
+shard's hold repaired by the kit's hold buffers (`HB1xp67` to `HB4xp67`),
+which give hold repair about twice the delay of a BUF for the area. The
+shard's utilization falls from 64.16% to 63.85%, within its target, and
+its hold buffers from 2.8% to 1.6% of the cell area (the record of shard
+hold buffers, `runs/hold_buffers.rst`). RTL, function, outline, pins, ports
+and budgets are release 1.4's. After release 1.4 the interface
+specification and the plan were also corrected where they misstated the
+design or left a reader of the ports to guess (verdict latency by kind,
+the edges of a core reset, the epoch count after reset, counter 7, ignored
+fields and the answers' data bits), with figures from a port-level probe
+outside the bench. The latency run now reports each verdict kind's range.
 
-Release 1.4 is built from commit `e472a2a` in a clean checkout with an
+Release 1.5 is built from commit `bbb52cc` in a clean checkout with an
 empty build folder. One `make signoff SIGNOFF_ARGS=--record` built both
 levels from the committed files and gave `SIGNOFF PASS rrm_shard: 28
 passed` and `SIGNOFF PASS rrm: 29 passed` at 625 ps, with the shift
-configurations and the views, in 1 h 35 min 53 s. Its own checks stopped at
-the flat timing check's reference item for `tck` at FF, whose fixed 1 ps
-limit the sign-off pin missed by 0.96 ps; that limit now follows each
-clock's skew limit (30 ps for `tck`, 1 ps for `clk` as before, commit
-`38c8463`). The own checks and the gate-level runs with their bad inputs
-were then run by hand on the same build: every one passes except the
-shard's utilization in the cell-mix check, 64.16% against 63% within a
-point, which stands open in `signoff/pending`. So release 1.4 is signed
-off by `signoff` at both levels and not by its own checks. The release
-bars (`make release`) were not run. The figures below come from those runs
+configurations and the views, in 1 h 32 min 26 s. Its own checks stopped at
+one bad case of the flat timing check, whose named late register stood
+0.31 ps from the mean clock arrival in the new top layout, so the case
+passed. The case now names the top's latest register (commit `a16bbfe`),
+and `make own-checks` on the same build then passed in full: every check,
+every gate-level run and every bad input failing as expected. So release
+1.5 is signed off by `signoff` at both levels and by its own checks, but
+the own checks did not pass inside the one `make signoff`.
+The release bars on that build (`signoff run --release` at each level, the
+record comparison included) give `SIGNOFF PASS rrm_shard: 29 passed` and
+`SIGNOFF PASS rrm: 30 passed`, with DRC on 73 of the shard's 361 windows
+and 776 of the top's 3,876.
+Nothing is in `signoff/pending`. The figures below come from those runs
 (`runs/signoff.csv`, `runs/signoff/rrm.txt`, `runs/signoff/rrm_shard.txt`)
 and from `make port-margins` and the own checks on the same build.
 
-| target | limit | release 1.3 | release 1.4 | run |
+| target | limit | release 1.4 | release 1.5 | run |
 |---|---|---|---|---|
-| setup and hold, every mode, SS, TT and FF | no negative slack | shard +16.3 ps and +6.5 ps; top +10.2 ps and +17.2 ps | shard +10.8 ps setup (`lkp_row`, SS), +4.9 ps hold (FF, `ins_fp` input); top +12.4 ps setup (func and BIST at SS, egress keys), +17.1 ps hold (FF); shift setup 0 from latch borrowing, as before | sign-off slack |
-| BIST select register in BIST mode | timed | held by case analysis, untimed | timed: every BIST-mode item passes at SS, TT and FF | sign-off slack |
-| input margins at SS | no negative slack | egress keys +10.2 ps, ingress keys +12.9 ps, handle +12.8 ps, `vrd_ready` +15.3 ps, scan inputs +40.5 ps | egress keys +12.4 ps (`egr_key[170]`), ingress keys +30.1 ps, handle +28.5 ps, `vrd_ready` +20.6 ps, scan inputs +30.7 ps | `make port-margins` |
-| flat timing across the hierarchy | no negative slack | registers +28.1 ps (SS) and +6.5 ps hold (FF); ports +10.3 and +22.9 ps; shift ports +92.2 ps | registers +21.1 ps (SS) and +6.0 ps hold (FF); ports +12.5 ps setup and +19.9 ps hold; shift ports +129.0 ps (`scan_in[64]`); every mode | own flat timing check |
-| clock insertion at SS | none | top 421.9 ps, shard 234.4 ps | top 423.7 ps, shard 241.2 ps | sign-off clocks; own clock check |
-| clock skew at the registers | 5% of the period about the mean (31.25 ps) | shard 24.8 ps, top 24.4 ps, 37.6 ps over both levels (limit 62.5) | shard 24.6 ps, top 36.3 ps, 46.0 ps over both levels (limit 62.5) | own clock check |
-| shard registers against the top's mean | within 31.2 ps | +9.7 to +15.6 ps | +13.1 to +23.0 ps | own clock check |
-| power at TT on the workload | goals: shard at most 53.0 mW, block at most 248.7 mW | shard 51.863 mW, block 243.075 mW | shard 52.185 mW, block 244.181 mW with four shards at 52.185 mW (workload window 22,888 ns) | sign-off power and goals |
-| power in scan shift | none | shard 50.51 mW, block 231.12 mW | shard 50.73 mW, block 231.96 mW | sign-off power on the shift configurations |
+| setup and hold, every mode, SS, TT and FF | no negative slack | shard +10.8 ps setup, +4.9 ps hold; top +12.4 ps setup, +17.1 ps hold | shard +13.6 ps setup (`ins_bank` input, SS), +2.0 ps hold (FF, `sweep_interval` and `ins_fp` inputs); top +11.1 ps setup (func and BIST at SS, egress keys), +14.7 ps hold (FF); shift setup 0 from latch borrowing, as before | sign-off slack |
+| input margins at SS | no negative slack | egress keys +12.4 ps, ingress keys +30.1 ps, handle +28.5 ps, `vrd_ready` +20.6 ps, scan inputs +30.7 ps | egress keys +11.1 ps (`egr_key[172]`), ingress keys +23.0 ps, handle +29.1 ps, `vrd_ready` +25.9 ps, scan inputs +31.1 ps | `make port-margins` |
+| flat timing across the hierarchy | no negative slack | registers +21.1 ps (SS) and +6.0 ps hold (FF); ports +12.5 and +19.9 ps; shift ports +129.0 ps | registers +18.6 ps (SS) and +8.5 ps hold (FF); ports +11.1 ps setup and +14.7 ps hold; shift ports +134.2 ps (`scan_in[50]`); every mode | own flat timing check |
+| clock insertion at SS | none | top 423.7 ps, shard 241.2 ps | top 419.6 ps, shard 239.2 ps | sign-off clocks; own clock check |
+| clock skew at the registers | 5% of the period about the mean (31.25 ps) | shard 24.6 ps, top 36.3 ps, 46.0 ps over both levels (limit 62.5) | shard 22.3 ps, top 22.1 ps, 42.5 ps over both levels (limit 62.5) | own clock check |
+| shard registers against the top's mean | within 31.2 ps | +13.1 to +23.0 ps | +12.5 to +25.5 ps | own clock check |
+| power at TT on the workload | goals: shard at most 53.0 mW, block at most 248.7 mW | shard 52.185 mW, block 244.181 mW | shard 52.181 mW, block 244.432 mW with four shards at 52.181 mW (workload window 22,888 ns) | sign-off power and goals |
+| power in scan shift | none | shard 50.73 mW, block 231.96 mW | shard 50.48 mW, block 231.30 mW | sign-off power on the shift configurations |
 | egress and ingress keys accepted per 1000 cycles | at least 800 each | 800 and 800 | 800 and 800 | bench, workload |
-| verdict latency without contention | at most 16 cycles | 15 (9.4 ns) for single keys; 17 seen beside busy banks | 15 (9.4 ns) for single keys; 16 at most for keys of idle banks beside busy banks whose packet ahead left by `t + 15` | bench, latency and bank_latency |
-| responses to live requests after a class-table write | none dropped | 10 of 20 dropped in each of three cases | none dropped | bench, class_changes |
-| BIST status read through a core reset | done 0, or done 1 with the run's fail bits | 44 of 1,658 captures done 1 with the fail bit clear | 0 of 1,658 | `make bist-status-bench` |
-| BIST from the TAP, update to done | within 30,000 core cycles | 21,693 (RTL); 22,061 at the TAP poll on the netlists | 21,693 (RTL); done seen at the TAP poll 22,061 cycles after the update on the final netlists, all 44 macros pass, also with SDF at SS and FF | bench, tap_reset; gate-level BIST runs |
+| verdict latency without contention | at most 16 cycles | 15 (9.4 ns) for single keys; 16 at most beside busy banks | the same; by kind, hits and misses 14 to 15 cycles (15 behind a sweep write-back), bypasses 8 | bench, latency and bank_latency |
+| responses to live requests after a class-table write | none dropped | none dropped | none dropped | bench, class_changes |
+| BIST status read through a core reset | done 0, or done 1 with the run's fail bits | 0 of 1,658 captures bad | 0 of 1,658 (CI of `ab625ca`, same RTL) | `make bist-status-bench` |
+| BIST from the TAP, update to done | within 30,000 core cycles | 21,693 (RTL); 22,061 on the final netlists | 21,693 (RTL); done seen at the TAP poll 22,061 cycles after the update on the final netlists, all 44 macros pass, also with SDF at SS and FF | bench, tap_reset; gate-level BIST runs |
 | scan shift on the final netlists | every chain, both configurations | all 96 pass | all 96 pass, untimed and with SDF at SS and FF | gate-level scan runs |
 | no control output unknown after reset | four-state run from unknown state | passed | passed | gate-level X-check |
-| static IR drop at the workload's power | shard 0.6%, top 1.8% | shard 0.31% and 0.28%; top 1.09% and 0.98% (two bump arrays) | shard 0.31% (VDD) and 0.30% (VSS); top 0.98% and 0.97% (one array) | sign-off ir |
-| static IR drop in shift | shard 0.6%, top 1.8% | shard 0.057% and 0.053%; top 0.67% and 0.62% | shard 0.073% and 0.062%; top 0.87% and 0.83% | sign-off ir on the shift configurations |
+| static IR drop at the workload's power | shard 0.6%, top 1.8% | shard 0.31% and 0.30%; top 0.98% and 0.97% | shard 0.35% (VDD) and 0.30% (VSS); top 1.14% and 0.85% | sign-off ir |
+| static IR drop in shift | shard 0.6%, top 1.8% | shard 0.073% and 0.062%; top 0.87% and 0.83% | shard 0.066% and 0.074%; top 0.86% and 0.82% | sign-off ir on the shift configurations |
 | DRC of the GDS | no class of error beyond a stock block's | no violation | no violation at either level | sign-off drc |
 | outline | shard at most 34,410 um2, top at most 375,100 um2 | shard 34,401 um2, top 375,060 um2 | unchanged; the committed pin table matches the layouts | sign-off goals; pin-table check |
-| SLVT share | at most 32% of cells | shard 12.7%, top 13.3% | shard 12.7%, top 12.5% | own cell-mix check |
-| hold buffers | under 7% of cell area | shard 2.3%, top 4.5% | shard 2.8%, top 3.3% | own cell-mix check |
-| shard utilization | 63% within a point | 63.8% | 64.16% (missed, open) | own cell-mix check |
+| SLVT share | at most 32% of cells | shard 12.7%, top 12.5% | shard 16.0%, top 11.0% | own cell-mix check |
+| hold buffers | under 7% of cell area | shard 2.8%, top 3.3% | shard 1.6%, top 3.4% | own cell-mix check |
+| shard utilization | 63% within a point | 64.16% (missed) | 63.85% | own cell-mix check |
 | last netlist equal to the RTL | proved | proved | proved at both levels on the final netlists | sign-off equiv |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 and 18, shard 28 and 19 | top 26 and 18, shard 29 and 19 | sign-off mutants |
-| coverage, lines and branches | 90% | top 99.6%, shard 100% | top 99.7% and 99.6%, shard 100% and 100% | sign-off coverage |
-| bench run time | under 40 s | top 35.9 s, shard 45.3 s | top 25.2 s, shard 25.9 s in the whole runs | sign-off bench |
-| CI | near 30 minutes | 19 min 44 s | 17 min 30 s on a clean clone of `38c8463` with an empty HOME, passed | `bash .ci/run` |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 and 18, shard 29 and 19 | top 26 and 18; shard 28 and 19 by its own bench, 29 with the pileup bench | sign-off mutants |
+| coverage, lines and branches | 90% | top 99.7% and 99.6%, shard 100% | top 99.7% and 99.6%, shard 100% and 100% | sign-off coverage |
+| bench run time | under 40 s | top 25.2 s, shard 25.9 s | top 23.4 s, shard 25.7 s in the whole runs | sign-off bench |
+| CI | near 30 minutes | 17 min 30 s | 18 min 34 s on a clean clone of `ab625ca` with an empty HOME, passed; the flow settings of `bbb52cc` went through the same flow in the release run | `bash .ci/run` |
 
 Every figure that touches an SRAM rests on the kit's typical-only SRAM
 views and is an estimate, and so are the power and IR figures, which
 count each SRAM at its stated power on top of its view.
 
-After release 1.4 the interface specification and the plan were corrected
-where they misstated the design or left a reader of the ports to guess:
-verdict latency by kind, the edges of a core reset, the epoch count after
-reset, counter 7, ignored fields and the answers' data bits. These are
-changes to documents, and the RTL and layouts are release 1.4's. The
-latency run now reports each verdict kind's range on an idle block: hits
-and misses 14 to 15 cycles (15 behind a sweep write-back) and bypasses 8
-(bench on commit `6b77cfe`, signoff `--only design,bench`, passed). The
-reset edges and the other port figures were measured with a port-level
-probe outside the bench on the same RTL. The bench checks the reset edges
-only within looser bounds (no ready from the fourth edge, no verdict after
-the twelfth, no ready before the init walk's length has passed).
-
 Open items and weaknesses:
 
-- The shard's utilization is 64.16% against the target of 63% within a
-  point (`signoff/pending`). The prompt-result logic of the shard output
-  (about 140 flops in ten banks) and 42 um2 more hold buffers than in
-  release 1.3 add 118 um2 of cells. Area recovery after the clock tree
-  (`repair_timing -recover_power` at 50% of paths with a 10 ps margin) only
-  swapped threshold voltages and left the area unchanged, so it is not in
-  the flow. The next attempts are a smaller prompt flag, taken from the
-  queue's tail pointer instead of two stored slot numbers, and giving the
-  shard's inputs a hold budget from the top's launch, which moves input
-  hold buffers out of the shard.
-- The flat timing check's reference limit was changed after the release
-  run to follow each clock's period; the own checks were run again by hand
-  on the release build, not inside `make signoff`.
+- The shard's hold margin at sign-off is +2.0 ps at FF, on input ports
+  timed from a launch at the mean clock arrival with no outside delay; in
+  the flat check of both levels these paths have at least +8.5 ps.
+- The flat check's late-reference bad case names a register of the
+  current layout; another layout can put it near the mean again, as
+  happened in this release run.
+- The reset edges, counter 7's rules and the other port figures that the
+  specification now states were measured with a port-level probe outside
+  the bench. The bench checks the reset edges only within looser bounds
+  (no ready from the fourth edge, no verdict after the twelfth, no ready
+  before the init walk's length has passed).
 - A pending change's 16-cycle margins at both ends (design review, case F2)
   are shown by reasoning and by the bench against the model's windows; no
   run forces the race.
@@ -114,45 +101,37 @@ Open items and weaknesses:
   can be answered busy while four changes are queued (case F3).
 - Verdicts leave in packet order, so a key on an uncontended bank behind a
   late packet leaves after it; the bound holds when the packet ahead leaves
-  by `t + 15`. Of the 913 keys of idle banks that the bank_latency run
-  checks, 199 come behind such a packet and are judged by that rule.
+  by `t + 15`.
 - A BIST restart after a core reset, and the release of the fail bits,
   wait for four `tck` edges, so they wait while `tck` is stopped.
-- Hold margins: the shard's own hold is +4.9 ps at FF and the flat check
-  between registers +6.0 ps. The shards' registers stand +13.1 to +23.0 ps
-  after the top's mean at SS, and the skew over both levels rose to 46.0 ps
-  (limit 62.5 ps).
 - Mutant survivors: at the top four of the draw over all modules (the
-  shard output's arrival priority stuck off, which delays a prompt result
-  by one cycle only when it meets another; a bit of a bank's recent-slot
-  register, which loses some prompt flags; an inverted clock-gate clock on
-  one lookup queue entry; shard 2's BIST done stuck at 1) and two scan
-  inversions; in the shard one sweep-gap bit and one sweep-open inversion.
-  The shard's bank 8 result buffer count is caught by the bench beside the
-  locked one, `tests/bench/rrm_pileup_tb.sv`. The two prompt-logic
+  shard output's arrival priority stuck off, a bit of a bank's recent-slot
+  register, an inverted clock-gate clock on one lookup queue entry, shard
+  2's BIST done stuck at 1) and two scan inversions; in the shard one
+  sweep-gap bit and one sweep-open inversion. The two prompt-logic
   survivors show only when a sweep write-back delays a lookup of an idle
-  bank while results of other banks arrive in the same cycle; lookups of
-  every bank of every shard beside busy banks were tried in the
-  bank_latency run and did not reach that case, so they have no test yet.
-- The top's sign-off rtl check rests 53 of 25,484 compare points of
+  bank while results of other banks arrive in the same cycle, and have no
+  test yet.
+- The top's sign-off rtl check rests 50 of 25,484 compare points of
   `u_egress_hash.bucket_part_q` on random cycles.
 - A partial top sign-off run counts the shards at 0 mW; only whole runs
   give the block's power.
 
-Release 1.3's open items that this release does not change stand
-(`doc/releases.rst`).
+Release 1.4's and 1.3's open items that this release does not change
+stand (`doc/releases.rst`).
 
 ## Releases
 
-Release 1.4 is built from commit `e472a2a`, and its tag `v1.4` is on the
-later commit that adds its records and documents. Release 1.3 was built
+Release 1.5 is built from commit `bbb52cc`, and its tag `v1.5` is on the
+later commit that adds its records and documents. Release 1.4 was built
+from commit `e472a2a`, and its tag `v1.4` is at commit `8de21ac`. Release 1.3 was built
 from commit `5e2af6b`, and its tag `v1.3` is at commit `c425d7d`. Release 1.2 was built
 from commit `025c1f0`, and its tag `v1.2` is at commit `caf3f24`, which
 adds only records, documents and the input margins report. Release 1.1
 was built from commit `02dad5f` (tag `v1.1` at `bf4b248`) and release 1.0
 from commit `20c131b` (tag `v1.0` at `2b339cd`). A clone may carry the
 branch without its tags, so a release is checked out by its commit, for
-example `git checkout e472a2a` for release 1.4 or `git checkout bf4b248`
+example `git checkout 8de21ac` for release 1.4 or `git checkout bf4b248`
 for release 1.1. In that checkout, `make signoff SIGNOFF_ARGS=--record`
 with an empty build folder builds the release, as its README says. The
 release history (`doc/releases.rst`) gives the earlier releases' targets
