@@ -75,7 +75,7 @@ and from `make port-margins` and the own checks on the same build.
 | mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 and 18, shard 29 and 19 | top 26 and 18; shard 28 and 19 by its own bench, 29 with the pileup bench | sign-off mutants |
 | coverage, lines and branches | 90% | top 99.7% and 99.6%, shard 100% | top 99.7% and 99.6%, shard 100% and 100% | sign-off coverage |
 | bench run time | under 40 s | top 25.2 s, shard 25.9 s | top 23.4 s, shard 25.7 s in the whole runs | sign-off bench |
-| CI | near 30 minutes | 17 min 30 s | 18 min 34 s on a clean clone of `ab625ca` with an empty HOME, passed; the flow settings of `bbb52cc` went through the same flow in the release run | `bash .ci/run` |
+| CI | near 30 minutes | 17 min 30 s | 15 min 41 s on a clean clone of `ba60127` (release 1.5's records) with an empty HOME, passed | `bash .ci/run` |
 
 Every figure that touches an SRAM rests on the kit's typical-only SRAM
 views and is an estimate, and so are the power and IR figures, which
