@@ -327,13 +327,13 @@ A write of value ``V`` to the policy word of a customer:
 Window, action and reserved bits are not held back.
 
 The class tables follow a stricter rule, because a write of one entry can
-change the class of a port that another entry names. A key can have a
-class other than 0 in the ingress pipe only where the egress pipe has given
-its server port that same class for at least the last seven advances. A
-write of value ``V`` (port ``V[15:0]``, class ``V[19:16]``) to class entry
-``e`` is compared on all 20 bits with both copies of entry ``e``. If it
-equals both, the write changes nothing. Otherwise it is a class change,
-which:
+change the class of a port that another entry names. Apart from the init
+walk's copy of the class table (below), a key can have a class other than 0
+in the ingress pipe only where the egress pipe has given its server port
+that same class for at least the last seven advances. A write of value
+``V`` (port ``V[15:0]``, class ``V[19:16]``) to class entry ``e`` is
+compared on all 20 bits with both copies of entry ``e``. If it equals both,
+the write changes nothing. Otherwise it is a class change, which:
 
 * sets the ingress copy of entry ``e`` at once to port ``V[15:0]`` with
   class 0;

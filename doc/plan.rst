@@ -283,23 +283,24 @@ narrowing of the same word. A class write is compared with both copies of
 its entry, and every class change takes a new queue entry, which also
 keeps the port that the entry had and a flag for each of the two ports that
 the change holds. Earlier changes of the same entry are marked superseded,
-and they leave the queue at their own maturity without a write. A port that
-no queued change holds has had the same egress class for seven advances, and
-both copies agree on every entry that names it with a class other than 0, so
-the lowest-entry rule gives it the same class in both pipes. The ingress
-hash compares the key's server port with the eight held ports in its first
-stage, beside the 16 table entries, and registers one held bit with the
-matched classes, which sets the key's class to 0 in the second stage. A
-maturing change writes the table and releases its ports on the same clock
-edge, so a key sees both or neither. The egress entry is read one stage
-before the decision, which keeps the egress table off the decision path. The
-init walk clears the whole queue, because it also clears the words that the
-queued changes were computed from, and in its first 16 cycles it copies the
-egress class table into the ingress copy through the egress read port and
-the ingress write port. Without the copy, an entry that a removed change had
-left at class 0 in the ingress copy would uncover a higher entry of its port
-there for good. No class is protected after the walk until a new mask bit
-has matured, so the copy widens nothing early.
+and they leave the queue at their own maturity without a write. Except after
+an init walk, a port that no queued change holds has had the same egress
+class for seven advances, and both copies agree on every entry that names it
+with a class other than 0, so the lowest-entry rule gives it the same class
+in both pipes. The ingress hash compares the key's server port with the
+eight held ports in its first stage, beside the 16 table entries, and
+registers one held bit with the matched classes, which sets the key's class
+to 0 in the second stage. A maturing change writes the table and releases
+its ports on the same clock edge, so a key sees both or neither. The egress
+entry is read one stage before the decision, which keeps the egress table
+off the decision path. The init walk clears the whole queue, because it also
+clears the words that the queued changes were computed from, and in its
+first 16 cycles it copies the egress class table into the ingress copy
+through the egress read port and the ingress write port. Without the copy,
+an entry that a removed change had left at class 0 in the ingress copy would
+uncover a higher entry of its port there for good. No class is protected
+after the walk until a new mask bit has matured, so the copy widens nothing
+early.
 
 A change counts only the advances that come 16 or more cycles after it is
 queued, by when every egress key accepted later uses the new egress copy,
